@@ -170,27 +170,27 @@ A register reset alone returns the register block to its reset state and holds `
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned offsets. Writes to read-only registers are ignored with OKAY, and offsets not listed answer DECERR. ``axi_wstrb`` is ignored, and ``axi_awprot`` and ``axi_arprot`` are not checked.
+Registers are 32 bits wide at word-aligned offsets. Writes to read-only registers are ignored with OKAY, reads of write-only registers return zero, and offsets that are not listed or not word-aligned answer DECERR. An error sent in the same cycle as a write of ``ERR_CLEAR`` is logged after the clear. ``axi_wstrb`` is ignored, and ``axi_awprot`` and ``axi_arprot`` are not checked.
 
-======  ==============  ======  ===================================================================
-offset  name            access  contents
-======  ==============  ======  ===================================================================
-0x000   ``ID``          RO      0x42530100
-0x004   ``STATUS``      RO      bit 0 core ready (out of reset and cleared), 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed after MBIST, bits 15:8 link up of ports 0 to 7
-0x008   ``MBIST_CTRL``  WO      writing bit 0 as 1 starts MBIST, while ``mbist_mode`` is high and no test runs
-0x00C   ``MBIST_FAIL``  RO      bits 23:0, bit 3s + m set if macro m of slice s failed (m 0 and 1 the semaphore banks, 2 the waiter memory)
-0x010   ``MBIST_CYCLES`` RO     core cycles from the start to the end of the last MBIST run
-0x014   ``ERR_INFO``    RO      first error since it was cleared: bit 31 valid, bits 19:16 cause, bits 14:12 port, bits 10:0 semaphore
-0x018   ``ERR_COUNT``   RO      ERROR responses sent since it was cleared, saturating
-0x01C   ``ERR_CLEAR``   WO      any write clears ``ERR_INFO`` and ``ERR_COUNT``
-0x020   ``OPS_n``       RO      at 0x020 + 4n for port n (0 to 7): requests accepted, wrapping
-0x040   ``WAKE_COUNT``  RO      WAKE responses sent on all ports, wrapping
-======  ==============  ======  ===================================================================
+======  ================  ======  ===================================================================
+offset  name              access  contents
+======  ================  ======  ===================================================================
+0x000   ``ID``            RO      0x42530100
+0x004   ``STATUS``        RO      bit 0 core ready (out of reset and cleared), 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed after MBIST, bits 15:8 link up of ports 0 to 7
+0x008   ``MBIST_CTRL``    WO      writing bit 0 as 1 starts MBIST, while ``mbist_mode`` is high and no test runs
+0x00C   ``MBIST_FAIL``    RO      bits 23:0, bit 3s + m set if macro m of slice s failed (m 0 and 1 the semaphore banks, 2 the waiter memory)
+0x010   ``MBIST_CYCLES``  RO      bits 15:0, core cycles from the start to the end of the last MBIST run
+0x014   ``ERR_INFO``      RO      first error since it was cleared: bit 31 valid, bits 19:16 cause, bits 14:12 port, bits 10:0 semaphore
+0x018   ``ERR_COUNT``     RO      ERROR responses sent since it was cleared, saturating
+0x01C   ``ERR_CLEAR``     WO      any write clears ``ERR_INFO`` and ``ERR_COUNT``
+0x020   ``OPS_n``         RO      at 0x020 + 4n for port n (0 to 7): requests accepted, wrapping
+0x040   ``WAKE_COUNT``    RO      WAKE responses sent on all ports, wrapping
+======  ================  ======  ===================================================================
 
 Memory test
 -----------
 
-MBIST runs only while ``mbist_mode`` is high. It starts on a rising edge of ``mbist_start`` or on a write of ``MBIST_CTRL``, tests all 24 macros in parallel, and ends with ``mbist_done`` high. ``mbist_pass`` and ``MBIST_FAIL`` then give the result, and both stay until the next start or core reset. The algorithm is March C- with seven data backgrounds (all zeros, and bit i equal to bit k of i for k from 0 to 5), and a run takes the number of cycles given in the plan. After MBIST the slices must be reset with ``mbist_mode`` low before the ports open again.
+MBIST runs only while ``mbist_mode`` is high. It starts on a rising edge of ``mbist_start`` or on a write of ``MBIST_CTRL``, tests all 24 macros in parallel, and ends with ``mbist_done`` high. ``mbist_pass`` and ``MBIST_FAIL`` then give the result, and both stay until the next start or core reset. The algorithm is March C- with seven data backgrounds (all zeros, and bit i equal to bit k of i for k from 0 to 5), and a run takes the number of cycles given in the plan. If ``mbist_mode`` falls during a run, the run stops without ``mbist_done``. After MBIST the slices must be reset with ``mbist_mode`` low before the ports open again.
 
 Scan
 ----

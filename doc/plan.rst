@@ -36,8 +36,10 @@ port                     direction  width  function
 ``mbist_mode``           in         1      static, selects the test side of every macro multiplexer
 ``bist_*``               in                memory test command, registered at the slice's edge
 ``bist_fail``            out        3      sticky fail flag of each macro
-``scan_en``, ``test_mode``  in      1      scan control
-``scan_in``, ``scan_out``   in/out  6      the slice's six chains
+``scan_en``              in         1      scan shift enable
+``test_mode``            in         1      scan test mode, opens the root clock gate
+``scan_in``              in         6      the slice's six chain inputs
+``scan_out``             out        6      the slice's six chain outputs
 =======================  =========  =====  =====================================================================
 
 Requests
@@ -78,3 +80,38 @@ Walk queue
 A pass that leaves a surplus on a non-empty queue, or a completed barrier, leaves work for later passes. Such work goes into the walk queue and ``req_ready`` stays low while the queue is not empty. A walk entry for a release holds only the semaphore index. Its pass works like a RELEASE with an amount of zero and no response: it reads the word, pays the head from the surplus if there is one, and queues itself again if a surplus and a waiter are left. A walk pass that finds an empty queue or no surplus does nothing, so a walk can never pay a waiter with units that a later request has already spent. A completed barrier detaches its whole queue, the word returns to an empty queue with a count of zero, and the walk entry holds the barrier's index and the detached list's head and tail. Each of its passes frees one entry and sends its wakeup, without touching the word.
 
 The walk queue must hold one entry for the pass that first finds the work and one for every request that can follow it before ``req_ready`` has stopped the flow. Its depth is derived from the final pipeline and checked by an assertion that it never overflows.
+
+Memory test
+-----------
+
+The MBIST controller in the top runs March C- on all 24 macros at once, once for each of the seven data backgrounds. Its command registers drive the slice pins directly, and each slice registers the command once more at its edge. A start clears the fail flags with ``bist_clear``, and the test begins in the next cycle.
+
+Each background runs the six elements below, where 0 stands for the background pattern and 1 for its inverse. An element that reads and writes issues the read of row a together with the write of the row read in the cycle before, so the write of a row always follows its read by one cycle. No row is read and written on the same edge. Such an element ends with a drain cycle that carries only its last write, so the next element never reads a row before that write.
+
+=======  ==========  ==========  ======
+element  order       operations  cycles
+=======  ==========  ==========  ======
+1        ascending   w0          128
+2        ascending   r0, w1      129
+3        ascending   r1, w0      129
+4        descending  r0, w1      129
+5        descending  r1, w0      129
+6        ascending   r0          128
+=======  ==========  ==========  ======
+
+A background takes 772 cycles and the seven take 5,404. A run is counted from the cycle in which the start request is at the controller (a write of ``MBIST_CTRL``, or the rising edge of ``mbist_start`` after its two synchroniser stages) to the first cycle in which ``mbist_done`` is high.
+
+=====================================================  ======
+event                                                  cycle
+=====================================================  ======
+start request at the controller                        0
+first command on the bus                               2
+last read on the bus                                   5,405
+last read reflected in the fail flags                  5,409
+fail flags captured for ``MBIST_FAIL``                 5,410
+``mbist_done`` and ``mbist_pass`` high                 5,411
+=====================================================  ======
+
+A run therefore takes exactly 5,411 cycles, 6.8 us at 800 MHz and 27% of the limit of 20,000, and ``MBIST_CYCLES`` reads 5,411 after it. A write of ``MBIST_CTRL`` reaches the controller one core cycle after the edge that raises ``axi_bvalid``, and ``mbist_start`` reaches it two or three cycles after the pin rises. The capture cycle rests on the four-cycle latency of the slice's fail flags, so the top must not add registers to the command bus or to ``bist_fail``.
+
+A start is taken only while ``mbist_mode`` is high and no run is in progress. If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``. ``mbist_done``, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_CYCLES`` hold their values until the next start or core reset.
