@@ -1,0 +1,2397 @@
+`timescale 1ns / 1ps
+
+module bsu_tb;
+
+  import bsu_ref_pkg::*;
+  import bsu_tb_pkg::*;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_DIAGONAL = 1;
+  localparam int GEN_RANDOM_SLICE = 2;
+  localparam int GEN_MIXED = 3;
+
+  localparam int PORT_D2D0 = 6;
+  localparam int PORT_D2D1 = 7;
+
+  // registers
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_STATUS = 12'h004;
+  localparam bit [11:0] REG_MBIST_CTRL = 12'h008;
+  localparam bit [11:0] REG_MBIST_FAIL = 12'h00C;
+  localparam bit [11:0] REG_MBIST_CYCLES = 12'h010;
+  localparam bit [11:0] REG_ERR_INFO = 12'h014;
+  localparam bit [11:0] REG_ERR_COUNT = 12'h018;
+  localparam bit [11:0] REG_ERR_CLEAR = 12'h01C;
+  localparam bit [11:0] REG_OPS = 12'h020;
+  localparam bit [11:0] REG_WAKE_COUNT = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h4253_0100;
+  localparam int MBIST_RUN_CYCLES = 5411;
+  localparam bit [31:0] ERR_INFO_MASK = 32'h800F_77FF;
+  localparam bit [31:0] STATUS_MASK = 32'h0000_FF1F;
+
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+  localparam bit [1:0] DECERR = 2'b11;
+
+  // clocks, resets and test pins
+  logic        core_clk;
+  logic        reg_clk_en;
+  logic        core_rst_n;
+  logic        reg_rst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [55:0] scan_in;
+  logic [55:0] scan_out;
+  logic        mbist_mode;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_pass;
+
+  // request ports, index 0 to 5 for noc0 to noc5, 6 and 7 for d2d0 and d2d1
+  logic [7:0]       req_valid;
+  logic [7:0][63:0] req_data;
+  logic [7:0]       req_credit;
+  logic [7:0]       rsp_valid;
+  logic [7:0][31:0] rsp_data;
+  logic [7:0]       rsp_credit;
+  logic [7:0]       link_up;
+  logic [7:0]       peer_up;
+
+  // register port
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic [2:0]  axi_awprot;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic [2:0]  axi_arprot;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  bsu dut (
+    .core_clk       (core_clk),
+    .reg_clk_en     (reg_clk_en),
+    .core_rst_n     (core_rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .noc0_req_valid (req_valid[0]),
+    .noc0_req_data  (req_data[0]),
+    .noc0_req_credit(req_credit[0]),
+    .noc0_rsp_valid (rsp_valid[0]),
+    .noc0_rsp_data  (rsp_data[0]),
+    .noc0_rsp_credit(rsp_credit[0]),
+    .noc0_link_up   (link_up[0]),
+    .noc0_peer_up   (peer_up[0]),
+    .noc1_req_valid (req_valid[1]),
+    .noc1_req_data  (req_data[1]),
+    .noc1_req_credit(req_credit[1]),
+    .noc1_rsp_valid (rsp_valid[1]),
+    .noc1_rsp_data  (rsp_data[1]),
+    .noc1_rsp_credit(rsp_credit[1]),
+    .noc1_link_up   (link_up[1]),
+    .noc1_peer_up   (peer_up[1]),
+    .noc2_req_valid (req_valid[2]),
+    .noc2_req_data  (req_data[2]),
+    .noc2_req_credit(req_credit[2]),
+    .noc2_rsp_valid (rsp_valid[2]),
+    .noc2_rsp_data  (rsp_data[2]),
+    .noc2_rsp_credit(rsp_credit[2]),
+    .noc2_link_up   (link_up[2]),
+    .noc2_peer_up   (peer_up[2]),
+    .noc3_req_valid (req_valid[3]),
+    .noc3_req_data  (req_data[3]),
+    .noc3_req_credit(req_credit[3]),
+    .noc3_rsp_valid (rsp_valid[3]),
+    .noc3_rsp_data  (rsp_data[3]),
+    .noc3_rsp_credit(rsp_credit[3]),
+    .noc3_link_up   (link_up[3]),
+    .noc3_peer_up   (peer_up[3]),
+    .noc4_req_valid (req_valid[4]),
+    .noc4_req_data  (req_data[4]),
+    .noc4_req_credit(req_credit[4]),
+    .noc4_rsp_valid (rsp_valid[4]),
+    .noc4_rsp_data  (rsp_data[4]),
+    .noc4_rsp_credit(rsp_credit[4]),
+    .noc4_link_up   (link_up[4]),
+    .noc4_peer_up   (peer_up[4]),
+    .noc5_req_valid (req_valid[5]),
+    .noc5_req_data  (req_data[5]),
+    .noc5_req_credit(req_credit[5]),
+    .noc5_rsp_valid (rsp_valid[5]),
+    .noc5_rsp_data  (rsp_data[5]),
+    .noc5_rsp_credit(rsp_credit[5]),
+    .noc5_link_up   (link_up[5]),
+    .noc5_peer_up   (peer_up[5]),
+    .d2d0_req_valid (req_valid[6]),
+    .d2d0_req_data  (req_data[6]),
+    .d2d0_req_credit(req_credit[6]),
+    .d2d0_rsp_valid (rsp_valid[6]),
+    .d2d0_rsp_data  (rsp_data[6]),
+    .d2d0_rsp_credit(rsp_credit[6]),
+    .d2d0_link_up   (link_up[6]),
+    .d2d0_peer_up   (peer_up[6]),
+    .d2d1_req_valid (req_valid[7]),
+    .d2d1_req_data  (req_data[7]),
+    .d2d1_req_credit(req_credit[7]),
+    .d2d1_rsp_valid (rsp_valid[7]),
+    .d2d1_rsp_data  (rsp_data[7]),
+    .d2d1_rsp_credit(rsp_credit[7]),
+    .d2d1_link_up   (link_up[7]),
+    .d2d1_peer_up   (peer_up[7]),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awprot     (axi_awprot),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arprot     (axi_arprot),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_mode     (mbist_mode),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_pass     (mbist_pass)
+  );
+
+  scoreboard sb;
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint cycle_limit;
+  bit     checks_on;
+  bit     flushing;
+  longint core_reset_at;
+  longint core_release_at;
+  int     reg_reset_edges;
+  int     reg_edges_since_release;
+  bit     reg_released;
+  bit [63:0] random_state;
+  int     accept_after_release;
+  int     trace_port;
+  int     errors_before_clear;
+
+  // port state, as the neighbour sees it
+  int     credits [PORTS];
+  int     block_credits [PORTS];
+  int     allowance [PORTS];
+  int     initial_to_return [PORTS];
+  longint return_due [PORTS][$];
+  int     return_delay [PORTS];
+  bit     random_delay [PORTS];
+  bit     withhold [PORTS];
+  bit     junk_credit [PORTS];
+  bit     peer_ctl [PORTS];
+  bit     was_up [PORTS];
+  bit     down_before [PORTS];
+  longint rise_cycle [PORTS];
+  bit     first_credit_due [PORTS];
+  longint first_credit_at [PORTS];
+  int     falls [PORTS];
+  bit [63:0] sendq [PORTS][$];
+  longint accepted [PORTS];
+  longint last_sent [PORTS];
+  longint first_sent_after_rise [PORTS];
+  int     starved [PORTS];
+  bit     watch_starve [PORTS];
+
+  // traffic generators
+  int     gen_mode [PORTS];
+  bit     gen_on [PORTS];
+  int     gen_rate;
+  int     wl_step [PORTS][SLICES];
+  int     wl_slot [PORTS][SLICES];
+  int     wl_epoch [PORTS];
+  bit     forgotten [SEMAPHORES];
+  int     mixed_sems [$];
+  int     owner [SEMAPHORES];
+  bit     handing [SEMAPHORES];
+  longint cooldown_until [SEMAPHORES];
+  longint window_start;
+  longint window_end;
+  longint window_ops;
+
+  // register master
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] data;
+  } axi_op_t;
+  axi_op_t   axi_queue [$];
+  bit        axi_busy;
+  bit        axi_done;
+  bit [31:0] axi_result;
+  bit [1:0]  axi_result_resp;
+  bit        hs_aw;
+  bit        hs_w;
+  bit        hs_ar;
+  bit        hs_b;
+  bit        hs_r;
+  bit        aw_open;
+  bit        w_open;
+  bit        ar_open;
+  bit        b_open;
+  bit        r_open;
+  int        axi_accept_edge;
+  longint    last_write_edge;
+  bit [37:0] axi_outputs;
+  bit        axi_outputs_known;
+  int        axi_wait_edges;
+
+  // mbist timing
+  longint mbist_start_edge;
+  longint mbist_done_edge;
+  bit     mbist_done_low;
+  bit     mbist_second_start;
+
+  // clock
+
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // helpers
+
+  function automatic int rand_below(int n);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return n <= 1 ? 0 : int'(random_state[62:31] % 32'(n));
+  endfunction
+
+  function automatic void fail(string text);
+    sb.fail($sformatf("cycle %0d: %s", cycle, text));
+    if (sb.errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopping", sb.errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  function automatic bit [63:0] make_request(int port, bit [2:0] op, int sem, int amount = 0,
+                                             int target = 0, bit ack = 0);
+    request_t request;
+    bit [12:0] id;
+    id = sb.allocate(port);
+    request.op = op;
+    request.ack = ack;
+    request.sem = 11'(sem);
+    request.engine = id[12:8];
+    request.tag = id[7:0];
+    request.amount = 16'(amount);
+    request.target = 8'(target);
+    return encode(request);
+  endfunction
+
+  function automatic void push(int port, bit [2:0] op, int sem, int amount = 0, int target = 0, bit ack = 0);
+    sendq[port].push_back(make_request(port, op, sem, amount, target, ack));
+  endfunction
+
+  function automatic int sem_id(int slice, int index);
+    return index * SLICES + slice;
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (sendq[p].size() > 0 || gen_on[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(int quiet = 40, int timeout = 20000);
+    int still;
+    longint start;
+    still = 0;
+    start = cycle;
+    while (still < quiet) begin
+      @(posedge core_clk);
+      if (ports_idle() && sb.outstanding() == 0 && !flushing)
+        still++;
+      else
+        still = 0;
+      if (cycle - start > timeout) begin
+        fail($sformatf("traffic did not drain in %0d cycles, %0d responses outstanding", timeout, sb.outstanding()));
+        sb.report_outstanding(12);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_links(int timeout = 1000);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (peer_ctl[p] && (!was_up[p] || credits[p] < REQ_CREDITS))
+          all = 0;
+      if (cycle - start > timeout) begin
+        fail("links did not come up with their request credits");
+        return;
+      end
+    end while (!all);
+  endtask
+
+  task automatic begin_case(string name);
+    $display("CASE %s (cycle %0d)", name, cycle);
+    sb.clear_tallies();
+  endtask
+
+  task automatic query(int port, int sem, int expected);
+    push(port, OP_QUERY, sem);
+    wait_idle(20);
+    check(sb.last_count_seen(sem) == expected,
+          $sformatf("QUERY of semaphore %0d gave %0d, expected %0d", sem, sb.last_count_seen(sem), expected));
+  endtask
+
+  // traffic generators
+
+  // port p sends a five-step sequence to each of its own semaphores. No step pays more than one
+  // waiter, and none answers twice, so every port needs at most one response a cycle.
+  function automatic bit [63:0] workload_request(int p, int slice);
+    int sem;
+    bit [63:0] word;
+    sem = sem_id(slice, 32 * p + 4 * wl_epoch[p] + wl_slot[p][slice]);
+    case (wl_step[p][slice])
+      0: word = make_request(p, OP_WAIT, sem, 1);
+      1: word = make_request(p, OP_RELEASE, sem, 1);
+      2: word = make_request(p, OP_RELEASE, sem, 2, 0, 1);
+      3: word = make_request(p, OP_WAIT, sem, 2);
+      default: word = make_request(p, OP_QUERY, sem);
+    endcase
+    wl_step[p][slice]++;
+    if (wl_step[p][slice] == 5) begin
+      wl_step[p][slice] = 0;
+      wl_slot[p][slice] = (wl_slot[p][slice] + 1) % 4;
+    end
+    return word;
+  endfunction
+
+  function automatic int slice_load(int slice);
+    return sb.model.parked_waits[slice] + sb.model.reserved[slice];
+  endfunction
+
+  function automatic bit mixed_request(int p, output bit [63:0] word);
+    int choices [$];
+    int sem;
+    int pick;
+    int slice;
+    bit barrier;
+    bit quiet_queue;
+    bit cool;
+    word = '0;
+    if (rand_below(100) >= gen_rate)
+      return 0;
+    foreach (mixed_sems[i])
+      if (owner[mixed_sems[i]] == p && !handing[mixed_sems[i]])
+        choices.push_back(mixed_sems[i]);
+    if (choices.size() == 0)
+      return 0;
+    sem = choices[rand_below(choices.size())];
+    slice = sem % SLICES;
+    barrier = sb.model.target[sem] > 0;
+    quiet_queue = sb.walk_pending[sem] == 0;
+    cool = cycle >= cooldown_until[sem];
+    pick = rand_below(100);
+
+    // hand the semaphore to another port once this port's requests to it have applied
+    if ((barrier && pick >= 78 && pick < 90) || (!barrier && pick >= 80 && pick < 88)) begin
+      word = make_request(p, OP_QUERY, sem);
+      handing[sem] = 1;
+      sb.handover_key[sem] = sb.key_of(p, word[44:40], word[39:32]);
+      return 1;
+    end
+
+    if (barrier) begin
+      if (pick < 55 && cool) begin
+        if (sb.model.count[sem] + 1 >= sb.model.target[sem])
+          cooldown_until[sem] = cycle + 300;
+        word = make_request(p, OP_ARRIVE, sem);
+      end else if (pick >= 65 && pick < 72 && cool && quiet_queue)
+        word = init_request(p, sem);
+      else if (pick >= 72 && pick < 78)
+        word = make_request(p, rand_below(2) ? OP_WAIT : OP_RELEASE, sem, 1 + rand_below(3), 0, 1);
+      else
+        word = make_request(p, OP_QUERY, sem);
+      return 1;
+    end
+
+    if (pick < 32 && sb.model.queue[sem].size() < 6 && slice_load(slice) < 80)
+      word = make_request(p, OP_WAIT, sem, 1 + rand_below(3));
+    else if (pick < 64)
+      word = make_request(p, OP_RELEASE, sem, 1 + rand_below(4), 0, rand_below(2));
+    else if (pick < 74)
+      word = make_request(p, OP_QUERY, sem);
+    else if (pick < 80 && quiet_queue && cool)
+      word = init_request(p, sem);
+    else if (pick >= 88 && pick < 93) begin
+      case (rand_below(5))
+        0: word = make_request(p, 3'd5 + 3'(rand_below(3)), sem, 1);
+        1: word = make_request(p, OP_WAIT, sem, 0);
+        2: word = make_request(p, OP_RELEASE, sem, 32768 + rand_below(32768), 0, 1);
+        3: word = make_request(p, OP_ARRIVE, sem);
+        default: word = make_request(p, OP_INIT, sem, 5, 3);
+      endcase
+    end else if (pick >= 93 && pick < 94)
+      word = make_request(p, OP_RELEASE, sem, 32000 + rand_below(768), 0, 1);
+    else
+      word = make_request(p, OP_QUERY, sem);
+    return 1;
+  endfunction
+
+  function automatic bit [63:0] init_request(int p, int sem);
+    int slice;
+    int target;
+    slice = sem % SLICES;
+    target = rand_below(5) < 2 ? 2 + rand_below(4) : 0;
+    if (target > 0 && slice_load(slice) - sb.model.reservation(sem) + target - 1 > 88)
+      target = 0;
+    return make_request(p, OP_INIT, sem, target > 0 ? rand_below(target) : rand_below(4), target);
+  endfunction
+
+  function automatic bit next_request(int p, output bit [63:0] word);
+    int slice;
+    word = '0;
+    if (sendq[p].size() > 0) begin
+      word = sendq[p].pop_front();
+      return 1;
+    end
+    if (!gen_on[p])
+      return 0;
+    case (gen_mode[p])
+      GEN_DIAGONAL: begin
+        slice = int'((p + cycle) % SLICES);
+        word = workload_request(p, slice);
+        return 1;
+      end
+      GEN_RANDOM_SLICE: begin
+        word = workload_request(p, rand_below(SLICES));
+        return 1;
+      end
+      GEN_MIXED:
+        return mixed_request(p, word);
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  // port agents, on the falling edge: outputs seen here are the values at the next rising edge
+
+  always @(negedge core_clk) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test did not finish in %0d cycles", cycle_limit));
+      sb.report_outstanding(12);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (sb.errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopping", sb.errors);
+      $finish;
+    end
+    check_axi_timing();
+    reg_clk_en = ~reg_clk_en;
+    step_ports();
+    if (reg_clk_en)
+      step_axi();
+    step_mbist();
+  end
+
+  task automatic step_ports();
+    bit up;
+    bit [63:0] word;
+    int delay;
+    bit all_low;
+
+    if (flushing) begin
+      all_low = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (link_up[p] !== 1'b0)
+          all_low = 0;
+      if (all_low)
+        flushing = 0;
+      else if (cycle - core_reset_at > 5)
+        fail("link_up still high five cycles after core reset was asserted");
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      peer_up[p] = peer_ctl[p];
+      up = checks_on && link_up[p] === 1'b1 && peer_up[p];
+
+      if (checks_on && !flushing) begin
+        if (!core_rst_n && cycle - core_reset_at > 5)
+          check(link_up[p] === 1'b0, $sformatf("port %0d: link_up high during core reset", p));
+        if (down_before[p]) begin
+          check(rsp_valid[p] === 1'b0, $sformatf("port %0d: rsp_valid after an edge with the link down", p));
+          check(req_credit[p] === 1'b0, $sformatf("port %0d: req_credit after an edge with the link down", p));
+        end else begin
+          check(!$isunknown(rsp_valid[p]) && !$isunknown(req_credit[p]) && !$isunknown(link_up[p]),
+                $sformatf("port %0d: unknown control output", p));
+        end
+      end
+
+      // response
+      if (checks_on && !flushing && !down_before[p] && rsp_valid[p] === 1'b1) begin
+        if (block_credits[p] <= 0)
+          fail($sformatf("port %0d: response %s sent without a response credit", p, response_text(rsp_data[p])));
+        else
+          block_credits[p]--;
+        check(!$isunknown(rsp_data[p]), $sformatf("port %0d: unknown bits in response data", p));
+        sb.received(p, rsp_data[p], cycle);
+        delay = random_delay[p] ? 1 + rand_below(6) : return_delay[p];
+        return_due[p].push_back(cycle + delay);
+      end
+
+      // link edges
+      if (was_up[p] && !up) begin
+        falls[p]++;
+        credits[p] = 0;
+        block_credits[p] = 0;
+        initial_to_return[p] = 0;
+        return_due[p].delete();
+        first_credit_due[p] = 0;
+        if (!flushing && core_rst_n)
+          sb.link_fell(p, cycle);
+      end
+      if (!was_up[p] && up) begin
+        rise_cycle[p] = cycle;
+        first_credit_due[p] = 1;
+        initial_to_return[p] = allowance[p];
+        first_sent_after_rise[p] = -1;
+      end
+
+      // request, with the credits seen at earlier edges
+      req_valid[p] = 1'b0;
+      if (up && credits[p] > 0 && !flushing) begin
+        if (next_request(p, word)) begin
+          req_valid[p] = 1'b1;
+          req_data[p] = word;
+          credits[p]--;
+          accepted[p]++;
+          last_sent[p] = cycle;
+          if (first_sent_after_rise[p] < 0)
+            first_sent_after_rise[p] = cycle;
+          if (cycle >= window_start && cycle < window_end)
+            window_ops++;
+          sb.sent(p, word, cycle);
+        end
+      end else if (up && !flushing && watch_starve[p] && first_sent_after_rise[p] >= 0)
+        starved[p]++;
+
+      // request credit seen at this edge
+      if (checks_on && !flushing && up && !down_before[p] && req_credit[p] === 1'b1) begin
+        credits[p]++;
+        if (first_credit_due[p])
+          first_credit_at[p] = cycle;
+        first_credit_due[p] = 0;
+        if (credits[p] > REQ_CREDITS)
+          fail($sformatf("port %0d: %0d request credits held, above the allowance of %0d", p, credits[p], REQ_CREDITS));
+      end
+      // the allowance returned at a link rise comes one credit a cycle
+      if (checks_on && !flushing && up && first_credit_at[p] >= 0 && cycle < first_credit_at[p] + REQ_CREDITS) begin
+        if (req_credit[p] !== 1'b1) begin
+          fail($sformatf("port %0d: request credits after the link rose stopped at cycle %0d", p, cycle));
+          first_credit_at[p] = -1;
+        end
+      end else
+        first_credit_at[p] = -1;
+      if (checks_on && !flushing && first_credit_due[p] && up && cycle > rise_cycle[p] + 2) begin
+        fail($sformatf("port %0d: no request credit within two cycles of the link rising at cycle %0d", p, rise_cycle[p]));
+        first_credit_due[p] = 0;
+      end
+
+      // response credit returned at this edge
+      rsp_credit[p] = 1'b0;
+      if (up && !withhold[p] && cycle > rise_cycle[p]) begin
+        if (initial_to_return[p] > 0) begin
+          rsp_credit[p] = 1'b1;
+          initial_to_return[p]--;
+          block_credits[p]++;
+        end else if (return_due[p].size() > 0 && return_due[p][0] <= cycle) begin
+          rsp_credit[p] = 1'b1;
+          void'(return_due[p].pop_front());
+          block_credits[p]++;
+        end
+      end else if (!up && junk_credit[p])
+        rsp_credit[p] = cycle[0];
+
+      if (p == trace_port)
+        $display("trace %0d port %0d: link_up %b peer_up %b req %b credit %b held %0d rsp %b rsp_credit %b block %0d",
+                 cycle, p, link_up[p], peer_up[p], req_valid[p], req_credit[p], credits[p], rsp_valid[p],
+                 rsp_credit[p], block_credits[p]);
+      down_before[p] = !up;
+      was_up[p] = up;
+    end
+
+    // ownership of a semaphore moves once the old owner's last request has answered
+    while (sb.handover_done.size() > 0) begin
+      int sem;
+      sem = sb.handover_done.pop_front();
+      handing[sem] = 0;
+      owner[sem] = rand_below(PORTS);
+    end
+  endtask
+
+  // register master: inputs change only before a reg_clk edge, and outputs are read before it
+
+  // AXI outputs are registers on reg_clk, so they hold across a core_clk edge without reg_clk
+  task automatic check_axi_timing();
+    bit [37:0] now;
+    now = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+    if (checks_on && axi_outputs_known && !reg_clk_en && now != axi_outputs)
+      fail("AXI outputs changed at a core_clk edge without a reg_clk edge");
+    axi_outputs = now;
+    axi_outputs_known = checks_on;
+  endtask
+
+  task automatic step_axi();
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      reg_released = 0;
+      reg_edges_since_release = 0;
+      if (checks_on && reg_reset_edges > 3) begin
+        check(axi_awready === 1'b0 && axi_wready === 1'b0 && axi_arready === 1'b0,
+              "AXI ready high during register reset");
+      end
+    end else begin
+      reg_reset_edges = 0;
+      reg_edges_since_release++;
+    end
+
+    if (hs_aw)
+      axi_awvalid = 1'b0;
+    if (hs_w)
+      axi_wvalid = 1'b0;
+    if (hs_ar)
+      axi_arvalid = 1'b0;
+    if (hs_b) begin
+      axi_bready = 1'b0;
+      b_open = 0;
+    end
+    if (hs_r) begin
+      axi_rready = 1'b0;
+      r_open = 0;
+    end
+    if (axi_busy && !aw_open && !w_open && !ar_open && !b_open && !r_open) begin
+      axi_busy = 0;
+      axi_done = 1;
+    end
+
+    if (!axi_busy && axi_queue.size() > 0) begin
+      axi_op_t op;
+      op = axi_queue.pop_front();
+      axi_busy = 1;
+      axi_done = 0;
+      axi_wait_edges = 0;
+      axi_accept_edge = -1;
+      if (op.write) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = op.addr;
+        axi_wvalid = 1'b1;
+        axi_wdata = op.data;
+        axi_bready = 1'b1;
+        aw_open = 1;
+        w_open = 1;
+        b_open = 1;
+      end else begin
+        axi_arvalid = 1'b1;
+        axi_araddr = op.addr;
+        axi_rready = 1'b1;
+        ar_open = 1;
+        r_open = 1;
+      end
+    end
+
+    hs_aw = axi_awvalid && axi_awready === 1'b1;
+    hs_w = axi_wvalid && axi_wready === 1'b1;
+    hs_ar = axi_arvalid && axi_arready === 1'b1;
+    hs_b = axi_bready && axi_bvalid === 1'b1 && !aw_open && !w_open;
+    hs_r = axi_rready && axi_rvalid === 1'b1 && !ar_open;
+    if (hs_aw)
+      aw_open = 0;
+    if (hs_w)
+      w_open = 0;
+    if (hs_ar) begin
+      ar_open = 0;
+      axi_accept_edge = axi_wait_edges;
+      if (!reg_released && reg_rst_n) begin
+        accept_after_release = reg_edges_since_release;
+        reg_released = 1;
+      end
+    end
+    if (hs_aw)
+      axi_accept_edge = axi_wait_edges;
+    if ((hs_aw && !w_open) || (hs_w && !aw_open))
+      last_write_edge = cycle;
+    if (hs_b)
+      axi_result_resp = axi_bresp;
+    if (hs_r) begin
+      axi_result = axi_rdata;
+      axi_result_resp = axi_rresp;
+    end
+    if (checks_on && reg_rst_n && reg_edges_since_release > 3) begin
+      if (axi_bvalid === 1'b1 && !b_open)
+        fail("AXI write response with no write outstanding");
+      if (axi_rvalid === 1'b1 && !r_open)
+        fail("AXI read data with no read outstanding");
+    end
+    if (axi_busy) begin
+      axi_wait_edges++;
+      if (axi_wait_edges > 4000) begin
+        fail("AXI access not answered in 4000 reg_clk cycles");
+        axi_wait_edges = -100000;
+      end
+    end
+  endtask
+
+  task automatic axi_access(bit write, bit [11:0] addr, bit [31:0] data, output bit [31:0] result,
+                            output bit [1:0] resp);
+    axi_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.data = data;
+    axi_queue.push_back(op);
+    @(posedge core_clk);
+    while (axi_queue.size() > 0 || axi_busy || !axi_done)
+      @(posedge core_clk);
+    axi_done = 0;
+    result = axi_result;
+    resp = axi_result_resp;
+  endtask
+
+  task automatic axi_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    axi_access(0, addr, '0, data, resp);
+  endtask
+
+  task automatic axi_write(bit [11:0] addr, bit [31:0] data, output bit [1:0] resp);
+    bit [31:0] unused;
+    axi_access(1, addr, data, unused, resp);
+  endtask
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask = '1, bit [1:0] resp_expected = OKAY);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+    check(resp == resp_expected, $sformatf("read of 0x%03h answered %0d, expected %0d", addr, resp, resp_expected));
+    if (resp == OKAY && resp_expected == OKAY)
+      check((data & mask) == (expected & mask),
+            $sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", addr, data, expected, mask));
+  endtask
+
+  task automatic write_expect(bit [11:0] addr, bit [31:0] data, bit [1:0] resp_expected = OKAY);
+    bit [1:0] resp;
+    axi_write(addr, data, resp);
+    check(resp == resp_expected, $sformatf("write of 0x%03h answered %0d, expected %0d", addr, resp, resp_expected));
+  endtask
+
+  // mbist monitor
+
+  // a new run lowers mbist_done, and its end raises it again
+  task automatic step_mbist();
+    if (checks_on && core_rst_n && mbist_start_edge >= 0 && cycle > mbist_start_edge && mbist_done === 1'b0)
+      mbist_done_low = 1;
+    if (checks_on && core_rst_n && mbist_done_low && mbist_done_edge < 0 && mbist_done === 1'b1)
+      mbist_done_edge = cycle;
+  endtask
+
+  // resets
+
+  task automatic power_on(bit mode);
+    mbist_mode = mode;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_at = cycle;
+    cycles(8);
+    checks_on = 1;
+    cycles(4);
+    off_edge();
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_at = cycle;
+    if (!mode)
+      wait_links();
+  endtask
+
+  // asynchronous inputs change away from the clock edges
+  task automatic off_edge();
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic start_core_reset();
+    off_edge();
+    core_rst_n = 1'b0;
+    core_reset_at = cycle;
+    flushing = 1;
+    sb.clear();
+    for (int p = 0; p < PORTS; p++) begin
+      sendq[p].delete();
+      gen_on[p] = 0;
+      accepted[p] = 0;
+      wl_epoch[p] = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        wl_step[p][s] = 0;
+        wl_slot[p][s] = 0;
+      end
+    end
+    for (int s = 0; s < SEMAPHORES; s++) begin
+      forgotten[s] = 0;
+      handing[s] = 0;
+      cooldown_until[s] = 0;
+    end
+  endtask
+
+  task automatic end_core_reset();
+    off_edge();
+    core_rst_n = 1'b1;
+    core_release_at = cycle;
+  endtask
+
+  // the links must stay down while the slices clear 128 rows, and rise soon after
+  task automatic check_link_rise_time();
+    longint start;
+    start = core_release_at;
+    while (!was_up[0] && cycle - start < 400)
+      @(posedge core_clk);
+    check(rise_cycle[0] - start >= 128 && rise_cycle[0] - start <= 160,
+          $sformatf("links rose %0d cycles after core reset ended, expected 128 to 160", rise_cycle[0] - start));
+  endtask
+
+  // traffic phases
+
+  task automatic start_generators(int mode, int rate = 100);
+    gen_rate = rate;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = mode;
+      gen_on[p] = 1;
+    end
+  endtask
+
+  task automatic stop_generators();
+    for (int p = 0; p < PORTS; p++)
+      gen_on[p] = 0;
+  endtask
+
+  // give up a port's workload semaphores after its link fell, and use fresh ones
+  task automatic new_epoch(int p);
+    for (int s = 0; s < SEMAPHORES; s++)
+      if (sb.model.unknown[s])
+        forgotten[s] = 1;
+    wl_epoch[p]++;
+    for (int s = 0; s < SLICES; s++) begin
+      wl_step[p][s] = 0;
+      wl_slot[p][s] = 0;
+    end
+  endtask
+
+  // pay every parked waiter and complete every barrier that has arrivals parked
+  task automatic drain_parked();
+    wait_idle(40);
+    for (int s = 0; s < SEMAPHORES; s++) begin
+      int port;
+      if (sb.model.queue[s].size() == 0 || sb.loose[s])
+        continue;
+      port = sb.model.queue[s][0].port;
+      if (!peer_ctl[port])
+        port = 0;
+      if (sb.model.target[s] == 0)
+        push(port, OP_RELEASE, s, sb.model.unpaid_total(s), 0, 1);
+      else
+        for (int k = sb.model.count[s]; k < sb.model.target[s]; k++)
+          push(port, OP_ARRIVE, s);
+    end
+    wait_idle(40);
+    check(sb.parked_total() == 0, $sformatf("%0d waiters still parked after the drain", sb.parked_total()));
+  endtask
+
+  // the block must hold no waiter of a port whose link fell, so an INIT of its semaphores is acknowledged
+  task automatic settle_forgotten();
+    for (int s = 0; s < SEMAPHORES; s++) begin
+      if (sb.model.unknown[s])
+        forgotten[s] = 1;
+      if (forgotten[s]) begin
+        push(s % 6, OP_INIT, s, 0, 0);
+        forgotten[s] = 0;
+      end
+    end
+    wait_idle(40);
+  endtask
+
+  // runs
+
+  task automatic run_workload(int mode);
+    longint start;
+    power_on(0);
+    start = cycle;
+    window_start = cycle + 400;
+    window_end = cycle + 2400;
+    window_ops = 0;
+    start_generators(mode);
+    while (cycle < window_start)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      starved[p] = 0;
+      watch_starve[p] = 1;
+    end
+    while (cycle < window_end)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      watch_starve[p] = 0;
+      $display("port %0d held no request credit in %0d of %0d cycles", p, starved[p], window_end - window_start);
+    end
+    cycles(10);
+    stop_generators();
+    drain_parked();
+    if (mode == GEN_DIAGONAL)
+      $display("FIGURE ops_per_cycle %0.3f", real'(window_ops) / real'(window_end - window_start));
+    else
+      $display("FIGURE random_ops_per_cycle %0.3f", real'(window_ops) / real'(window_end - window_start));
+    $display("responses checked %0d, requests %0d", sb.received_total, window_ops);
+  endtask
+
+  task automatic run_same_semaphore();
+    int sem;
+    longint first;
+    int ops;
+    power_on(0);
+    sem = sem_id(5, 17);
+    for (int i = 0; i < 64; i++)
+      push(0, OP_WAIT, sem, 1);
+    for (int i = 0; i < 64; i++)
+      push(0, OP_RELEASE, sem, 1, 0, i == 63);
+    push(0, OP_INIT, sem, 0, 16);
+    for (int i = 0; i < 16; i++)
+      push(0, OP_ARRIVE, sem);
+    ops = sendq[0].size();
+    first = -1;
+    while (sendq[0].size() > 0) begin
+      @(posedge core_clk);
+      if (first < 0 && sendq[0].size() < ops)
+        first = last_sent[0];
+    end
+    @(posedge core_clk);
+    wait_idle(40);
+    check(sb.by_code[sem][RSP_WAKE] == 79 && sb.by_code[sem][RSP_GRANT] == 1 && sb.by_code[sem][RSP_ACK] == 2,
+          $sformatf("same semaphore: %0d WAKE, %0d GRANT, %0d ACK, expected 79, 1 and 2",
+                    sb.by_code[sem][RSP_WAKE], sb.by_code[sem][RSP_GRANT], sb.by_code[sem][RSP_ACK]));
+    cycles(300);
+    query(1, sem, 0);
+    $display("FIGURE same_semaphore_ops_per_cycle %0.3f", real'(ops) / real'(last_sent[0] - first + 1));
+  endtask
+
+  task automatic run_latency();
+    int pairs [6][3] = '{'{0, 1, 3}, '{5, 2, 12}, '{6, 7, 21}, '{7, 0, 30}, '{3, 6, 47}, '{1, 1, 36}};
+    int worst;
+    longint released;
+    int latency;
+    power_on(0);
+    worst = 0;
+    foreach (pairs[i]) begin
+      int waiter = pairs[i][0];
+      int releaser = pairs[i][1];
+      int sem = pairs[i][2];
+      push(waiter, OP_WAIT, sem, 1);
+      wait_idle(40);
+      push(releaser, OP_RELEASE, sem, 1);
+      while (sendq[releaser].size() > 0)
+        @(posedge core_clk);
+      released = last_sent[releaser];
+      wait_idle(30);
+      latency = int'(sb.last_wake_cycle[waiter] - released);
+      check(sb.last_wake_sem[waiter] == sem && latency > 0, $sformatf("no WAKE for semaphore %0d", sem));
+      $display("release on port %0d to wakeup on port %0d: %0d cycles", releaser, waiter, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE wakeup_latency_cycles %0d", worst);
+  endtask
+
+  task automatic check_traffic_after_mbist();
+    start_generators(GEN_DIAGONAL);
+    cycles(300);
+    stop_generators();
+    drain_parked();
+    check(sb.received_total > 1000, $sformatf("only %0d responses after MBIST", sb.received_total));
+  endtask
+
+  task automatic run_mbist_once(bit by_register, bit expect_pass, bit [23:0] expected_fail, bit first = 1);
+    bit [31:0] data;
+    bit [1:0] resp;
+    mbist_start_edge = -1;
+    mbist_done_edge = -1;
+    mbist_done_low = 0;
+    if (first) begin
+      check(mbist_done === 1'b0, "mbist_done high before MBIST started");
+      read_expect(REG_STATUS, 32'h0, 32'h0000_0006);
+    end
+    if (by_register) begin
+      write_expect(REG_MBIST_CTRL, 32'h1);
+      mbist_start_edge = last_write_edge;
+    end else begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      mbist_start = 1'b1;
+      mbist_start_edge = cycle + 1;
+      cycles(6);
+      mbist_start = 1'b0;
+    end
+    cycles(200);
+    read_expect(REG_STATUS, 32'h2, 32'h0000_0006);
+    if (mbist_second_start) begin
+      cycles(1500);
+      pulse_start();
+      write_expect(REG_MBIST_CTRL, 32'h1);
+    end
+    while (mbist_done_edge < 0 && cycle - mbist_start_edge < 25000)
+      @(posedge core_clk);
+    check(mbist_done_edge >= 0, "MBIST did not finish");
+    cycles(2);
+    check(mbist_pass === expect_pass, $sformatf("mbist_pass is %b, expected %b", mbist_pass, expect_pass));
+    for (int p = 0; p < PORTS; p++)
+      check(link_up[p] === 1'b0, "link_up high during or after MBIST");
+    cycles(20);
+    read_expect(REG_STATUS, {27'd0, 1'b1, expect_pass, 1'b1, 1'b0, 1'b0}, 32'h0000_001E);
+    read_expect(REG_MBIST_FAIL, {8'd0, expected_fail});
+    axi_read(REG_MBIST_CYCLES, data, resp);
+    check(resp == OKAY && data == MBIST_RUN_CYCLES, $sformatf("MBIST_CYCLES reads %0d, expected %0d", data, MBIST_RUN_CYCLES));
+    check(mbist_done_edge - mbist_start_edge >= MBIST_RUN_CYCLES && mbist_done_edge - mbist_start_edge <= MBIST_RUN_CYCLES + 6,
+          $sformatf("MBIST took %0d cycles at the ports, expected %0d and the start latency", mbist_done_edge - mbist_start_edge,
+                    MBIST_RUN_CYCLES));
+    $display("MBIST: %0d cycles at the ports, MBIST_CYCLES %0d, pass %b", mbist_done_edge - mbist_start_edge, data, mbist_pass);
+  endtask
+
+  task automatic leave_mbist();
+    off_edge();
+    mbist_mode = 1'b0;
+    cycles(100);
+    for (int p = 0; p < PORTS; p++)
+      check(link_up[p] === 1'b0, $sformatf("port %0d opened after MBIST without a core reset", p));
+    read_expect(REG_STATUS, 32'h10, 32'h0000_0010);
+    start_core_reset();
+    cycles(10);
+    end_core_reset();
+    wait_links();
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    read_expect(REG_MBIST_FAIL, 32'h0);
+    check_traffic_after_mbist();
+  endtask
+
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    bit [1:0] resp;
+    for (int i = 0; i < 100; i++) begin
+      axi_read(REG_STATUS, data, resp);
+      if (resp == OKAY && data[0])
+        return;
+      cycles(10);
+    end
+    fail("STATUS never showed the core ready");
+  endtask
+
+  task automatic pulse_start();
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    mbist_start = 1'b1;
+    cycles(6);
+    mbist_start = 1'b0;
+  endtask
+
+  task automatic run_mbist();
+    power_on(1);
+    cycles(200);
+    for (int p = 0; p < PORTS; p++)
+      check(link_up[p] === 1'b0, "link_up high with mbist_mode high");
+
+    begin_case("a run stopped by mbist_mode falling");
+    pulse_start();
+    cycles(1000);
+    off_edge();
+    mbist_mode = 1'b0;
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge core_clk);
+      if (mbist_done === 1'b1) begin
+        fail("mbist_done rose after mbist_mode fell during the run");
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      check(link_up[p] === 1'b0, "link_up high after a cut MBIST run without a core reset");
+    off_edge();
+    mbist_mode = 1'b1;
+    cycles(20);
+
+    begin_case("a run with a second start during it");
+    mbist_second_start = 1;
+    run_mbist_once(0, 1, '0);
+    mbist_second_start = 0;
+    $display("FIGURE mbist_cycles %0d", mbist_done_edge - mbist_start_edge);
+    leave_mbist();
+  endtask
+
+  task automatic plant(int slice, int macro, int bit_index, bit value);
+    bsu_fault_pkg::stuck_macro = 3 * slice + macro;
+    bsu_fault_pkg::stuck_bit = bit_index;
+    bsu_fault_pkg::stuck_value = value;
+    $display("stuck-at-%0d on bit %0d of macro %0d of slice %0d", value, bit_index, macro, slice);
+  endtask
+
+  // each run must report its own failing macro alone, with no trace of an earlier run
+  task automatic run_mbist_fault();
+    plant(5, 2, 41, 1'b1);
+    power_on(1);
+    wait_core_ready();
+    run_mbist_once(1, 0, 24'(1) << (3 * 5 + 2));
+    plant(0, 1, 63, 1'b0);
+    run_mbist_once(0, 0, 24'(1) << 1, 0);
+    start_core_reset();
+    cycles(10);
+    end_core_reset();
+    wait_core_ready();
+    read_expect(REG_MBIST_FAIL, 32'h0);
+    read_expect(REG_STATUS, 32'h0, 32'h0000_000E);
+    plant(7, 0, 5, 1'b1);
+    run_mbist_once(0, 0, 24'(1) << (3 * 7));
+    bsu_fault_pkg::stuck_macro = -1;
+    leave_mbist();
+  endtask
+
+  // design review cases
+
+  task automatic case_r1();
+    int sem;
+    begin_case("R1 partial payments back to back");
+    sem = sem_id(1, 9);
+    push(0, OP_WAIT, sem, 2);
+    wait_idle(20);
+    push(0, OP_RELEASE, sem, 1);
+    push(0, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("R1: %0d wakeups, expected 1", sb.by_code[sem][RSP_WAKE]));
+    query(0, sem, 0);
+
+    sb.clear_tallies();
+    push(3, OP_WAIT, sem, 3);
+    wait_idle(20);
+    for (int i = 0; i < 3; i++)
+      push(2, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("R1: %0d wakeups, expected 1", sb.by_code[sem][RSP_WAKE]));
+    query(2, sem, 0);
+  endtask
+
+  task automatic case_r2();
+    int wakes;
+    int sems [7];
+    begin_case("R2 six releases in one cycle, each waking two waiters");
+    for (int i = 0; i < 6; i++) begin
+      sems[i] = sem_id(0, i);
+      push(i, OP_WAIT, sems[i], 1);
+      push((i + 3) % 8, OP_WAIT, sems[i], 1);
+    end
+    wait_idle(30);
+    for (int i = 0; i < 6; i++)
+      push(i, OP_RELEASE, sems[i], 2);
+    wait_idle(30);
+    wakes = 0;
+    for (int i = 0; i < 6; i++)
+      wakes += sb.by_code[sems[i]][RSP_WAKE];
+    check(wakes == 12, $sformatf("R2: %0d wakeups, expected 12", wakes));
+    for (int i = 0; i < 6; i++)
+      query(7, sems[i], 0);
+
+    begin_case("R2 seven releases in consecutive cycles on one port");
+    for (int i = 0; i < 7; i++) begin
+      sems[i] = sem_id(0, 10 + i);
+      push(i, OP_WAIT, sems[i], 1);
+      push(7 - i, OP_WAIT, sems[i], 1);
+    end
+    wait_idle(30);
+    for (int i = 0; i < 7; i++)
+      push(PORT_D2D0, OP_RELEASE, sems[i], 2);
+    wait_idle(30);
+    wakes = 0;
+    for (int i = 0; i < 7; i++)
+      wakes += sb.by_code[sems[i]][RSP_WAKE];
+    check(wakes == 14, $sformatf("R2: %0d wakeups, expected 14", wakes));
+    for (int i = 0; i < 7; i++)
+      query(1, sems[i], 0);
+
+    begin_case("R2 two target-3 barriers completed a cycle apart");
+    sems[0] = sem_id(0, 30);
+    sems[1] = sem_id(0, 31);
+    push(0, OP_INIT, sems[0], 0, 3);
+    push(0, OP_INIT, sems[1], 0, 3);
+    wait_idle(20);
+    push(1, OP_ARRIVE, sems[0]);
+    push(2, OP_ARRIVE, sems[1]);
+    push(3, OP_ARRIVE, sems[0]);
+    push(4, OP_ARRIVE, sems[1]);
+    wait_idle(20);
+    push(5, OP_ARRIVE, sems[0]);
+    push(5, OP_ARRIVE, sems[1]);
+    wait_idle(30);
+    for (int i = 0; i < 2; i++)
+      check(sb.by_code[sems[i]][RSP_WAKE] == 2 && sb.by_code[sems[i]][RSP_GRANT] == 1,
+            $sformatf("R2: barrier %0d gave %0d WAKE and %0d GRANT", sems[i], sb.by_code[sems[i]][RSP_WAKE],
+                      sb.by_code[sems[i]][RSP_GRANT]));
+    cycles(200);
+    push(0, OP_INIT, sems[0], 0, 0);
+    push(0, OP_INIT, sems[1], 0, 0);
+    wait_idle(20);
+
+    begin_case("R2 two target-30 barriers completed a cycle apart above 60 parked WAITs");
+    sems[2] = sem_id(0, 32);
+    for (int i = 0; i < 60; i++)
+      push(i % 8, OP_WAIT, sems[2], 1);
+    wait_idle(20);
+    push(0, OP_INIT, sems[0], 0, 30);
+    push(0, OP_INIT, sems[1], 0, 30);
+    wait_idle(20);
+    for (int i = 0; i < 29; i++) begin
+      push(i % 8, OP_ARRIVE, sems[0]);
+      push((i + 4) % 8, OP_ARRIVE, sems[1]);
+    end
+    wait_idle(20);
+    push(5, OP_ARRIVE, sems[0]);
+    push(5, OP_ARRIVE, sems[1]);
+    wait_idle(30);
+    for (int i = 0; i < 2; i++)
+      check(sb.by_code[sems[i]][RSP_WAKE] == 29 && sb.by_code[sems[i]][RSP_GRANT] == 1,
+            $sformatf("R2: barrier %0d gave %0d WAKE and %0d GRANT", sems[i], sb.by_code[sems[i]][RSP_WAKE],
+                      sb.by_code[sems[i]][RSP_GRANT]));
+    push(6, OP_RELEASE, sems[2], 60, 0, 1);
+    wait_idle(30);
+    check(sb.by_code[sems[2]][RSP_WAKE] == 60, "R2: the 60 WAITs were not all woken");
+    cycles(200);
+    push(0, OP_INIT, sems[0], 0, 0);
+    push(0, OP_INIT, sems[1], 0, 0);
+    wait_idle(20);
+    pool_holds(0, 128);
+  endtask
+
+  // exactly `room` WAITs park in a slice, and the next one gets POOL_FULL
+  task automatic pool_holds(int slice, int room);
+    int sem;
+    begin_case($sformatf("slice %0d holds %0d parked WAITs", slice, room));
+    sem = sem_id(slice, 200);
+    for (int i = 0; i < room; i++)
+      push(i % 8, OP_WAIT, sem, 1);
+    wait_idle(30);
+    push(1, OP_WAIT, sem_id(slice, 201), 1);
+    wait_idle(20);
+    check(sb.by_code[sem_id(slice, 201)][RSP_ERROR] == 1, "the WAIT beyond the pool did not get ERROR");
+    check(sb.parked_total() == room, $sformatf("%0d parked, expected %0d", sb.parked_total(), room));
+    push(2, OP_RELEASE, sem, room, 0, 1);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == room, $sformatf("%0d wakeups, expected %0d", sb.by_code[sem][RSP_WAKE], room));
+    query(3, sem, 0);
+  endtask
+
+  task automatic case_r3();
+    int sem;
+    int barrier;
+    begin_case("R3 64 parking WAITs on one semaphore from eight ports");
+    sem = sem_id(2, 40);
+    for (int i = 0; i < 64; i++)
+      push(i % 8, OP_WAIT, sem, 1);
+    wait_idle(30);
+    query(0, sem, -64);
+    push(3, OP_RELEASE, sem, 64, 0, 1);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == 64, $sformatf("R3: %0d wakeups, expected 64", sb.by_code[sem][RSP_WAKE]));
+    query(0, sem, 0);
+
+    begin_case("R3 16-party barrier");
+    barrier = sem_id(2, 41);
+    push(1, OP_INIT, barrier, 0, 16);
+    wait_idle(20);
+    for (int i = 0; i < 15; i++)
+      push(i % 8, OP_ARRIVE, barrier);
+    wait_idle(30);
+    query(4, barrier, 15);
+    push(6, OP_ARRIVE, barrier);
+    wait_idle(30);
+    check(sb.by_code[barrier][RSP_WAKE] == 15 && sb.by_code[barrier][RSP_GRANT] == 1,
+          $sformatf("R3: barrier gave %0d WAKE and %0d GRANT", sb.by_code[barrier][RSP_WAKE], sb.by_code[barrier][RSP_GRANT]));
+    query(4, barrier, 0);
+    cycles(100);
+    push(1, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+  endtask
+
+  task automatic case_r4();
+    int barrier;
+    begin_case("R4 three ARRIVEs back to back on a target-3 barrier");
+    barrier = sem_id(3, 50);
+    push(4, OP_INIT, barrier, 0, 3);
+    wait_idle(20);
+    for (int i = 0; i < 3; i++)
+      push(4, OP_ARRIVE, barrier);
+    wait_idle(30);
+    check(sb.by_code[barrier][RSP_WAKE] == 2 && sb.by_code[barrier][RSP_GRANT] == 1,
+          $sformatf("R4: %0d WAKE and %0d GRANT, expected 2 and 1", sb.by_code[barrier][RSP_WAKE], sb.by_code[barrier][RSP_GRANT]));
+    query(4, barrier, 0);
+    cycles(100);
+
+    begin_case("R4 INIT, WAIT and RELEASE on a barrier with arrivals parked");
+    push(1, OP_ARRIVE, barrier);
+    push(2, OP_ARRIVE, barrier);
+    wait_idle(20);
+    push(3, OP_INIT, barrier, 0, 3);
+    push(3, OP_WAIT, barrier, 1);
+    push(3, OP_RELEASE, barrier, 1, 0, 1);
+    push(3, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+    check(sb.by_code[barrier][RSP_ERROR] == 4, $sformatf("R4: %0d errors, expected 4", sb.by_code[barrier][RSP_ERROR]));
+    query(3, barrier, 2);
+    push(5, OP_ARRIVE, barrier);
+    wait_idle(30);
+    check(sb.by_code[barrier][RSP_WAKE] == 2, "R4: parked arrivals not woken");
+    cycles(100);
+    push(4, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+  endtask
+
+  task automatic case_r5();
+    int first;
+    int second;
+    begin_case("R5 two target-100 barriers in one slice");
+    first = sem_id(0, 0);
+    second = sem_id(0, 1);
+    push(0, OP_INIT, first, 0, 100);
+    wait_idle(20);
+    push(1, OP_INIT, second, 0, 100);
+    wait_idle(20);
+    check(sb.by_code[second][RSP_ERROR] == 1, "R5: the second INIT was not refused");
+    for (int i = 0; i < 99; i++)
+      push(i % 8, OP_ARRIVE, first);
+    wait_idle(30);
+    push(2, OP_ARRIVE, first);
+    wait_idle(30);
+    check(sb.by_code[first][RSP_WAKE] == 99 && sb.by_code[first][RSP_GRANT] == 1,
+          $sformatf("R5: %0d WAKE and %0d GRANT, expected 99 and 1", sb.by_code[first][RSP_WAKE], sb.by_code[first][RSP_GRANT]));
+    query(0, first, 0);
+    cycles(200);
+    push(0, OP_INIT, first, 0, 0);
+    wait_idle(20);
+  endtask
+
+  task automatic case_r6();
+    int p;
+    p = PORT_D2D0;
+    begin_case("R6 d2d0 neighbour held in reset for 20 cycles in mid-traffic");
+    start_generators(GEN_DIAGONAL);
+    cycles(300);
+    peer_ctl[p] = 0;
+    cycles(20);
+    new_epoch(p);
+    peer_ctl[p] = 1;
+    watch_starve[p] = 1;
+    starved[p] = 0;
+    while (!was_up[p])
+      @(posedge core_clk);
+    cycles(200);
+    watch_starve[p] = 0;
+    check(starved[p] == 0, $sformatf("R6: d2d0 lacked a credit in %0d of 200 cycles after the link rose", starved[p]));
+    check(cycle - last_sent[p] < 3, "R6: d2d0 stopped sending");
+    stop_generators();
+    drain_parked();
+    settle_forgotten();
+  endtask
+
+  // d2d0 sends RELEASE(a) then RELEASE(b) while slice a is held by a payment walk, and port 1 asks
+  // for b then a. Seeing b's release but not a's would mean that d2d0's requests overtook.
+  task automatic case_r8();
+    int a;
+    int b;
+    int hold;
+    int seen_b;
+    int seen_a;
+    int trial;
+    int parkers [6] = '{0, 2, 3, 4, 5, 7};
+    begin_case("R8 issue order of a neighbouring die across slices");
+    trial = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        a = sem_id(pair, 60 + trial);
+        b = sem_id(pair + 4, 60 + trial);
+        hold = sem_id(pair, 150);
+        trial++;
+        foreach (parkers[i]) begin
+          push(parkers[i], OP_WAIT, hold, 1);
+          push(parkers[i], OP_WAIT, hold, 1);
+        end
+        wait_idle(10);
+        sb.loose[a] = 1;
+        sb.loose[b] = 1;
+        sb.loose_seen.delete();
+        push(parkers[trial % 6], OP_RELEASE, hold, 12);
+        cycles(2 + trial % 3);
+        if (offset < 0) begin
+          push(1, OP_QUERY, b);
+          push(1, OP_QUERY, a);
+          cycles(-offset);
+          push(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
+          push(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
+        end else begin
+          push(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
+          push(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
+          cycles(offset);
+          push(1, OP_QUERY, b);
+          push(1, OP_QUERY, a);
+        end
+        wait_loose(4);
+        wait_idle(10);
+        seen_a = -1;
+        seen_b = -1;
+        foreach (sb.loose_seen[i]) begin
+          bit [31:0] word;
+          request_t request;
+          word = sb.loose_seen[i].word;
+          request = decode(sb.loose_seen[i].request);
+          if (request.op == OP_QUERY && word[31:29] == RSP_COUNT) begin
+            if (int'(request.sem) == a)
+              seen_a = int'(word[15:0]);
+            else
+              seen_b = int'(word[15:0]);
+          end else if (!(request.op == OP_RELEASE && word[31:29] == RSP_ACK))
+            fail($sformatf("R8: %s answered %s", request_text(request), response_text(word)));
+        end
+        check(sb.loose_seen.size() == 4, $sformatf("R8: %0d responses, expected 4", sb.loose_seen.size()));
+        check(seen_a >= 0 && seen_a <= 1 && seen_b >= 0 && seen_b <= 1, "R8: counts out of range");
+        check(!(seen_b == 1 && seen_a == 0),
+              $sformatf("R8: d2d0's release of %0d was seen before its earlier release of %0d", b, a));
+        unloose(a);
+        unloose(b);
+      end
+    end
+  endtask
+
+  task automatic wait_loose(int count);
+    longint start;
+    start = cycle;
+    while (sb.loose_seen.size() < count && cycle - start < 2000)
+      @(posedge core_clk);
+  endtask
+
+  task automatic unloose(int sem);
+    sb.loose[sem] = 0;
+    sb.model.forget(sem);
+    push(0, OP_INIT, sem, 0, 0);
+    wait_idle(10);
+  endtask
+
+  task automatic case_surplus();
+    int sem;
+    begin_case("surplus left by a release walked behind later requests");
+    sem = sem_id(4, 70);
+    push(0, OP_WAIT, sem, 1);
+    wait_idle(20);
+    push(1, OP_WAIT, sem, 1);
+    wait_idle(20);
+    query(2, sem, -2);
+    sb.clear_tallies();
+    push(2, OP_RELEASE, sem, 2);
+    push(2, OP_RELEASE, sem, 1);
+    push(2, OP_WAIT, sem, 1);
+    push(2, OP_WAIT, sem, 1);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] + sb.by_code[sem][RSP_GRANT] == 3,
+          $sformatf("surplus: %0d grants and wakeups, expected 3", sb.by_code[sem][RSP_WAKE] + sb.by_code[sem][RSP_GRANT]));
+    check(sb.parked_total() == 1, "surplus: the last WAIT is not parked");
+    query(2, sem, -1);
+    push(5, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    query(2, sem, 0);
+  endtask
+
+  task automatic case_reservation();
+    int barrier;
+    int sem;
+    int retries;
+    begin_case("barrier reservation with the rest of the pool held");
+    barrier = sem_id(3, 80);
+    sem = sem_id(3, 81);
+    push(0, OP_INIT, barrier, 0, 2);
+    wait_idle(20);
+    for (int i = 0; i < 127; i++)
+      push(i % 8, OP_WAIT, sem, 1);
+    wait_idle(30);
+    push(1, OP_WAIT, sem, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_ERROR] == 1, "reservation: the 128th WAIT did not get POOL_FULL");
+    retries = sb.retries;
+    push(2, OP_ARRIVE, barrier);
+    push(2, OP_ARRIVE, barrier);
+    push(2, OP_ARRIVE, barrier);
+    wait_idle(30);
+    check(sb.by_code[barrier][RSP_WAKE] == 1 && sb.by_code[barrier][RSP_GRANT] == 1,
+          "reservation: the first round did not complete");
+    if (sb.retries > retries) begin
+      $display("the third ARRIVE got RETRY");
+      push(2, OP_ARRIVE, barrier);
+    end else
+      $display("the third ARRIVE parked");
+    wait_idle(20);
+    query(2, barrier, 1);
+    push(3, OP_ARRIVE, barrier);
+    wait_idle(30);
+    check(sb.by_code[barrier][RSP_WAKE] == 2 && sb.by_code[barrier][RSP_GRANT] == 2,
+          "reservation: the second round did not complete");
+    push(4, OP_RELEASE, sem, 127);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == 127, "reservation: not every WAIT woken");
+    cycles(100);
+    push(0, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+  endtask
+
+  task automatic case_purge();
+    int sem;
+    int barrier;
+    int p;
+    int wakes;
+    p = PORT_D2D1;
+    begin_case("purge of a neighbour's waiters");
+    sem = sem_id(6, 90);
+    barrier = sem_id(6, 91);
+    push(0, OP_INIT, barrier, 0, 3);
+    push(p, OP_WAIT, sem, 1);
+    push(p, OP_ARRIVE, barrier);
+    wait_idle(20);
+    // the answer to a later request from the same port shows that both have parked
+    query(p, sem, -1);
+    push(3, OP_WAIT, sem, 1);
+    push(3, OP_ARRIVE, barrier);
+    wait_idle(20);
+    query(4, sem, -2);
+    query(4, barrier, 2);
+    wakes = sb.wakes_seen[p];
+    peer_ctl[p] = 0;
+    cycles(20);
+    peer_ctl[p] = 1;
+    while (!was_up[p])
+      @(posedge core_clk);
+    cycles(5);
+    query(4, sem, -1);
+    query(4, barrier, 1);
+    sb.clear_tallies();
+    push(4, OP_RELEASE, sem, 1, 0, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_WAKE] == 1 && sb.last_wake_sem[3] == sem, "purge: the local waiter was not woken");
+    push(4, OP_ARRIVE, barrier);
+    wait_idle(20);
+    push(5, OP_ARRIVE, barrier);
+    wait_idle(20);
+    check(sb.by_code[barrier][RSP_WAKE] == 2 && sb.by_code[barrier][RSP_GRANT] == 1,
+          "purge: the barrier did not complete with the remaining arrivals");
+    check(sb.wakes_seen[p] == wakes, "purge: the neighbour got a wakeup after its reset");
+    query(4, sem, 0);
+    cycles(100);
+    push(0, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+  endtask
+
+  // d2d1's waiter sits between two local ones, and d2d0's link falls while d2d1's purge runs
+  task automatic case_purge_overlap();
+    int middle;
+    int other;
+    int wakes [2];
+    begin_case("purge of an entry inside a queue, with a second purge starting during the first");
+    middle = sem_id(6, 92);
+    other = sem_id(2, 93);
+    push(3, OP_WAIT, middle, 1);
+    wait_idle(10);
+    push(PORT_D2D1, OP_WAIT, middle, 2);
+    wait_idle(10);
+    push(3, OP_WAIT, middle, 1);
+    push(PORT_D2D0, OP_WAIT, other, 4);
+    wait_idle(10);
+    query(PORT_D2D1, middle, -4);
+    query(PORT_D2D0, other, -4);
+    wakes[0] = sb.wakes_seen[PORT_D2D0];
+    wakes[1] = sb.wakes_seen[PORT_D2D1];
+    peer_ctl[PORT_D2D1] = 0;
+    cycles(3);
+    peer_ctl[PORT_D2D0] = 0;
+    cycles(20);
+    peer_ctl[PORT_D2D1] = 1;
+    peer_ctl[PORT_D2D0] = 1;
+    while (!was_up[PORT_D2D0] || !was_up[PORT_D2D1])
+      @(posedge core_clk);
+    cycles(5);
+    query(4, middle, -2);
+    query(4, other, 0);
+    push(5, OP_RELEASE, middle, 2, 0, 1);
+    wait_idle(20);
+    check(sb.by_code[middle][RSP_WAKE] == 2, "purge: the two local waiters around the removed entry were not woken");
+    check(sb.wakes_seen[PORT_D2D0] == wakes[0] && sb.wakes_seen[PORT_D2D1] == wakes[1],
+          "purge: a neighbour got a wakeup after its reset");
+    query(4, middle, 0);
+  endtask
+
+  // eight saturated ports on one slice share it evenly
+  task automatic case_round_robin();
+    longint earlier [PORTS];
+    longint start;
+    int least;
+    int most;
+    begin_case("R7 round-robin among eight ports on one slice (throughput is measured by workload and random_targets)");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 40; i++)
+          push(p, OP_QUERY, sem_id(slice, 160 + (i % 16)));
+      cycles(60);
+      for (int p = 0; p < PORTS; p++)
+        earlier[p] = accepted[p];
+      start = cycle;
+      cycles(160);
+      least = 1000;
+      most = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int served;
+        served = int'(accepted[p] - earlier[p]);
+        if (served < least)
+          least = served;
+        if (served > most)
+          most = served;
+      end
+      check(most - least <= 2 && least >= 18,
+            $sformatf("slice %0d: ports got between %0d and %0d requests in 160 cycles", slice, least, most));
+      wait_idle(10);
+    end
+  endtask
+
+  task automatic case_purge_slices();
+    int p;
+    int wakes;
+    p = PORT_D2D1;
+    begin_case("purge of head, middle and tail entries and of the first and last words in every slice");
+    for (int slice = 0; slice < SLICES; slice++)
+      push(3, OP_INIT, sem_id(slice, 254), 0, 4);
+    wait_idle(10);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push(p, OP_WAIT, sem_id(slice, 255), 1);
+      push(p, OP_ARRIVE, sem_id(slice, 254));
+      push(4, OP_WAIT, sem_id(slice, 0), 1);
+      push(5, OP_WAIT, sem_id(slice, 128), 1);
+    end
+    wait_idle(10);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push(3, OP_WAIT, sem_id(slice, 255), 1);
+      push(3, OP_ARRIVE, sem_id(slice, 254));
+      push(p, OP_WAIT, sem_id(slice, 0), 2);
+      push(p, OP_WAIT, sem_id(slice, 128), 3);
+    end
+    wait_idle(10);
+    for (int slice = 0; slice < SLICES; slice++)
+      push(4, OP_WAIT, sem_id(slice, 0), 1);
+    query(p, sem_id(0, 0), -4);
+    wakes = sb.wakes_seen[p];
+    peer_ctl[p] = 0;
+    cycles(20);
+    peer_ctl[p] = 1;
+    while (!was_up[p])
+      @(posedge core_clk);
+    cycles(5);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      query(6, sem_id(slice, 255), -1);
+      query(6, sem_id(slice, 254), 1);
+      query(6, sem_id(slice, 0), -2);
+      query(6, sem_id(slice, 128), -1);
+      push(0, OP_RELEASE, sem_id(slice, 255), 1);
+      push(0, OP_RELEASE, sem_id(slice, 0), 2);
+      push(0, OP_RELEASE, sem_id(slice, 128), 1);
+      for (int i = 0; i < 3; i++)
+        push(0, OP_ARRIVE, sem_id(slice, 254));
+    end
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.by_code[sem_id(slice, 255)][RSP_WAKE] == 1 && sb.by_code[sem_id(slice, 0)][RSP_WAKE] == 2 &&
+            sb.by_code[sem_id(slice, 128)][RSP_WAKE] == 1 && sb.by_code[sem_id(slice, 254)][RSP_WAKE] == 3,
+            $sformatf("purge: slice %0d did not wake the local waiters", slice));
+      query(6, sem_id(slice, 0), 0);
+    end
+    check(sb.wakes_seen[p] == wakes, "purge: the neighbour got a wakeup after its reset");
+    cycles(100);
+    for (int slice = 0; slice < SLICES; slice++)
+      push(3, OP_INIT, sem_id(slice, 254), 0, 0);
+    wait_idle(20);
+  endtask
+
+  task automatic run_review();
+    power_on(0);
+    case_r1();
+    case_r5();
+    case_r2();
+    case_r3();
+    case_r4();
+    case_surplus();
+    case_reservation();
+    case_purge();
+    case_purge_overlap();
+    case_purge_slices();
+    case_r8();
+    case_r6();
+    case_round_robin();
+  endtask
+
+  // resets and links
+
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [1:0] resp;
+    power_on(0);
+    check_link_rise_time();
+
+    begin_case("core reset alone in mid-traffic");
+    start_generators(GEN_DIAGONAL);
+    cycles(300);
+    read_expect(REG_OPS, 32'h0, 32'h0);
+    start_core_reset();
+    cycles(12);
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_STATUS, 32'h0, 32'h0000_FF01);
+    read_expect(REG_ERR_INFO, 32'h0, 32'h0, SLVERR);
+    read_expect(REG_OPS, 32'h0, 32'h0, SLVERR);
+    read_expect(REG_MBIST_FAIL, 32'h0, 32'h0, SLVERR);
+    write_expect(REG_ERR_CLEAR, 32'h1, SLVERR);
+    cycles(8);
+    end_core_reset();
+    cycles(8);
+    read_expect(REG_ERR_COUNT, 32'h0, 32'h0, SLVERR);
+    read_expect(REG_STATUS, 32'h0, 32'h0000_0001);
+    for (int p = 0; p < PORTS; p++)
+      push(p, OP_QUERY, sem_id(p, 5));
+    check_link_rise_time();
+    wait_idle(20);
+    for (int p = 0; p < PORTS; p++)
+      check(last_sent[p] - rise_cycle[p] <= 3,
+            $sformatf("port %0d: first request after core reset sent %0d cycles after the link rose", p, last_sent[p] - rise_cycle[p]));
+    for (int p = 0; p < PORTS; p++)
+      read_expect(REG_OPS + 12'(4 * p), 32'h1);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    start_generators(GEN_DIAGONAL);
+    cycles(300);
+    stop_generators();
+    drain_parked();
+
+    begin_case("register reset alone in mid-traffic");
+    start_generators(GEN_DIAGONAL);
+    cycles(100);
+    off_edge();
+    reg_rst_n = 1'b0;
+    cycles(10);
+    axi_queue.push_back('{0, REG_ID, 32'h0});
+    cycles(40);
+    check(ar_open && !axi_done, "AXI read accepted during register reset");
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    reg_rst_n = 1'b1;
+    while (!axi_done)
+      @(posedge core_clk);
+    axi_done = 0;
+    check(axi_result_resp == OKAY && axi_result == ID_VALUE,
+          $sformatf("read waiting through register reset gave 0x%08h, %0d", axi_result, axi_result_resp));
+    $display("waiting read accepted at the %0d-th reg_clk edge after the register reset ended", accept_after_release);
+    check(accept_after_release <= 4,
+          "read waiting through register reset accepted later than the first reg_clk cycle after the synchroniser");
+    cycles(100);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    off_edge();
+    reg_rst_n = 1'b0;
+    cycles(20);
+    wait_axi_edge();
+    #(period_ns / 4.0);
+    reg_rst_n = 1'b1;
+    cycles(6);
+    read_expect(REG_ID, ID_VALUE);
+    $display("read issued three reg_clk cycles after a register reset accepted after %0d reg_clk edges", axi_accept_edge);
+    check(axi_accept_edge <= 2, "read issued after a register reset accepted late");
+    stop_generators();
+    drain_parked();
+    read_expect(REG_ERR_COUNT, 32'h0);
+  endtask
+
+  task automatic wait_axi_edge();
+    @(posedge core_clk);
+    while (reg_clk_en)
+      @(posedge core_clk);
+  endtask
+
+  task automatic run_link();
+    bit [31:0] data;
+    bit [1:0] resp;
+    longint sent_before;
+    int open_ports [5] = '{0, 1, 4, 6, 7};
+    allowance[0] = 1;
+    allowance[1] = 31;
+    allowance[4] = 3;
+    power_on(0);
+
+    begin_case("peer_up falls on noc3 and d2d1 in mid-traffic");
+    start_generators(GEN_DIAGONAL);
+    cycles(200);
+    peer_ctl[3] = 0;
+    junk_credit[3] = 1;
+    cycles(60);
+    axi_read(REG_STATUS, data, resp);
+    check(resp == OKAY && data[11] == 1'b0 && data[8] == 1'b1, $sformatf("STATUS 0x%08h with noc3 down", data));
+    new_epoch(3);
+    junk_credit[3] = 0;
+    peer_ctl[3] = 1;
+    cycles(150);
+    peer_ctl[PORT_D2D1] = 0;
+    cycles(15);
+    new_epoch(PORT_D2D1);
+    peer_ctl[PORT_D2D1] = 1;
+    cycles(150);
+
+    begin_case("neighbour withholds response credits");
+    withhold[2] = 1;
+    cycles(300);
+    withhold[2] = 0;
+    return_delay[PORT_D2D0] = 9;
+    cycles(300);
+    return_delay[PORT_D2D0] = 1;
+
+    begin_case("wakeups held back by a neighbour without response credits");
+    stop_generators();
+    drain_parked();
+    settle_forgotten();
+    for (int i = 0; i < 48; i++)
+      push(2, OP_WAIT, sem_id(3, 120), 1);
+    for (int i = 0; i < 24; i++)
+      push(5, OP_WAIT, sem_id(3, 119), 1);
+    wait_idle(20);
+    withhold[2] = 1;
+    push(4, OP_RELEASE, sem_id(3, 120), 48, 0, 1);
+    for (int i = 0; i < 24; i++)
+      push(open_ports[i % 5], OP_RELEASE, sem_id(3, 119), 1, 0, i % 2);
+    for (int i = 0; i < 8; i++)
+      push(i == 2 ? 4 : i, OP_QUERY, sem_id(3, 121 + i));
+    cycles(300);
+    check(sb.by_code[sem_id(3, 120)][RSP_WAKE] <= allowance[2], "more wakeups than response credits");
+    withhold[2] = 0;
+    wait_idle(20);
+    check(sb.by_code[sem_id(3, 119)][RSP_WAKE] == 24, "the wakeups for noc5 did not all arrive");
+    check(sb.by_code[sem_id(3, 120)][RSP_WAKE] == 48, $sformatf("%0d of 48 wakeups arrived",
+                                                                sb.by_code[sem_id(3, 120)][RSP_WAKE]));
+    start_generators(GEN_DIAGONAL);
+    cycles(100);
+
+    begin_case("credits at link rise");
+    peer_ctl[5] = 0;
+    cycles(10);
+    new_epoch(5);
+    withhold[5] = 1;
+    peer_ctl[5] = 1;
+    while (!was_up[5])
+      @(posedge core_clk);
+    sent_before = accepted[5];
+    cycles(52);
+    check(accepted[5] - sent_before >= 8, "credits at link rise: noc5 could not use its request credits");
+    withhold[5] = 0;
+    cycles(200);
+    stop_generators();
+    drain_parked();
+    settle_forgotten();
+    for (int p = 0; p < PORTS; p++)
+      check(falls[p] == (p == 3 || p == 5 || p == PORT_D2D1 ? 1 : 0), $sformatf("port %0d link fell %0d times", p, falls[p]));
+  endtask
+
+  // errors and registers
+
+  task automatic error_case(int port, bit [2:0] op, int sem, int amount, int target, int cause);
+    int earlier;
+    earlier = sb.by_code[sem][RSP_ERROR];
+    push(port, op, sem, amount, target, op == OP_RELEASE);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_ERROR] == earlier + 1, $sformatf("%s on %0d: no ERROR", op_name(op), sem));
+    check(sb.last_error_cause(sem) == cause, $sformatf("%s on %0d: cause %0d, expected %0d", op_name(op), sem,
+                                                       sb.last_error_cause(sem), cause));
+  endtask
+
+  task automatic run_errors();
+    int sem;
+    int barrier;
+    power_on(0);
+
+    begin_case("identification, status and decode errors");
+    read_expect(REG_ID, ID_VALUE);
+    write_expect(REG_ID, 32'h1234_5678);
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    read_expect(12'h044, 32'h0, 32'h0, DECERR);
+    read_expect(12'h080, 32'h0, 32'h0, DECERR);
+    read_expect(12'hFFC, 32'h0, 32'h0, DECERR);
+    write_expect(12'h100, 32'h1, DECERR);
+    write_expect(REG_MBIST_CTRL, 32'h1);
+    cycles(50);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
+    read_expect(REG_ERR_COUNT, 32'h0);
+
+    begin_case("OPCODE and the error log");
+    error_case(2, 3'd5, 77, 0, 0, ERR_OPCODE);
+    cycles(20);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_OPCODE), 1'b0, 3'd2, 1'b0, 11'd77}, ERR_INFO_MASK);
+    read_expect(REG_ERR_COUNT, 32'd1);
+    error_case(3, 3'd6, 78, 0, 0, ERR_OPCODE);
+    error_case(PORT_D2D1, 3'd7, 79, 0, 0, ERR_OPCODE);
+    cycles(20);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_OPCODE), 1'b0, 3'd2, 1'b0, 11'd77}, ERR_INFO_MASK);
+    read_expect(REG_ERR_COUNT, 32'd3);
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    errors_before_clear = sb.errors_total();
+    read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
+    read_expect(REG_ERR_COUNT, 32'h0);
+    error_case(PORT_D2D1, 3'd7, 2047, 0, 0, ERR_OPCODE);
+    cycles(20);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_OPCODE), 1'b0, 3'd7, 1'b0, 11'd2047}, ERR_INFO_MASK);
+
+    begin_case("AMOUNT and KIND");
+    sem = sem_id(1, 20);
+    error_case(0, OP_WAIT, sem, 0, 0, ERR_AMOUNT);
+    error_case(0, OP_RELEASE, sem, 0, 0, ERR_AMOUNT);
+    error_case(0, OP_WAIT, sem, 32768, 0, ERR_AMOUNT);
+    error_case(0, OP_RELEASE, sem, 65535, 0, ERR_AMOUNT);
+    error_case(1, OP_ARRIVE, sem, 0, 0, ERR_KIND);
+    barrier = sem_id(1, 21);
+    push(1, OP_INIT, barrier, 0, 4);
+    wait_idle(20);
+    error_case(1, OP_WAIT, barrier, 1, 0, ERR_KIND);
+    error_case(1, OP_RELEASE, barrier, 1, 0, ERR_KIND);
+    query(1, barrier, 0);
+    push(1, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+
+    begin_case("OVERFLOW");
+    sem = sem_id(2, 22);
+    push(2, OP_INIT, sem, 32767, 0);
+    wait_idle(20);
+    error_case(2, OP_RELEASE, sem, 1, 0, ERR_OVERFLOW);
+    query(2, sem, 32767);
+    push(2, OP_WAIT, sem, 32767);
+    wait_idle(20);
+    query(2, sem, 0);
+    push(2, OP_WAIT, sem, 32767);
+    wait_idle(20);
+    error_case(2, OP_WAIT, sem, 2, 0, ERR_OVERFLOW);
+    push(2, OP_WAIT, sem, 1);
+    wait_idle(20);
+    query(2, sem, -32768);
+    push(3, OP_RELEASE, sem, 32767, 0, 1);
+    wait_idle(30);
+    query(2, sem, -1);
+    push(3, OP_RELEASE, sem, 1, 0, 1);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == 2, "OVERFLOW: the two waiters were not woken");
+    query(2, sem, 0);
+
+    begin_case("combined releases that would overflow");
+    sem = sem_id(2, 23);
+    push(2, OP_INIT, sem, 32760, 0);
+    wait_idle(20);
+    sb.loose[sem] = 1;
+    sb.loose_seen.delete();
+    for (int p = 0; p < 6; p++)
+      push(p, OP_RELEASE, sem, 2, 0, 1);
+    wait_loose(6);
+    wait_idle(20);
+    sb.loose[sem] = 0;
+    begin
+      int acks;
+      int refused;
+      acks = 0;
+      refused = 0;
+      foreach (sb.loose_seen[i]) begin
+        bit [31:0] word;
+        word = sb.loose_seen[i].word;
+        if (word[31:29] == RSP_ACK && word[15:0] == 16'(sem))
+          acks++;
+        else if (word[31:29] == RSP_ERROR && word[15:12] == 4'(ERR_OVERFLOW) && word[10:0] == 11'(sem))
+          refused++;
+        else
+          fail($sformatf("combined overflow: unexpected response %s", response_text(word)));
+      end
+      check(acks + refused == 6 && acks <= 3, $sformatf("combined overflow: %0d ACK and %0d ERROR", acks, refused));
+      $display("combined overflow: %0d ACK and %0d ERROR OVERFLOW", acks, refused);
+      sb.model.count[sem] = 32760 + 2 * acks;
+    end
+    query(2, sem, sb.model.count[sem]);
+
+    begin_case("combined releases paying waiters on several ports");
+    sem = sem_id(3, 24);
+    for (int p = 0; p < 8; p++) begin
+      push(p, OP_WAIT, sem, 1);
+      wait_idle(10);
+    end
+    for (int p = 0; p < 6; p++)
+      push(p, OP_RELEASE, sem, 1, 0, p % 2);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == 6, $sformatf("combined: %0d wakeups, expected 6", sb.by_code[sem][RSP_WAKE]));
+    query(3, sem, -2);
+    for (int p = 0; p < 5; p++)
+      push(p, OP_RELEASE, sem, p == 4 ? 0 : 1, 0, 1);
+    wait_idle(30);
+    query(3, sem, 2);
+
+    begin_case("every slice's pool filled at once and paid out by one release each");
+    for (int i = 0; i < 128; i++)
+      for (int slice = 0; slice < SLICES; slice++)
+        push((slice + i) % PORTS, OP_WAIT, sem_id(slice, 210), 1);
+    wait_idle(30);
+    for (int slice = 0; slice < SLICES; slice++)
+      push(slice, OP_WAIT, sem_id(slice, 211), 1);
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.last_error_cause(sem_id(slice, 211)) == ERR_POOL_FULL, $sformatf("slice %0d: no POOL_FULL", slice));
+      push((slice + 3) % PORTS, OP_RELEASE, sem_id(slice, 210), 128, 0, 1);
+    end
+    wait_idle(40);
+    for (int slice = 0; slice < SLICES; slice++)
+      check(sb.by_code[sem_id(slice, 210)][RSP_WAKE] == 128, $sformatf("slice %0d: %0d of 128 woken", slice,
+                                                                       sb.by_code[sem_id(slice, 210)][RSP_WAKE]));
+
+    begin_case("combined releases beside an out-of-range amount on each port");
+    for (int bad = 0; bad < PORTS; bad++) begin
+      sem = sem_id(bad, 212);
+      push(bad, OP_WAIT, sem, 3);
+      wait_idle(10);
+      for (int p = 0; p < PORTS; p++)
+        push(p, OP_RELEASE, sem, p == bad ? (bad % 2 ? 32768 + 4096 * bad : 0) : 1, 0, 1);
+      wait_idle(20);
+      check(sb.by_code[sem][RSP_ERROR] == 1 && sb.by_code[sem][RSP_ACK] == 7 && sb.by_code[sem][RSP_WAKE] == 1,
+            $sformatf("port %0d out of range: %0d ERROR, %0d ACK, %0d WAKE", bad, sb.by_code[sem][RSP_ERROR],
+                      sb.by_code[sem][RSP_ACK], sb.by_code[sem][RSP_WAKE]));
+      query(bad, sem, 4);
+    end
+
+    begin_case("POOL_FULL with and without a reservation");
+    pool_holds(4, 128);
+    barrier = sem_id(4, 25);
+    push(4, OP_INIT, barrier, 0, 9);
+    wait_idle(20);
+    pool_holds(4, 120);
+    push(4, OP_INIT, barrier, 0, 0);
+    wait_idle(20);
+
+    begin_case("PARKED, NO_ROOM and INIT_VALUE");
+    sem = sem_id(5, 26);
+    push(5, OP_WAIT, sem, 3);
+    wait_idle(20);
+    error_case(5, OP_INIT, sem, 1, 0, ERR_PARKED);
+    push(5, OP_RELEASE, sem, 3);
+    wait_idle(20);
+    barrier = sem_id(6, 27);
+    push(6, OP_INIT, barrier, 0, 128);
+    wait_idle(20);
+    error_case(6, OP_INIT, sem_id(6, 28), 0, 3, ERR_NO_ROOM);
+    push(6, OP_INIT, sem_id(6, 28), 0, 2);
+    wait_idle(20);
+    error_case(6, OP_WAIT, sem_id(6, 29), 1, 0, ERR_POOL_FULL);
+    push(6, OP_INIT, barrier, 0, 0);
+    push(6, OP_INIT, sem_id(6, 28), 0, 0);
+    wait_idle(20);
+    sem = sem_id(7, 30);
+    for (int i = 0; i < 100; i++)
+      push(i % 8, OP_WAIT, sem, 1);
+    wait_idle(30);
+    error_case(7, OP_INIT, sem_id(7, 31), 0, 30, ERR_NO_ROOM);
+    push(7, OP_INIT, sem_id(7, 31), 0, 29);
+    wait_idle(20);
+    push(7, OP_RELEASE, sem, 100);
+    wait_idle(30);
+    push(7, OP_INIT, sem_id(7, 31), 0, 0);
+    wait_idle(20);
+    sem = sem_id(0, 32);
+    error_case(0, OP_INIT, sem, 65535, 0, ERR_INIT_VALUE);
+    error_case(0, OP_INIT, sem, 0, 129, ERR_INIT_VALUE);
+    error_case(0, OP_INIT, sem, 0, 200, ERR_INIT_VALUE);
+    error_case(0, OP_INIT, sem, 5, 5, ERR_INIT_VALUE);
+    error_case(0, OP_INIT, sem, 6, 5, ERR_INIT_VALUE);
+    push(0, OP_INIT, sem, 4, 5);
+    wait_idle(20);
+    push(1, OP_ARRIVE, sem);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_GRANT] == 1, "INIT count 4 target 5: the first ARRIVE did not complete");
+    cycles(50);
+    push(0, OP_INIT, sem, 0, 0);
+    wait_idle(20);
+
+    begin_case("error log across clears");
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    errors_before_clear = sb.errors_total();
+    read_expect(REG_ERR_COUNT, 32'h0);
+    for (int i = 0; i < 3; i++)
+      error_case(5 - i, 3'd6, 300 + i, 0, 0, ERR_OPCODE);
+    cycles(20);
+    read_expect(REG_ERR_COUNT, 32'd3);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_OPCODE), 1'b0, 3'd5, 1'b0, 11'd300}, ERR_INFO_MASK);
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    read_expect(REG_ERR_COUNT, 32'h0);
+    read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
+    error_case(PORT_D2D0, OP_WAIT, 303, 0, 0, ERR_AMOUNT);
+    cycles(20);
+    read_expect(REG_ERR_COUNT, 32'd1);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_AMOUNT), 1'b0, 3'd6, 1'b0, 11'd303}, ERR_INFO_MASK);
+    error_case(1, OP_ARRIVE, 304, 0, 0, ERR_KIND);
+    cycles(20);
+    read_expect(REG_ERR_COUNT, 32'd2);
+    read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_AMOUNT), 1'b0, 3'd6, 1'b0, 11'd303}, ERR_INFO_MASK);
+    errors_before_clear = sb.errors_total() - 2;
+
+    begin_case("counters");
+    cycles(30);
+    read_expect(REG_ERR_COUNT, 32'(sb.errors_total() - errors_before_clear));
+    read_expect(REG_WAKE_COUNT, 32'(sb.wakes_total()));
+    for (int p = 0; p < PORTS; p++)
+      read_expect(REG_OPS + 12'(4 * p), 32'(accepted[p]));
+    axi_wstrb = 4'b0000;
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    axi_wstrb = 4'b1111;
+    read_expect(REG_ERR_COUNT, 32'h0);
+    read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
+    read_expect(REG_MBIST_FAIL, 32'h0);
+    read_expect(REG_MBIST_CYCLES, 32'h0);
+  endtask
+
+
+  // random mixed traffic
+
+  task automatic run_random();
+    int indices [8] = '{0, 1, 2, 3, 100, 101, 254, 255};
+    for (int p = 0; p < PORTS; p++) begin
+      allowance[p] = 1 + rand_below(31);
+      random_delay[p] = 1;
+    end
+    power_on(0);
+    for (int s = 0; s < SLICES; s++)
+      foreach (indices[i])
+        mixed_sems.push_back(sem_id(s, indices[i]));
+    foreach (mixed_sems[i]) begin
+      owner[mixed_sems[i]] = rand_below(PORTS);
+      if (i % 8 == 5)
+        push(owner[mixed_sems[i]], OP_INIT, mixed_sems[i], 0, 2 + rand_below(4));
+    end
+    wait_idle(10);
+    start_generators(GEN_MIXED, 85);
+    for (int phase = 0; phase < 6; phase++) begin
+      int p;
+      cycles(600);
+      p = rand_below(PORTS);
+      withhold[p] = 1;
+      cycles(40 + rand_below(100));
+      withhold[p] = 0;
+    end
+    stop_generators();
+    while (1) begin
+      bit busy;
+      busy = 0;
+      foreach (mixed_sems[i])
+        if (handing[mixed_sems[i]])
+          busy = 1;
+      if (!busy)
+        break;
+      @(posedge core_clk);
+    end
+    cycles(300);
+    drain_parked();
+    foreach (mixed_sems[i])
+      push(rand_below(PORTS), OP_QUERY, mixed_sems[i]);
+    wait_idle(30);
+    $display("random: %0d responses checked, %0d WAIT grants taken as wakeups behind a walk", sb.received_total, sb.swaps);
+    check(sb.received_total > 4000, "random: too little traffic");
+  endtask
+
+
+  initial begin
+    sb = new();
+    cycle = 0;
+    cycle_limit = 60000;
+    checks_on = 0;
+    flushing = 0;
+    core_reset_at = 0;
+    core_release_at = 0;
+    reg_reset_edges = 0;
+    reg_edges_since_release = 0;
+    reg_released = 1;
+    accept_after_release = -1;
+    errors_before_clear = 0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_port = -1;
+    void'($value$plusargs("trace=%d", trace_port));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    foreach (test_name[i])
+      random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    if (random_state == 0)
+      random_state = 1;
+
+    reg_clk_en = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    mbist_start = 1'b0;
+    mbist_start_edge = -1;
+    mbist_done_edge = -1;
+    mbist_done_low = 0;
+    mbist_second_start = 0;
+    req_valid = '0;
+    req_data = '0;
+    rsp_credit = '0;
+    peer_up = '1;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '1;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_rready = 1'b0;
+    axi_busy = 0;
+    axi_done = 0;
+    axi_result = '0;
+    axi_result_resp = '0;
+    hs_aw = 0;
+    hs_w = 0;
+    hs_ar = 0;
+    hs_b = 0;
+    hs_r = 0;
+    aw_open = 0;
+    w_open = 0;
+    ar_open = 0;
+    b_open = 0;
+    r_open = 0;
+    axi_accept_edge = -1;
+    axi_wait_edges = 0;
+    last_write_edge = -1;
+    axi_outputs = '0;
+    axi_outputs_known = 0;
+    gen_rate = 100;
+    window_start = 0;
+    window_end = 0;
+    window_ops = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      credits[p] = 0;
+      block_credits[p] = 0;
+      allowance[p] = 8;
+      initial_to_return[p] = 0;
+      return_delay[p] = 1;
+      random_delay[p] = 0;
+      withhold[p] = 0;
+      junk_credit[p] = 0;
+      peer_ctl[p] = 1;
+      was_up[p] = 0;
+      down_before[p] = 1;
+      rise_cycle[p] = 0;
+      first_credit_due[p] = 0;
+      first_credit_at[p] = -1;
+      falls[p] = 0;
+      accepted[p] = 0;
+      last_sent[p] = -1;
+      first_sent_after_rise[p] = -1;
+      starved[p] = 0;
+      watch_starve[p] = 0;
+      gen_mode[p] = GEN_NONE;
+      gen_on[p] = 0;
+      wl_epoch[p] = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        wl_step[p][s] = 0;
+        wl_slot[p][s] = 0;
+      end
+    end
+    for (int s = 0; s < SEMAPHORES; s++) begin
+      forgotten[s] = 0;
+      owner[s] = 0;
+      handing[s] = 0;
+      cooldown_until[s] = 0;
+    end
+
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload(GEN_DIAGONAL);
+      "random_targets": run_workload(GEN_RANDOM_SLICE);
+      "same_semaphore": run_same_semaphore();
+      "latency": run_latency();
+      "mbist": begin
+        cycle_limit = 80000;
+        run_mbist();
+      end
+      "mbist_fault": begin
+        cycle_limit = 80000;
+        run_mbist_fault();
+      end
+      "review": run_review();
+      "resets": run_resets();
+      "link": run_link();
+      "errors": run_errors();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(20);
+    if (sb.outstanding() != 0) begin
+      fail($sformatf("%0d responses never arrived", sb.outstanding()));
+      sb.report_outstanding(12);
+    end
+    $display("test %s: %0d cycles, %0d responses checked", test_name, cycle, sb.received_total);
+    if (sb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", sb.errors);
+    $finish;
+  end
+
+endmodule
