@@ -81,6 +81,103 @@ A pass that leaves a surplus on a non-empty queue, or a completed barrier, leave
 
 The walk queue must hold one entry for the pass that first finds the work and one for every request that can follow it before ``req_ready`` has stopped the flow. Its depth is derived from the final pipeline and checked by an assertion that it never overflows.
 
+Word layout
+~~~~~~~~~~~
+
+A semaphore word takes bits 56:0 of its bank row, and bits 63:57 are written as zero.
+
+=======  ===========  ==========================================
+bits     field        meaning
+=======  ===========  ==========================================
+15:0     ``count``    signed count
+33:16    ``surplus``  units released but not yet paid, unsigned
+40:34    ``limit``    target minus one, the barrier's reservation
+41       ``barrier``  the target is not zero
+48:42    ``head``     first waiter entry of the queue
+55:49    ``tail``     last waiter entry of the queue
+56       ``valid``    the queue is not empty
+=======  ===========  ==========================================
+
+The target is kept as ``barrier`` and ``limit`` so that S1 compares the count with the limit and reads the old reservation directly. The surplus grows only while a walk of its semaphore is pending, and ``req_ready`` is low during that time, so at most six requests reach the semaphore before the surplus is paid out. The first can add at most 65,535, the span of the count, and each later RELEASE at most what the WAITs between them took, so the surplus stays below 131,072 and 18 bits hold it. An assertion checks that it never carries out.
+
+A waiter entry takes bits 31:0 of its row: the port in bits 31:29, the engine in 28:24, the tag in 23:16 and the unpaid amount in 15:0. An arrival is parked with an unpaid amount of zero.
+
+Errors
+~~~~~~
+
+When several causes apply, the response carries the first one in the order below. Any error and RETRY leave the word and the pool unchanged.
+
+=======  ========================================================
+op       checks, in order
+=======  ========================================================
+any      ``OPCODE``
+WAIT     ``AMOUNT``, ``KIND``, ``OVERFLOW``, ``POOL_FULL``
+RELEASE  ``AMOUNT`` (single request only), ``KIND``, ``OVERFLOW``
+ARRIVE   ``KIND``, then RETRY if it must park
+INIT     ``INIT_VALUE``, ``PARKED``, RETRY, ``NO_ROOM``
+=======  ========================================================
+
+The pool tests use W + R as it will be after the item in S2, including an entry that S2 frees in the same cycle, so a WAIT that follows a RELEASE freeing the last entry parks. An ARRIVE that must park and an INIT get RETRY from the S2 of the ARRIVE that completed the barrier until the pass that frees the last detached entry has left S2.
+
+Bypasses
+~~~~~~~~
+
+A bank is read at the end of S0 and written at the end of S2, so the word that S1 receives can miss the updates of the two items ahead of it: the one in S2, and the one whose write met this read on the same edge. S1 takes the newest of the S2 result, the S3 register (a copy of the word written on the last edge) and the bank. The index compares are made in S0 between registers and reach S1 as one-hot selects. Passes of a detached list are not compared because they do not write the word, and purge passes because they run alone.
+
+==========================================  ===========================================  =======
+value                                       source                                       used in
+==========================================  ===========================================  =======
+word of the item one ahead                  S2 result, after payment and park            S1
+word written on the edge of the bank read   S3 register                                  S1
+waiter entry written by the item one ahead  forward register                             S2
+link of the head that S2 pays               link table, read in S1                       S2
+==========================================  ===========================================  =======
+
+An S2 that pays a head in part, or parks into an empty queue, writes the waiter entry that the next item reads when that item is a RELEASE or walk pass of the same semaphore. The forward flag is set from that condition at the end of S1, and the next S2 takes the entry from the forward register. An assertion on the wrapper's ``read_collision`` checks that no other read meets a write of its row.
+
+The link of the head that S2 will pay is read from the link table in S1 and registered. When S1 follows an S2 of the same semaphore, S2's changes are patched in: a head that S2 advances gives the link of S2's link, and an append to a queue of one entry gives the new entry. The path from the waiter memory through the payment to its read address then passes only the final multiplexer of the head.
+
+A walk pass applies when it passes S2. A request that the slice applies before that pass answers before the wakeups that the pass produces, and a WAIT that meets a queue with a walk pending parks behind it with its full amount and gets WAKE from the walk, as for any queue that is not empty.
+
+Flow control
+~~~~~~~~~~~~
+
+``req_ready`` is a register. A value computed in cycle c reaches the top in c + 1 and admits a request at the pins in c + 3, so it must also leave room for the requests that the two previous values admitted. It is high when the memories are cleared, ``mbist_mode`` is low, no purge is pending or running, no walk work is left (an entry in the walk queue, a push in this cycle, or a walk pass in S0 to S2), and both the response buffer and the wakeup FIFO pass this test::
+
+    N + S1 + S0 + P(c) + P(c + 1) + P(c + 2) + 1 <= D
+
+For the response buffer N is the occupancy after this cycle's write and transfer to the output register. For the wakeup FIFO it is the present occupancy plus one when S2 holds an item that can produce a wakeup, so that the payment in S2 does not reach the register. S1 and S0 count the items in those stages that can produce an entry, P(c) is a request at the pins now, P(c + 1) and P(c + 2) count one each when ``req_ready`` was high in c - 1 and in c, the 1 stands for the request that this value admits, and D is the depth. Every request counts for the response buffer, and only a RELEASE or a walk pass for the wakeup FIFO. The response buffer's test is worked out both for an output register that frees in this cycle and for one that holds, and ``rsp_accept`` only picks one, because it arrives late.
+
+The walk queue needs no such test. The first push happens in S2 in some cycle p, and ``req_ready`` is low from p + 1, so requests arrive at the pins until p + 2 at most. The five requests at the pins in cycles p - 2 to p + 2 reach S2 after that push and can push one entry each, and a walk pass takes its entry out while it runs and puts back one at most. The queue therefore holds six entries at most, which is its depth, and ``req_ready`` stays low until it is empty and no walk pass is in flight.
+
+The response buffer holds six responses, each with all eight ports' engines and tags, so the ACKs or ERRORs of a combined RELEASE take one entry. Six is the smallest depth at which a stream of one response a cycle runs at full rate, because the test then reads 0 + 5 + 1 <= 6. The wakeup FIFO has ``WAKE_FIFO_DEPTH`` entries. With every stage busy, the test admits requests while the FIFO holds at most ``WAKE_FIFO_DEPTH`` - 7 wakeups.
+
+Follow-on passes use the input register in cycles without a request at the pins. A walk pass goes only when the wakeup FIFO has room for a wakeup from it, from every item in S0 to S2, and from the requests that the two previous ``req_ready`` values admitted. A detached list gives one pass, and one wakeup, a cycle.
+
+Output order
+~~~~~~~~~~~~
+
+The output register takes items in the order in which S2 produced them, except that a request's own response goes ahead of the wakeup that the same S2 produced (the ACK of a RELEASE ahead of the WAKE it paid). Each buffered response records how many wakeups were produced before it and leaves once they have all left. A wakeup goes from S2 straight to the output register when the FIFO is empty and no response is waiting, so a release without an acknowledgement shows its wakeup at the slice outputs four cycles after it was at the slice pins.
+
+Reset and clocking
+~~~~~~~~~~~~~~~~~~
+
+The reset flag is ``core_rst`` registered on the free-running clock, and it resets the registers on the gated clock. In the 128 cycles after it falls, the sweep writes rows 0 to 127 of both banks, and every waiter entry is marked free. ``cleared`` rises in the cycle after the last row is written, and ``req_ready`` one cycle later. The link table and the data fields of the queues and buffers are not reset.
+
+The root clock gate is enabled by ``core_rst``, the reset flag, the sweep, ``mbist_mode``, ``bist_clear`` and the collar's own pipeline, a request or ``purge_start`` at the pins, and any state that is not idle: an item in S0 to S2, a pending waiter forward, walk entries, wakeups, buffered responses, a valid output register, a purge, and a ``req_ready`` that has not settled. All of these are registers or slice inputs. ``test_mode`` drives the gate's test enable.
+
+Purge
+~~~~~
+
+A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until it ends.
+
+A removed WAIT adds its unpaid amount to the count and leaves W, a removed arrival takes one from the count, and the queue is linked around the entry. Because no walk is pending when the purge runs, no queue holds a surplus, so the returned amount only lowers what the queue is owed and no waiter becomes payable. Units already paid to a removed WAIT are not returned. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
+
+Memory test collar
+~~~~~~~~~~~~~~~~~~
+
+The collar registers the command at the slice edge, so the macro pins see it in cycle t + 1 for a command at the pins in cycle t. It registers the expected pattern with each read and compares it with the read data in t + 2, registers a mismatch for each macro in t + 3, and sets the sticky ``bist_fail`` flag, which is the output, in t + 4. Compares are made only while ``mbist_mode`` is high. ``bist_clear`` clears the flags one cycle after it is at the pins and wins over a mismatch in that cycle. A core reset also clears them.
+
 Memory test
 -----------
 

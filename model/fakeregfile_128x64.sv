@@ -16,18 +16,23 @@ module fakeregfile_128x64 (
   // macro number 3s+m from the instance path: m is 0 and 1 for the banks, 2 for the waiter memory
   initial begin
     string path;
+    string digit;
     int slice;
     int kind;
     path = $sformatf("%m");
     slice = -1;
     kind = -1;
     for (int i = 0; i + 8 < path.len(); i++) begin
-      if (path.substr(i, i + 7) == "u_slice_")
-        slice = path.getc(i + 8) - "0";
+      if (path.substr(i, i + 7) == "u_slice_") begin
+        digit = path.substr(i + 8, i + 8);
+        slice = digit.atoi();
+      end
     end
     for (int i = 0; i + 10 < path.len(); i++) begin
-      if (path.substr(i, i + 10) == "u_sem_bank_")
-        kind = path.getc(i + 11) - "0";
+      if (path.substr(i, i + 10) == "u_sem_bank_") begin
+        digit = path.substr(i + 11, i + 11);
+        kind = digit.atoi();
+      end
     end
     for (int i = 0; i + 11 < path.len(); i++) begin
       if (path.substr(i, i + 11) == "u_waiter_mem")

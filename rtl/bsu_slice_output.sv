@@ -46,11 +46,20 @@ module bsu_slice_output
   } response_t;
 
   response_t  buffer_q [RESPONSE_DEPTH];
-  logic [2:0] write_q;
-  logic [2:0] read_q;
-  logic [3:0] count_q;
-  logic [5:0] wakes_in_q;
-  logic [5:0] wakes_out_q;
+  logic [2:0] write_base_q;
+  logic [2:0] read_base_q;
+  logic [3:0] count_base_q;
+  logic [5:0] wakes_in_base_q;
+  logic [5:0] wakes_out_base_q;
+  logic       stored_q;
+  logic       taken_q;
+  logic       pushed_q;
+  logic       sent_q;
+  logic [2:0] write_index;
+  logic [2:0] read_index;
+  logic [3:0] count;
+  logic [5:0] wakes_in;
+  logic [5:0] wakes_out;
   response_t  incoming;
   response_t  head;
   logic       head_ready;
@@ -60,21 +69,29 @@ module bsu_slice_output
   logic       take_direct;
   logic       store;
 
+  // the late rsp_accept and S2 wakeup each land in a flag of their own,
+  // and the pointers and counters take the step in the next cycle
+  assign write_index = (stored_q & (write_base_q == 3'(RESPONSE_DEPTH - 1))) ? 3'd0 : write_base_q + 3'(stored_q);
+  assign read_index = (taken_q & (read_base_q == 3'(RESPONSE_DEPTH - 1))) ? 3'd0 : read_base_q + 3'(taken_q);
+  assign count = count_base_q + 4'(stored_q) - 4'(taken_q);
+  assign wakes_in = wakes_in_base_q + 6'(pushed_q);
+  assign wakes_out = wakes_out_base_q + 6'(sent_q);
+
   // a response waits for the wakeups produced before it, and goes ahead of its own S2 wakeup
-  assign head = buffer_q[read_q];
-  assign head_ready = (count_q != 4'd0) & (head.order == wakes_out_q);
+  assign head = buffer_q[read_index];
+  assign head_ready = (count != 4'd0) & (head.order == wakes_out);
   assign free = !rsp_valid | ((rsp_ports & ~rsp_accept) == 8'd0);
-  assign direct = !head_ready & (count_q == 4'd0) & !wake_queued & respond;
+  assign direct = !head_ready & (count == 4'd0) & !wake_queued & respond;
   assign take_buffer = free & head_ready;
   assign take_direct = free & direct;
   assign take_wake = free & !head_ready & !direct & wake_valid;
   assign store = respond & !take_direct;
   assign wake_pop = take_wake;
 
-  // rsp_accept arrives late, so it only selects between occupancies worked out from registers
-  assign count_if_free = count_q + 4'(respond & !direct) - 4'(head_ready);
-  assign count_if_held = count_q + 4'(respond);
-  assign busy = (count_q != 4'd0) | rsp_valid;
+  // rsp_accept only selects between occupancies worked out from registers
+  assign count_if_free = count + 4'(respond & !direct) - 4'(head_ready);
+  assign count_if_held = count + 4'(respond);
+  assign busy = (count != 4'd0) | rsp_valid;
 
   // response buffer
   assign incoming.code = code;
@@ -82,29 +99,35 @@ module bsu_slice_output
   assign incoming.ports = ports;
   assign incoming.engine = engine;
   assign incoming.tag = tag;
-  assign incoming.order = wakes_in_q;
+  assign incoming.order = wakes_in;
 
+  // the free slot takes the S2 response every cycle
   always_ff @(posedge clk) begin
-    if (store)
-      buffer_q[write_q] <= incoming;
+    if (count != 4'(RESPONSE_DEPTH))
+      buffer_q[write_index] <= incoming;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_q <= 3'd0;
-      read_q <= 3'd0;
-      count_q <= 4'd0;
-      wakes_in_q <= 6'd0;
-      wakes_out_q <= 6'd0;
+      write_base_q <= 3'd0;
+      read_base_q <= 3'd0;
+      count_base_q <= 4'd0;
+      wakes_in_base_q <= 6'd0;
+      wakes_out_base_q <= 6'd0;
+      stored_q <= 1'b0;
+      taken_q <= 1'b0;
+      pushed_q <= 1'b0;
+      sent_q <= 1'b0;
     end else begin
-      if (store)
-        write_q <= (write_q == 3'(RESPONSE_DEPTH - 1)) ? 3'd0 : write_q + 3'd1;
-      if (take_buffer)
-        read_q <= (read_q == 3'(RESPONSE_DEPTH - 1)) ? 3'd0 : read_q + 3'd1;
-      count_q <= free ? count_if_free : count_if_held;
-      wakes_in_q <= wakes_in_q + 6'(wake_push);
-      if (take_wake)
-        wakes_out_q <= wakes_out_q + 6'd1;
+      write_base_q <= write_index;
+      read_base_q <= read_index;
+      count_base_q <= count;
+      wakes_in_base_q <= wakes_in;
+      wakes_out_base_q <= wakes_out;
+      stored_q <= store;
+      taken_q <= take_buffer;
+      pushed_q <= wake_push;
+      sent_q <= take_wake;
     end
   end
 
@@ -149,11 +172,12 @@ module bsu_slice_output
     end
   end
 
+  // the ready test leaves room for every response in flight, so a full buffer takes no response
   response_no_overflow: assert property (@(posedge clk) disable iff (rst)
-    !store | (count_q < 4'(RESPONSE_DEPTH)) | take_buffer);
+    !store | (count < 4'(RESPONSE_DEPTH)));
 
   response_has_wakeup_ahead: assert property (@(posedge clk) disable iff (rst)
-    (count_q == 4'd0) | head_ready | wake_valid);
+    (count == 4'd0) | head_ready | wake_valid);
 
   accept_only_waiting_ports: assert property (@(posedge clk) disable iff (rst)
     (rsp_accept & ~(rsp_ports & {8{rsp_valid}})) == 8'd0);

@@ -21,57 +21,60 @@ module bsu_slice_wake_fifo
 
   localparam int W = index_width(DEPTH);
 
-  wakeup_t    entry_q [DEPTH];
-  logic [W-1:0] write_q;
-  logic [W-1:0] read_q;
-  logic       empty;
-  logic       through;
-  logic       store;
-  logic       remove;
-  logic [5:0] count_next;
+  wakeup_t      entry_q [DEPTH];
+  logic [W-1:0] write_base_q;
+  logic [W-1:0] read_base_q;
+  logic [5:0]   count_base_q;
+  logic         stored_q;
+  logic         removed_q;
+  logic [W-1:0] write_index;
+  logic [W-1:0] read_index;
+  logic         empty;
+  logic         through;
+  logic         store;
+  logic         remove;
+
+  // push comes late from the payment and pop from rsp_accept, so each lands in a flag of its own
+  // and the pointers and count take the step in the next cycle
+  assign write_index = (stored_q & (write_base_q == W'(DEPTH - 1))) ? '0 : write_base_q + W'(stored_q);
+  assign read_index = (removed_q & (read_base_q == W'(DEPTH - 1))) ? '0 : read_base_q + W'(removed_q);
+  assign count = count_base_q + 6'(stored_q) - 6'(removed_q);
 
   // an empty FIFO passes the S2 wakeup straight to the output register
   assign empty = count == 6'd0;
   assign out_valid = !empty | push;
-  assign out_data = empty ? push_data : entry_q[read_q];
+  assign out_data = empty ? push_data : entry_q[read_index];
   assign through = empty & push & pop;
   assign store = push & !through;
   assign remove = pop & !empty;
 
-  // push and pop both arrive late, so they only select between counts worked out from the register
-  always_comb begin
-    if (store & !remove)
-      count_next = count + 6'd1;
-    else if (remove & !store)
-      count_next = count - 6'd1;
-    else
-      count_next = count;
-  end
-
-  // the free slot takes the S2 data every cycle, so that only the pointers wait for the late push
+  // the free slot takes the S2 data every cycle
   always_ff @(posedge clk) begin
-    if ((count != 6'(DEPTH)) | remove)
-      entry_q[write_q] <= push_data;
+    if (count != 6'(DEPTH))
+      entry_q[write_index] <= push_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_q <= '0;
-      read_q <= '0;
-      count <= 6'd0;
+      write_base_q <= '0;
+      read_base_q <= '0;
+      count_base_q <= 6'd0;
+      stored_q <= 1'b0;
+      removed_q <= 1'b0;
     end else begin
-      if (store)
-        write_q <= (write_q == W'(DEPTH - 1)) ? '0 : write_q + 1'b1;
-      if (remove)
-        read_q <= (read_q == W'(DEPTH - 1)) ? '0 : read_q + 1'b1;
-      count <= count_next;
+      write_base_q <= write_index;
+      read_base_q <= read_index;
+      count_base_q <= count;
+      stored_q <= store;
+      removed_q <= remove;
     end
   end
 
   depth_in_range: assert property (@(posedge clk)
     (DEPTH >= 8) & (DEPTH <= 32));
 
+  // the ready and pass tests leave room for every wakeup in flight, so a full FIFO takes no push
   wake_no_overflow: assert property (@(posedge clk) disable iff (rst)
-    !store | (count < 6'(DEPTH)) | remove);
+    !push | (count < 6'(DEPTH)));
 
 endmodule
