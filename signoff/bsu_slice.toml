@@ -1,6 +1,18 @@
 include = "signoff/bsu_slice.limits.toml"
 design = "designs/bsu_slice.json"
 
+# budgets of the slice's ports, as derived in the plan
+[[timing.port]]
+name = "rsp_accept*"
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4375]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [files]
 synth = "build/flow/bsu_slice/synth.v"
 odb = "build/flow/bsu_slice/final.odb"
