@@ -1,0 +1,44 @@
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the level's own registers, as an input or output delay of ``core_clk`` (``reg_clk`` for the register port). Minimum delays are zero throughout. The setup uncertainty of 30 ps comes on top of each budget.
+
+Slice ports
+-----------
+
+The slice's inputs come from registers that the top places beside the slice's pins: the crossbar register of the request path, the slice's reset pipeline register and the MBIST command register. Such a path at the top is a clock-to-output delay of about 50 ps at the slow corner, an output buffer and at most 20 um of wire, about 100 ps in all. An input delay of 35% of the period (438 ps) covers it four times over and leaves the slice 782 ps to its input registers, which it needs only for the request decode in front of S0.
+
+Every slice output leaves a register, so the slice's own part of an output path is a clock-to-output delay, a buffer and the wire to the pin, about 150 ps. An output delay of 40% of the period (500 ps) gives the top's return arbitration and its register 500 ps and leaves the slice 720 ps.
+
+``rsp_accept`` is the exception. It is a combinational output of the top's return arbitration, which reads this slice's registered ``rsp_valid`` and ``rsp_ports`` in the same cycle. Its input delay is 60% of the period (750 ps): the response leaves the slice at about 150 ps, the top has 600 ps for the arbitration across eight slices and the way back, and the slice has 470 ps from the pin to the registers that clear the accepted bits. That path is the tightest one in the slice, so the logic behind ``rsp_accept`` must stay shallow.
+
+=======================================  =========  ======  ==========
+ports                                    direction  budget  at 800 MHz
+=======================================  =========  ======  ==========
+``req_*``, ``core_rst``, ``slice_id``    in         35%     438 ps
+``purge_*``, ``bist_*``, ``mbist_mode``  in         35%     438 ps
+``scan_in``, ``scan_en``, ``test_mode``  in         35%     438 ps
+``rsp_accept``                           in         60%     750 ps
+every output                             out        40%     500 ps
+=======================================  =========  ======  ==========
+
+The top is timed against the slice's own Liberty view, whose setup and output arcs are the slice's measured delays. The budgets therefore bind the slice alone, and the top closes against what the slice really uses.
+
+Top ports
+---------
+
+==========================================  =========  ======================  =========================================
+ports                                       direction  budget                  reason
+==========================================  =========  ======================  =========================================
+``noc0_*`` to ``noc5_*``                    in, out    560 ps                  the NoC's timing
+``d2d0_*``, ``d2d1_*``                      in, out    680 ps                  the edge adapters' timing
+``axi_*``                                   in, out    1000 ps of ``reg_clk``  the register port's 1.0 ns of 2.5 ns
+``reg_clk_en``                              in         40%                     a register at the chip's clock root
+``test_mode``, ``scan_en``, ``mbist_mode``  in         50%                     static, set long before use
+``scan_in``, ``scan_out``                   in, out    20%                     the test access port at the die's edge
+``mbist_done``, ``mbist_pass``              out        50%                     registered status for the test controller
+``core_rst_n``, ``mbist_start``             in         1.25 ns maximum         asynchronous, into a synchroniser
+``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
+==========================================  =========  ======================  =========================================
+
+The asynchronous inputs keep a maximum delay to the first synchroniser stage, counted without clock latency, and have no hold check. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. The hand-off views of the slice are written without the driving cells, because the timing model would otherwise count the clock port's driver into every arc.

@@ -1,0 +1,44 @@
+# synthesis
+set top bsu
+set vt_list {LVT RVT SLVT}
+set period_ps 1250
+set blackboxes {bsu_slice}
+
+# scan
+set scan_chains 8
+set scan_chain_limit 1000
+
+# floorplan
+set aspect 0.8
+set channel 12.0
+# slice origins on a multiple of the site width and the M5 pitch keep the slice pins on the top's tracks
+set placement_step 0.432
+set slice_master bsu_slice
+set slice_pattern {u_slice_*}
+set slices_per_row 4
+set core_margin 0.54
+set slice_halo {1.08 1.08}
+set tap_distance 25
+set macro_master fakeregfile_128x64
+set north_ports {noc0 noc1 noc2 noc3 noc4 noc5}
+set east_ports {d2d0 d2d1}
+# the north row reaches the north edge, so the NoC pins sit on M7 above it
+set pin_layers {M4 M7}
+set min_layer M2
+set max_layer M7
+set supply_pin_layer M9
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set strap_m7 {width 0.544 spacing 0.096 pitch 21.6 offset 4.0}
+set strap_m8 {width 1.6 spacing 0.4 pitch 25.0 offset 6.0}
+set strap_m9 {width 1.6 spacing 0.4 pitch 25.0 offset 6.0}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.55
+# pins keep the order that the floorplan gives them
+set refine_pins 0
