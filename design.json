@@ -77,7 +77,8 @@
   "spec": "doc/interface.rst",
   "model": "model/bsu_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bsu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -4,6 +4,8 @@ top_synth_1,bsu,synthesis,27442,4120,,,,,,,,,first_synthesis.rst
 slice_place_1,bsu_slice,placement,16883,2492,52.1,-9.0,-9.0,9.8,108.2,7.3,,,slice_placement.rst
 slice_place_2,bsu_slice,placement,16998,2510,51.8,0.0,0.0,9.6,215.3,8.6,,,slice_placement.rst
 slice_place_3,bsu_slice,placement,17448,2555,51.8,0.0,0.0,9.5,221.4,9.0,,,slice_placement.rst
+slice_place_4,bsu_slice,placement,17042,2536,51.8,0.0,0.0,9.7,208.7,7.3,,,slice_placement.rst
 top_floorplan_1,bsu,floorplan,,,,,,,,,,,top_floorplan.rst
 top_place_1,bsu,placement,25992,4347,76.4,0.0,0.0,30.7,,16.2,,,top_placement.rst
 top_place_2,bsu,placement,26410,4387,75.7,0.0,0.0,13.3,,14.1,,,top_placement.rst
+top_place_3,bsu,placement,26469,4390,76.1,0.0,0.0,12.6,,14.1,,,top_placement.rst

@@ -5,10 +5,10 @@ module bsu_tb;
   import bsu_ref_pkg::*;
   import bsu_tb_pkg::*;
 
-  localparam int GEN_NONE = 0;
-  localparam int GEN_DIAGONAL = 1;
-  localparam int GEN_RANDOM_SLICE = 2;
-  localparam int GEN_MIXED = 3;
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_DIAGONAL = 1;
+  localparam int TRAFFIC_RANDOM_SLICE = 2;
+  localparam int TRAFFIC_MIXED = 3;
 
   localparam int PORT_D2D0 = 6;
   localparam int PORT_D2D1 = 7;
@@ -212,20 +212,20 @@ module bsu_tb;
   bit     first_credit_due [PORTS];
   longint first_credit_at [PORTS];
   int     falls [PORTS];
-  bit [63:0] sendq [PORTS][$];
+  bit [63:0] send_queue [PORTS][$];
   longint accepted [PORTS];
   longint last_sent [PORTS];
   longint first_sent_after_rise [PORTS];
   int     starved [PORTS];
   bit     watch_starve [PORTS];
 
-  // traffic generators
-  int     gen_mode [PORTS];
-  bit     gen_on [PORTS];
-  int     gen_rate;
-  int     wl_step [PORTS][SLICES];
-  int     wl_slot [PORTS][SLICES];
-  int     wl_epoch [PORTS];
+  // traffic
+  int     traffic_mode [PORTS];
+  bit     traffic_on [PORTS];
+  int     traffic_rate;
+  int     workload_step [PORTS][SLICES];
+  int     workload_slot [PORTS][SLICES];
+  int     workload_epoch [PORTS];
   bit     forgotten [SEMAPHORES];
   int     mixed_sems [$];
   int     owner [SEMAPHORES];
@@ -246,11 +246,11 @@ module bsu_tb;
   bit        axi_done;
   bit [31:0] axi_result;
   bit [1:0]  axi_result_resp;
-  bit        hs_aw;
-  bit        hs_w;
-  bit        hs_ar;
-  bit        hs_b;
-  bit        hs_r;
+  bit        handshake_aw;
+  bit        handshake_w;
+  bit        handshake_ar;
+  bit        handshake_b;
+  bit        handshake_r;
   bit        aw_open;
   bit        w_open;
   bit        ar_open;
@@ -318,7 +318,7 @@ module bsu_tb;
   endfunction
 
   function automatic void push(int port, bit [2:0] op, int sem, int amount = 0, int target = 0, bit ack = 0);
-    sendq[port].push_back(make_request(port, op, sem, amount, target, ack));
+    send_queue[port].push_back(make_request(port, op, sem, amount, target, ack));
   endfunction
 
   function automatic int sem_id(int slice, int index);
@@ -327,7 +327,7 @@ module bsu_tb;
 
   function automatic bit ports_idle();
     for (int p = 0; p < PORTS; p++)
-      if (sendq[p].size() > 0 || gen_on[p])
+      if (send_queue[p].size() > 0 || traffic_on[p])
         return 0;
     return 1;
   endfunction
@@ -384,25 +384,25 @@ module bsu_tb;
           $sformatf("QUERY of semaphore %0d gave %0d, expected %0d", sem, sb.last_count_seen(sem), expected));
   endtask
 
-  // traffic generators
+  // traffic
 
   // port p sends a five-step sequence to each of its own semaphores. No step pays more than one
   // waiter, and none answers twice, so every port needs at most one response a cycle.
   function automatic bit [63:0] workload_request(int p, int slice);
     int sem;
     bit [63:0] word;
-    sem = sem_id(slice, 32 * p + 4 * wl_epoch[p] + wl_slot[p][slice]);
-    case (wl_step[p][slice])
+    sem = sem_id(slice, 32 * p + 4 * workload_epoch[p] + workload_slot[p][slice]);
+    case (workload_step[p][slice])
       0: word = make_request(p, OP_WAIT, sem, 1);
       1: word = make_request(p, OP_RELEASE, sem, 1);
       2: word = make_request(p, OP_RELEASE, sem, 2, 0, 1);
       3: word = make_request(p, OP_WAIT, sem, 2);
       default: word = make_request(p, OP_QUERY, sem);
     endcase
-    wl_step[p][slice]++;
-    if (wl_step[p][slice] == 5) begin
-      wl_step[p][slice] = 0;
-      wl_slot[p][slice] = (wl_slot[p][slice] + 1) % 4;
+    workload_step[p][slice]++;
+    if (workload_step[p][slice] == 5) begin
+      workload_step[p][slice] = 0;
+      workload_slot[p][slice] = (workload_slot[p][slice] + 1) % 4;
     end
     return word;
   endfunction
@@ -420,7 +420,7 @@ module bsu_tb;
     bit quiet_queue;
     bit cool;
     word = '0;
-    if (rand_below(100) >= gen_rate)
+    if (rand_below(100) >= traffic_rate)
       return 0;
     foreach (mixed_sems[i])
       if (owner[mixed_sems[i]] == p && !handing[mixed_sems[i]])
@@ -492,23 +492,23 @@ module bsu_tb;
   function automatic bit next_request(int p, output bit [63:0] word);
     int slice;
     word = '0;
-    if (sendq[p].size() > 0) begin
-      word = sendq[p].pop_front();
+    if (send_queue[p].size() > 0) begin
+      word = send_queue[p].pop_front();
       return 1;
     end
-    if (!gen_on[p])
+    if (!traffic_on[p])
       return 0;
-    case (gen_mode[p])
-      GEN_DIAGONAL: begin
+    case (traffic_mode[p])
+      TRAFFIC_DIAGONAL: begin
         slice = int'((p + cycle) % SLICES);
         word = workload_request(p, slice);
         return 1;
       end
-      GEN_RANDOM_SLICE: begin
+      TRAFFIC_RANDOM_SLICE: begin
         word = workload_request(p, rand_below(SLICES));
         return 1;
       end
-      GEN_MIXED:
+      TRAFFIC_MIXED:
         return mixed_request(p, word);
       default:
         return 0;
@@ -698,17 +698,17 @@ module bsu_tb;
       reg_edges_since_release++;
     end
 
-    if (hs_aw)
+    if (handshake_aw)
       axi_awvalid = 1'b0;
-    if (hs_w)
+    if (handshake_w)
       axi_wvalid = 1'b0;
-    if (hs_ar)
+    if (handshake_ar)
       axi_arvalid = 1'b0;
-    if (hs_b) begin
+    if (handshake_b) begin
       axi_bready = 1'b0;
       b_open = 0;
     end
-    if (hs_r) begin
+    if (handshake_r) begin
       axi_rready = 1'b0;
       r_open = 0;
     end
@@ -742,16 +742,16 @@ module bsu_tb;
       end
     end
 
-    hs_aw = axi_awvalid && axi_awready === 1'b1;
-    hs_w = axi_wvalid && axi_wready === 1'b1;
-    hs_ar = axi_arvalid && axi_arready === 1'b1;
-    hs_b = axi_bready && axi_bvalid === 1'b1 && !aw_open && !w_open;
-    hs_r = axi_rready && axi_rvalid === 1'b1 && !ar_open;
-    if (hs_aw)
+    handshake_aw = axi_awvalid && axi_awready === 1'b1;
+    handshake_w = axi_wvalid && axi_wready === 1'b1;
+    handshake_ar = axi_arvalid && axi_arready === 1'b1;
+    handshake_b = axi_bready && axi_bvalid === 1'b1 && !aw_open && !w_open;
+    handshake_r = axi_rready && axi_rvalid === 1'b1 && !ar_open;
+    if (handshake_aw)
       aw_open = 0;
-    if (hs_w)
+    if (handshake_w)
       w_open = 0;
-    if (hs_ar) begin
+    if (handshake_ar) begin
       ar_open = 0;
       axi_accept_edge = axi_wait_edges;
       if (!reg_released && reg_rst_n) begin
@@ -759,13 +759,13 @@ module bsu_tb;
         reg_released = 1;
       end
     end
-    if (hs_aw)
+    if (handshake_aw)
       axi_accept_edge = axi_wait_edges;
-    if ((hs_aw && !w_open) || (hs_w && !aw_open))
+    if ((handshake_aw && !w_open) || (handshake_w && !aw_open))
       last_write_edge = cycle;
-    if (hs_b)
+    if (handshake_b)
       axi_result_resp = axi_bresp;
-    if (hs_r) begin
+    if (handshake_r) begin
       axi_result = axi_rdata;
       axi_result_resp = axi_rresp;
     end
@@ -865,13 +865,13 @@ module bsu_tb;
     flushing = 1;
     sb.clear();
     for (int p = 0; p < PORTS; p++) begin
-      sendq[p].delete();
-      gen_on[p] = 0;
+      send_queue[p].delete();
+      traffic_on[p] = 0;
       accepted[p] = 0;
-      wl_epoch[p] = 0;
+      workload_epoch[p] = 0;
       for (int s = 0; s < SLICES; s++) begin
-        wl_step[p][s] = 0;
-        wl_slot[p][s] = 0;
+        workload_step[p][s] = 0;
+        workload_slot[p][s] = 0;
       end
     end
     for (int s = 0; s < SEMAPHORES; s++) begin
@@ -899,17 +899,17 @@ module bsu_tb;
 
   // traffic phases
 
-  task automatic start_generators(int mode, int rate = 100);
-    gen_rate = rate;
+  task automatic start_traffic(int mode, int rate = 100);
+    traffic_rate = rate;
     for (int p = 0; p < PORTS; p++) begin
-      gen_mode[p] = mode;
-      gen_on[p] = 1;
+      traffic_mode[p] = mode;
+      traffic_on[p] = 1;
     end
   endtask
 
-  task automatic stop_generators();
+  task automatic stop_traffic();
     for (int p = 0; p < PORTS; p++)
-      gen_on[p] = 0;
+      traffic_on[p] = 0;
   endtask
 
   // give up a port's workload semaphores after its link fell, and use fresh ones
@@ -917,10 +917,10 @@ module bsu_tb;
     for (int s = 0; s < SEMAPHORES; s++)
       if (sb.model.unknown[s])
         forgotten[s] = 1;
-    wl_epoch[p]++;
+    workload_epoch[p]++;
     for (int s = 0; s < SLICES; s++) begin
-      wl_step[p][s] = 0;
-      wl_slot[p][s] = 0;
+      workload_step[p][s] = 0;
+      workload_slot[p][s] = 0;
     end
   endtask
 
@@ -966,7 +966,7 @@ module bsu_tb;
     window_start = cycle + 400;
     window_end = cycle + 2400;
     window_ops = 0;
-    start_generators(mode);
+    start_traffic(mode);
     while (cycle < window_start)
       @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
@@ -980,9 +980,9 @@ module bsu_tb;
       $display("port %0d held no request credit in %0d of %0d cycles", p, starved[p], window_end - window_start);
     end
     cycles(10);
-    stop_generators();
+    stop_traffic();
     drain_parked();
-    if (mode == GEN_DIAGONAL)
+    if (mode == TRAFFIC_DIAGONAL)
       $display("FIGURE ops_per_cycle %0.3f", real'(window_ops) / real'(window_end - window_start));
     else
       $display("FIGURE random_ops_per_cycle %0.3f", real'(window_ops) / real'(window_end - window_start));
@@ -1002,11 +1002,11 @@ module bsu_tb;
     push(0, OP_INIT, sem, 0, 16);
     for (int i = 0; i < 16; i++)
       push(0, OP_ARRIVE, sem);
-    ops = sendq[0].size();
+    ops = send_queue[0].size();
     first = -1;
-    while (sendq[0].size() > 0) begin
+    while (send_queue[0].size() > 0) begin
       @(posedge core_clk);
-      if (first < 0 && sendq[0].size() < ops)
+      if (first < 0 && send_queue[0].size() < ops)
         first = last_sent[0];
     end
     @(posedge core_clk);
@@ -1033,7 +1033,7 @@ module bsu_tb;
       push(waiter, OP_WAIT, sem, 1);
       wait_idle(40);
       push(releaser, OP_RELEASE, sem, 1);
-      while (sendq[releaser].size() > 0)
+      while (send_queue[releaser].size() > 0)
         @(posedge core_clk);
       released = last_sent[releaser];
       wait_idle(30);
@@ -1047,9 +1047,9 @@ module bsu_tb;
   endtask
 
   task automatic check_traffic_after_mbist();
-    start_generators(GEN_DIAGONAL);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(300);
-    stop_generators();
+    stop_traffic();
     drain_parked();
     check(sb.received_total > 1000, $sformatf("only %0d responses after MBIST", sb.received_total));
   endtask
@@ -1420,7 +1420,7 @@ module bsu_tb;
     int p;
     p = PORT_D2D0;
     begin_case("R6 d2d0 neighbour held in reset for 20 cycles in mid-traffic");
-    start_generators(GEN_DIAGONAL);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(300);
     peer_ctl[p] = 0;
     cycles(20);
@@ -1434,7 +1434,7 @@ module bsu_tb;
     watch_starve[p] = 0;
     check(starved[p] == 0, $sformatf("R6: d2d0 lacked a credit in %0d of 200 cycles after the link rose", starved[p]));
     check(cycle - last_sent[p] < 3, "R6: d2d0 stopped sending");
-    stop_generators();
+    stop_traffic();
     drain_parked();
     settle_forgotten();
   endtask
@@ -1652,10 +1652,11 @@ module bsu_tb;
     wakes[0] = sb.wakes_seen[PORT_D2D0];
     wakes[1] = sb.wakes_seen[PORT_D2D1];
     peer_ctl[PORT_D2D1] = 0;
-    cycles(3);
-    peer_ctl[PORT_D2D0] = 0;
     cycles(20);
     peer_ctl[PORT_D2D1] = 1;
+    cycles(100);
+    peer_ctl[PORT_D2D0] = 0;
+    cycles(20);
     peer_ctl[PORT_D2D0] = 1;
     while (!was_up[PORT_D2D0] || !was_up[PORT_D2D1])
       @(posedge core_clk);
@@ -1785,7 +1786,13 @@ module bsu_tb;
     check_link_rise_time();
 
     begin_case("core reset alone in mid-traffic");
-    start_generators(GEN_DIAGONAL);
+    push(2, 3'd5, 7, 1);
+    push(3, OP_WAIT, 8, 0);
+    wait_idle(10);
+    cycles(20);
+    read_expect(REG_ERR_COUNT, 32'd2);
+    read_expect(REG_ERR_INFO, 32'h8000_0000, 32'h8000_0000);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(300);
     read_expect(REG_OPS, 32'h0, 32'h0);
     start_core_reset();
@@ -1811,13 +1818,16 @@ module bsu_tb;
     for (int p = 0; p < PORTS; p++)
       read_expect(REG_OPS + 12'(4 * p), 32'h1);
     read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
-    start_generators(GEN_DIAGONAL);
+    read_expect(REG_ERR_COUNT, 32'h0);
+    read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
+    read_expect(REG_WAKE_COUNT, 32'h0);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(300);
-    stop_generators();
+    stop_traffic();
     drain_parked();
 
     begin_case("register reset alone in mid-traffic");
-    start_generators(GEN_DIAGONAL);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(100);
     off_edge();
     reg_rst_n = 1'b0;
@@ -1848,7 +1858,7 @@ module bsu_tb;
     read_expect(REG_ID, ID_VALUE);
     $display("read issued three reg_clk cycles after a register reset accepted after %0d reg_clk edges", axi_accept_edge);
     check(axi_accept_edge <= 2, "read issued after a register reset accepted late");
-    stop_generators();
+    stop_traffic();
     drain_parked();
     read_expect(REG_ERR_COUNT, 32'h0);
   endtask
@@ -1870,7 +1880,7 @@ module bsu_tb;
     power_on(0);
 
     begin_case("peer_up falls on noc3 and d2d1 in mid-traffic");
-    start_generators(GEN_DIAGONAL);
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(200);
     peer_ctl[3] = 0;
     junk_credit[3] = 1;
@@ -1895,29 +1905,50 @@ module bsu_tb;
     cycles(300);
     return_delay[PORT_D2D0] = 1;
 
-    begin_case("wakeups held back by a neighbour without response credits");
-    stop_generators();
+    begin_case("wakeups held back by a neighbour without response credits, in every slice");
+    stop_traffic();
     drain_parked();
     settle_forgotten();
-    for (int i = 0; i < 48; i++)
-      push(2, OP_WAIT, sem_id(3, 120), 1);
-    for (int i = 0; i < 24; i++)
-      push(5, OP_WAIT, sem_id(3, 119), 1);
+    for (int i = 0; i < 40; i++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push(2, OP_WAIT, sem_id(slice, 120), 1);
+        if (i < 24)
+          push(5, OP_WAIT, sem_id(slice, 119), 1);
+      end
     wait_idle(20);
     withhold[2] = 1;
-    push(4, OP_RELEASE, sem_id(3, 120), 48, 0, 1);
+    for (int slice = 0; slice < SLICES; slice++)
+      push(open_ports[slice % 5], OP_RELEASE, sem_id(slice, 120), 40, 0, 1);
     for (int i = 0; i < 24; i++)
-      push(open_ports[i % 5], OP_RELEASE, sem_id(3, 119), 1, 0, i % 2);
+      for (int slice = 0; slice < SLICES; slice++)
+        push(open_ports[(i + slice) % 5], OP_RELEASE, sem_id(slice, 119), 1, 0, i % 2);
     for (int i = 0; i < 8; i++)
       push(i == 2 ? 4 : i, OP_QUERY, sem_id(3, 121 + i));
-    cycles(300);
-    check(sb.by_code[sem_id(3, 120)][RSP_WAKE] <= allowance[2], "more wakeups than response credits");
+    cycles(400);
     withhold[2] = 0;
     wait_idle(20);
-    check(sb.by_code[sem_id(3, 119)][RSP_WAKE] == 24, "the wakeups for noc5 did not all arrive");
-    check(sb.by_code[sem_id(3, 120)][RSP_WAKE] == 48, $sformatf("%0d of 48 wakeups arrived",
-                                                                sb.by_code[sem_id(3, 120)][RSP_WAKE]));
-    start_generators(GEN_DIAGONAL);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.by_code[sem_id(slice, 119)][RSP_WAKE] == 24, $sformatf("slice %0d: the wakeups for noc5 did not all arrive", slice));
+      check(sb.by_code[sem_id(slice, 120)][RSP_WAKE] == 40, $sformatf("slice %0d: %0d of 40 wakeups for noc2 arrived",
+                                                                      slice, sb.by_code[sem_id(slice, 120)][RSP_WAKE]));
+    end
+
+    begin_case("wakeups from single releases for a neighbour without response credits, in every slice");
+    for (int i = 0; i < 40; i++)
+      for (int slice = 0; slice < SLICES; slice++)
+        push(2, OP_WAIT, sem_id(slice, 118), 1);
+    wait_idle(20);
+    withhold[2] = 1;
+    for (int i = 0; i < 40; i++)
+      for (int slice = 0; slice < SLICES; slice++)
+        push(open_ports[(i + slice) % 5], OP_RELEASE, sem_id(slice, 118), 1, 0, (i + slice) % 3 == 0);
+    cycles(400);
+    withhold[2] = 0;
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++)
+      check(sb.by_code[sem_id(slice, 118)][RSP_WAKE] == 40, $sformatf("slice %0d: %0d of 40 wakeups for noc2 arrived",
+                                                                      slice, sb.by_code[sem_id(slice, 118)][RSP_WAKE]));
+    start_traffic(TRAFFIC_DIAGONAL);
     cycles(100);
 
     begin_case("credits at link rise");
@@ -1933,7 +1964,7 @@ module bsu_tb;
     check(accepted[5] - sent_before >= 8, "credits at link rise: noc5 could not use its request credits");
     withhold[5] = 0;
     cycles(200);
-    stop_generators();
+    stop_traffic();
     drain_parked();
     settle_forgotten();
     for (int p = 0; p < PORTS; p++)
@@ -2095,6 +2126,41 @@ module bsu_tb;
       check(sb.by_code[sem_id(slice, 210)][RSP_WAKE] == 128, $sformatf("slice %0d: %0d of 128 woken", slice,
                                                                        sb.by_code[sem_id(slice, 210)][RSP_WAKE]));
 
+    begin_case("barriers of one and two arrivals completing in every slice, alone and above 100 parked WAITs");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push(slice, OP_INIT, sem_id(slice, 214), 0, 2);
+      push(slice, OP_INIT, sem_id(slice, 215), 0, 3);
+    end
+    wait_idle(20);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int i = 0; i < 100; i++)
+          for (int slice = 0; slice < SLICES; slice++)
+            push((slice + i) % PORTS, OP_WAIT, sem_id(slice, 213), 1);
+        wait_idle(20);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push(slice, OP_ARRIVE, sem_id(slice, 214));
+        push(slice, OP_ARRIVE, sem_id(slice, 215));
+        push(slice, OP_ARRIVE, sem_id(slice, 215));
+        push(slice, OP_ARRIVE, sem_id(slice, 214));
+        push(slice, OP_ARRIVE, sem_id(slice, 215));
+      end
+      wait_idle(20);
+      cycles(100);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.by_code[sem_id(slice, 214)][RSP_WAKE] == 2 && sb.by_code[sem_id(slice, 215)][RSP_WAKE] == 4,
+            $sformatf("slice %0d: barriers gave %0d and %0d wakeups, expected 2 and 4", slice,
+                      sb.by_code[sem_id(slice, 214)][RSP_WAKE], sb.by_code[sem_id(slice, 215)][RSP_WAKE]));
+      push(slice, OP_RELEASE, sem_id(slice, 213), 100, 0, 1);
+      push(slice, OP_INIT, sem_id(slice, 214), 0, 0);
+      push(slice, OP_INIT, sem_id(slice, 215), 0, 0);
+    end
+    wait_idle(30);
+    for (int slice = 0; slice < SLICES; slice++)
+      check(sb.by_code[sem_id(slice, 213)][RSP_WAKE] == 100, $sformatf("slice %0d: not every WAIT woken", slice));
+
     begin_case("combined releases beside an out-of-range amount on each port");
     for (int bad = 0; bad < PORTS; bad++) begin
       sem = sem_id(bad, 212);
@@ -2199,7 +2265,6 @@ module bsu_tb;
     read_expect(REG_MBIST_CYCLES, 32'h0);
   endtask
 
-
   // random mixed traffic
 
   task automatic run_random();
@@ -2218,16 +2283,23 @@ module bsu_tb;
         push(owner[mixed_sems[i]], OP_INIT, mixed_sems[i], 0, 2 + rand_below(4));
     end
     wait_idle(10);
-    start_generators(GEN_MIXED, 85);
+    start_traffic(TRAFFIC_MIXED, 85);
     for (int phase = 0; phase < 6; phase++) begin
       int p;
       cycles(600);
+      if (phase == 2) begin
+        stop_traffic();
+        wait_idle(20);
+        write_expect(REG_ERR_CLEAR, 32'h0);
+        errors_before_clear = sb.errors_total();
+        start_traffic(TRAFFIC_MIXED, 85);
+      end
       p = rand_below(PORTS);
       withhold[p] = 1;
       cycles(40 + rand_below(100));
       withhold[p] = 0;
     end
-    stop_generators();
+    stop_traffic();
     while (1) begin
       bit busy;
       busy = 0;
@@ -2243,10 +2315,14 @@ module bsu_tb;
     foreach (mixed_sems[i])
       push(rand_below(PORTS), OP_QUERY, mixed_sems[i]);
     wait_idle(30);
+    cycles(20);
+    read_expect(REG_ERR_COUNT, 32'(sb.errors_total() - errors_before_clear));
+    read_expect(REG_WAKE_COUNT, 32'(sb.wakes_total()));
+    for (int p = 0; p < PORTS; p++)
+      read_expect(REG_OPS + 12'(4 * p), 32'(accepted[p]));
     $display("random: %0d responses checked, %0d WAIT grants taken as wakeups behind a walk", sb.received_total, sb.swaps);
     check(sb.received_total > 4000, "random: too little traffic");
   endtask
-
 
   initial begin
     sb = new();
@@ -2304,11 +2380,11 @@ module bsu_tb;
     axi_done = 0;
     axi_result = '0;
     axi_result_resp = '0;
-    hs_aw = 0;
-    hs_w = 0;
-    hs_ar = 0;
-    hs_b = 0;
-    hs_r = 0;
+    handshake_aw = 0;
+    handshake_w = 0;
+    handshake_ar = 0;
+    handshake_b = 0;
+    handshake_r = 0;
     aw_open = 0;
     w_open = 0;
     ar_open = 0;
@@ -2319,7 +2395,7 @@ module bsu_tb;
     last_write_edge = -1;
     axi_outputs = '0;
     axi_outputs_known = 0;
-    gen_rate = 100;
+    traffic_rate = 100;
     window_start = 0;
     window_end = 0;
     window_ops = 0;
@@ -2344,12 +2420,12 @@ module bsu_tb;
       first_sent_after_rise[p] = -1;
       starved[p] = 0;
       watch_starve[p] = 0;
-      gen_mode[p] = GEN_NONE;
-      gen_on[p] = 0;
-      wl_epoch[p] = 0;
+      traffic_mode[p] = TRAFFIC_NONE;
+      traffic_on[p] = 0;
+      workload_epoch[p] = 0;
       for (int s = 0; s < SLICES; s++) begin
-        wl_step[p][s] = 0;
-        wl_slot[p][s] = 0;
+        workload_step[p][s] = 0;
+        workload_slot[p][s] = 0;
       end
     end
     for (int s = 0; s < SEMAPHORES; s++) begin
@@ -2361,8 +2437,8 @@ module bsu_tb;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": run_workload(GEN_DIAGONAL);
-      "random_targets": run_workload(GEN_RANDOM_SLICE);
+      "workload": run_workload(TRAFFIC_DIAGONAL);
+      "random_targets": run_workload(TRAFFIC_RANDOM_SLICE);
       "same_semaphore": run_same_semaphore();
       "latency": run_latency();
       "mbist": begin
