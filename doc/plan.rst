@@ -1,6 +1,82 @@
 Brixham-BSU plan
 ================
 
+Brixham-BSU is the barrier and semaphore unit of one compute die. It holds 2,048 counting semaphores and barriers in eight slices, parks waiters in hardware and wakes them in order when their semaphore is released. Engines on this die reach it over six NoC ports and engines on the two neighbouring dies over two die-to-die ports. What is seen at the ports and registers is specified in the interface document, and this plan gives the structure, sizes, clocks and floorplan behind it. The counting model follows "Implementations of Synchronization and Communication in Heterogeneous Multi-Core DSP" (section 2), extended with an amount per operation, barriers and a queue of waiters.
+
+The block is built in ASAP7 at 800 MHz (1.25 ns at the SS corner, 0.63 V, 100 C) in two levels: the top ``bsu`` and the hardened slice ``bsu_slice``, which is placed eight times as ``u_slice_0`` to ``u_slice_7``. Each slice holds three ``fakeregfile_128x64`` macros (128 words of 64 bits, one read and one write port), 24 in all.
+
+Structure
+---------
+
+=============================  ===========================================================================================
+unit                           function
+=============================  ===========================================================================================
+ingress (eight)                input register, request buffer of eight, request credits and the port's link state
+request crossbar               round-robin arbitration for each slice, combining of same-cycle releases with an adder tree, arbitration register and crossbar register
+return crossbar and egress     round-robin delivery of slice responses to ports, multi-port acknowledgements, response credits, egress register
+link control                   ``link_up`` of each port, the lock after MBIST and the purge of a port whose link fell
+register block                 AXI4-Lite slave on ``reg_clk``
+event log                      request, wakeup and error counters and the first error, in the core domain
+MBIST controller               March C- on all 24 macros in parallel over a broadcast command bus
+clock and reset control        ``reg_clk`` gate, reset synchronisers and a reset pipeline register for each slice
+slice (eight)                  input stage, read-modify-write pipeline, waiter queue manager, walk queue, purge, wakeup FIFO, output stage and BIST collar
+=============================  ===========================================================================================
+
+Every slice is the same number of registers from the arbitration, so requests apply in the order in which they leave it, and a slice never stalls a request that it has taken. This is what keeps a neighbouring die's issue order.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request takes three cycles from the edge that samples it at the port to the slice's pins (input register, buffer head, arbitration register, crossbar register), four in the slice (S0, S1, S2, output register, with the wakeup FIFO passing a wakeup through in the cycle that it is written when empty) and two back to the port (return crossbar register, egress register). Release to wakeup with one parked waiter and no other traffic is 10 cycles against the limit of 14, which leaves four cycles for spine registers that the floorplan may still need.
+
+Each slice applies one operation a cycle and the eight slices eight a cycle, when each cycle's eight requests go to eight different slices (port p to slice (p + t) mod 8 in cycle t). With uniformly random targets, in-order ports give about five a cycle through head-of-line blocking, which is a property of the ports and not a miss.
+
+Sizes
+-----
+
+The trial synthesis gave these counts (runs table, ``slice_fifo_24`` and ``top_synth_1`` onwards). The wakeup FIFO depth was set from trial syntheses at 8, 16, 24 and 32 entries, which gave 16,891, 17,464, 18,140 and 18,626 cells.
+
+=========  ===========  ===========  =======================================================================
+level      planned      synthesised  notes
+=========  ===========  ===========  =======================================================================
+slice      18,000       18,140       with ``WAKE_FIFO_DEPTH`` at 24, the depth that comes nearest the planned count
+top        17,000       25,172       6,269 flip-flops, of which 3,328 are the eight request buffers
+=========  ===========  ===========  =======================================================================
+
+The top is about 48% over its planned count. Most of the excess is the request buffers, whose depth of eight follows from the credit loop, and the arbitration and crossbar registers of about 1,100 flip-flops. The top's eight scan chains can take about a quarter more flip-flops before one reaches 1,000.
+
+Clocks, resets and modes
+------------------------
+
+=============  ======================================================  =======  =========================================
+clock          source                                                  period   domain
+=============  ======================================================  =======  =========================================
+``core_clk``   port                                                    1.25 ns  everything but the register block
+``reg_clk``    clock gate on ``core_clk``, enabled by ``reg_clk_en``   2.5 ns   register block and the AXI4-Lite port
+=============  ======================================================  =======  =========================================
+
+``reg_clk`` is a generated clock of ``core_clk`` with edges 1, 2 and 5, and paths between the two clocks are timed as synchronous. A write that must act in the core domain becomes a one-cycle core pulse through a core-clocked edge detector. Each slice has a clock gate at its clock root, enabled whenever the slice holds work, clears its memories, runs MBIST or is in reset. Its reset flag sits on the ungated clock, so the whole slice is clocked through reset. Registers with an enable are gated in synthesis.
+
+Both resets are synchronised in two stages and used as synchronous resets, because the kit's scan flip-flops have no asynchronous reset. Each slice gets the core reset through a pipeline register of its own.
+
+=========  ==========================  ===================================================
+mode       clocks                      case analysis
+=========  ==========================  ===================================================
+``func``   1.25 ns and 2.5 ns          ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0
+``shift``  10 ns                       ``test_mode`` 1, ``scan_en`` 1
+``mbist``  1.25 ns and 2.5 ns          ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1
+=========  ==========================  ===================================================
+
+Floorplan
+---------
+
+The slice is sized at 52% utilisation, counted as the standard cells and macros of the synthesised netlist with scan over the core area. The trial gave 69.12 by 97.74 um at 51.8%. The height stays near the plan's 98 um and a larger slice grows wider, because in the 5:4 top the spine is 0.8 (4w + 36) - 2h um high for a slice of w by h with 12 um channels. The two semaphore banks are stacked against the west edge and the waiter memory stands against the east edge, each with its pins facing inward, and the pipeline lies between them. Every signal pin is on the south edge, which faces the spine, on M4 and M5, and the supply pins are on M6. The slice routes on M1 to M6.
+
+The top is 311.47 by 249.21 um. Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 53.7 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
+
+The slice outline and the top outline derived from it are fixed at RTL freeze, which has not been declared yet.
+
+
 Slice interface
 ---------------
 

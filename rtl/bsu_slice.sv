@@ -1,5 +1,5 @@
 module bsu_slice #(
-  parameter int WAKE_FIFO_DEPTH = 16
+  parameter int WAKE_FIFO_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst,

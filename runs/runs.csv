@@ -9,3 +9,7 @@ top_floorplan_1,bsu,floorplan,,,,,,,,,,,top_floorplan.rst
 top_place_1,bsu,placement,25992,4347,76.4,0.0,0.0,30.7,,16.2,,,top_placement.rst
 top_place_2,bsu,placement,26410,4387,75.7,0.0,0.0,13.3,,14.1,,,top_placement.rst
 top_place_3,bsu,placement,26469,4390,76.1,0.0,0.0,12.6,,14.1,,,top_placement.rst
+slice_fifo_8,bsu_slice,synthesis,16891,,,,,,,,,,wake_fifo_depth.rst
+slice_fifo_16,bsu_slice,synthesis,17464,,,,,,,,,,wake_fifo_depth.rst
+slice_fifo_24,bsu_slice,synthesis,18140,,,,,,,,,,wake_fifo_depth.rst
+slice_fifo_32,bsu_slice,synthesis,18626,,,,,,,,,,wake_fifo_depth.rst
