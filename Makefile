@@ -148,3 +148,8 @@ ci:
 
 # the project's own checks of the targets that signoff does not measure
 -include flow/checks.mk
+
+# Murphi models of the port protocol and the slice pipeline, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C murphi

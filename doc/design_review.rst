@@ -93,3 +93,8 @@ Second review
      - major
      - RETRY, with the count unchanged, for an ARRIVE that would park and for an INIT while the barrier's detached list is pending.
      - ``+test=review`` (reservation), pipeline model
+   * - S6
+     - Found by the message model after the second review: a RELEASE with ACK from a die-to-die port is in flight when the neighbour resets, and its ACK waits in a slice behind a WAKE for another port that has no response credit. The link comes back first and the restarted neighbour gets an ACK that it never asked for.
+     - major
+     - Open. The rule is that ``_link_up`` of the port stays low until no response for it is left in any slice, or that a purge removes the port from every buffered response. Neither is built yet.
+     - message model (``stale_ack_after_link_fall``); no testbench case yet

@@ -120,7 +120,7 @@ Operations
 Every semaphore has a signed 16-bit count, a target (zero for a semaphore, 1 to 128 for a barrier) and a queue of parked waiters, and starts after reset with a count and target of zero and an empty queue. Each parked waiter keeps the unpaid part of its amount. A response names the request's engine and tag.
 
 WAIT (amount a)
-  On a barrier: ERROR ``KIND``. If the queue is empty and the count c is at least a, the count becomes c - a and the response is GRANT. Otherwise the count becomes c - a and the waiter is parked at the tail of the queue with an unpaid amount of a - max(c, 0) if the queue was empty, or a if it was not. A WAIT that would take the count below -32768 gets ERROR ``OVERFLOW``, and one that must park while no unreserved waiter entry is free gets ERROR ``POOL_FULL``, both with the count unchanged. A parked waiter gets WAKE when it has been paid in full.
+  On a barrier: ERROR ``KIND``. If the queue is empty and the count c is at least a, the count becomes c - a and the response is GRANT. Otherwise the count becomes c - a and the waiter is parked at the tail of the queue with an unpaid amount of a - max(c, 0) if the queue was empty, or a if it was not. A WAIT that would take the count below -32768 gets ERROR ``OVERFLOW``, and one that must park while no unreserved waiter entry is free gets ERROR ``POOL_FULL``, both with the count unchanged. A parked waiter gets WAKE when it has been paid in full. While a release's payments to the queue are still pending the queue is not empty, so a WAIT parks behind it even when the count covers it, and gets WAKE once paid.
 
 RELEASE (amount n)
   On a barrier: ERROR ``KIND``. If the count would rise above 32767: ERROR ``OVERFLOW`` with the count unchanged. Otherwise the count rises by n and the n units are paid to the parked waiters in queue order. The head is paid first, and the next waiter is paid only once the head has been paid in full. Each waiter paid in full gets WAKE and leaves the queue. If ``ack`` is set the response is ACK, otherwise there is none.
@@ -151,12 +151,12 @@ Ordering
 
 Requests from one port apply in the order in which the port sent them, to every semaphore, so operations from a neighbouring die apply in that die's issue order. Between ports the order is chosen by round-robin arbitration for each slice and is free. A RELEASE and a WAIT of the same semaphore from different ports in the same cycle therefore meet in either order: the WAIT is granted if it goes second and the count allows it, or parked and then woken by the release if it goes first. An ARRIVE that completes a barrier and an ARRIVE of the next round meet in the order of arbitration; the later one counts towards the next round, or gets RETRY if it must park before the previous round's entries are free.
 
-A waiter's WAKE leaves the slice before the response to any request that the slice applies after the release that paid it. Responses from different slices to one port are in a free order.
+A WAKE paid in the release's own pass leaves the slice before the response to any request that the slice applies after that release. A WAKE paid by a later payment pass (the second and later waiters of one release) can leave after the responses to requests applied in between. The GRANT of the ARRIVE that completes a barrier leaves before the WAKEs of the parked arrivals, which follow in the order in which they parked. Responses from different slices to one port are in a free order.
 
 Purge
 ~~~~~
 
-When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked. A removed WAIT's unpaid amount is returned to its semaphore's count and is paid to the waiters behind it as by a release, and a removed arrival decreases its barrier's count by one. No response is sent for a removed entry.
+When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked. A removed WAIT's unpaid amount is returned to its semaphore's count, and a removed arrival decreases its barrier's count by one. Units that were already paid to a removed WAIT in part are not returned. No response is sent for a removed entry. Responses for the port that are still held in a slice behind a response for another port without response credits are not removed, and can reach the port after its link has come back (an open fault of this release, listed in the design review).
 
 Resets
 ------

@@ -288,3 +288,174 @@ fail flags captured for ``MBIST_FAIL``                 5,410
 A run therefore takes exactly 5,411 cycles, 6.8 us at 800 MHz and 27% of the limit of 20,000, and ``MBIST_CYCLES`` reads 5,411 after it. A write of ``MBIST_CTRL`` reaches the controller one core cycle after the edge that raises ``axi_bvalid``, and ``mbist_start`` reaches it two or three cycles after the pin rises. The capture cycle rests on the four-cycle latency of the slice's fail flags, so the top must not add registers to the command bus or to ``bist_fail``.
 
 A start is taken only while ``mbist_mode`` is high and no run is in progress. If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``. ``mbist_done``, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_CYCLES`` hold their values until the next start or core reset.
+
+Own checks
+----------
+
+``signoff`` judges each level alone. The targets that it does not measure are held by the scripts in ``scripts/checks``, and ``make own-checks`` runs them in turn (``flow/checks.mk``). Each prints one PASS or FAIL line with its figure and exits with an error on a miss. A missing database, netlist, parasitics file or report, a simulation that does not finish and a line that cannot be read all count as a miss.
+
+The checks read the final databases (``build/flow/LEVEL/final.odb``) and the final netlists and parasitics of signoff's whole runs of both levels (``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``). With ``CHECKED_STAGE`` set to an earlier stage (``place`` or ``cts``) they take that stage's databases instead, write netlists from them and estimate parasitics from placement. Before the clock tree the clocks are ideal, and every report says which parasitics and clocks it used.
+
+Timing and power sessions run in OpenSTA, one mode and corner each, with the constraints in ``constraints/`` and signoff's settings: on-chip variation, recovery, removal and gating checks, and propagated clocks once the tree is built. The kit's sequential Liberty is read from a copy in which the clock gates' falling arc has no condition, because that condition stops every rising edge of a gate that is held open in ``shift`` and ``mbist`` and leaves its registers untimed.
+
+==================  ============================================================================  ==========================
+target              measure                                                                       limit
+==================  ============================================================================  ==========================
+check-flat-timing   setup and hold slack of the flat top, each slice's netlist and parasitics     no negative slack, no
+                    read on its instance, in ``func``, ``shift`` and ``mbist`` at the slow and    unclocked register or
+                    fast corners                                                                  unconstrained endpoint
+check-skew          spread of ``core_clk`` arrival (midway between early and late) over the       100 ps
+                    registers on both sides of every slice pin but the clock, ``func`` mode at
+                    the slow and fast corners
+check-macro-slack   worst setup slack into and out of every ``fakeregfile_128x64``, slice alone   60 ps
+                    and flat, ``func`` mode at the slow corner, BIST multiplexers in place
+check-slvt          SLVT cells over all standard cells of both netlists, the slice's counted      25%
+                    eight times
+check-outline       cells and macros of the slice's scan netlist over its core as built,          52%, and at least 51%
+                    the top's height over its width, and the gap between neighbouring             0.8 within one row
+                    slices in a row                                                               (0.27 um), 12 um
+check-reset         four-state simulation of the RTL in Icarus, every input known: the 31         none unknown, and every
+                    control outputs in the 400 cycles after both resets                           link up at the end
+check-scan          shift simulation in Verilator of the slice alone and of the top: every scan   1,000 flops a chain
+                    flop on a chain, each chain's length from the delay of a random stream to
+                    ``scan_out``, and chain c of slice s at bit 8 + 6s + c as long as the
+                    slice's own chain c
+check-mbist         the testbench's ``+test=mbist`` run on the flat netlist of both levels        BENCH PASS, and
+                                                                                                  ``mbist_cycles`` at most
+                                                                                                  19,999
+check-idle-power    standard-cell power of the flat netlist at the typical corner with its        15%, with at least 95%
+                    parasitics, an idle window against the workload's                             of the pins annotated
+==================  ============================================================================  ==========================
+
+The utilisation may lie one point below the target because the floorplan rounds the slice's width up to a step of 0.432 um. The skew check needs a built tree and fails without one.
+
+The flat timing reads each level's parasitics as extracted alone, so coupling between the top's wires over a slice and the slice's own wires is left out. The macros are timed by their typical view with the derate of the constraints, so every figure on a macro path is an estimate.
+
+The gate-level simulations take their cells from the kit's Liberty through Yosys, and their clock gates from a model of their own because the Liberty gives the gates no function. The macros are ``model/fakeregfile_128x64.sv``. There are no delays. The shift simulation drives 3,000 random bits into every chain and takes each length from the delay at which ``scan_out`` repeats ``scan_in``, inverted once for each flop. Two chains of one slice with the same length could be swapped at the top's ports without a failure.
+
+MBIST is run here because signoff's gate simulation of the top takes the slices as RTL, and the slice's own places its netlist in the top's RTL, so neither runs the test through both netlists together.
+
+The full-load activity is the first 500 cycles of the workload run's measurement window (``+test=workload``, every slice busy in every cycle). The idle activity is 400 cycles of the project's own testbench (``scripts/checks/gate_tb.sv``), starting 64 cycles after the links are up, with ``reg_clk_en`` toggling and no request. The testbench writes no files, so a wrapper (``scripts/checks/gate_bench.sv``) dumps the window and ends the run there. Macro power and glitches are left out.
+
+Each check is also run on a bad input from ``tests/cases``, and ``make own-checks-bad`` passes only when every one of them fails with its own FAIL line.
+
+======================  ==================================================================================
+target                  bad input
+======================  ==================================================================================
+check-flat-timing-bad   ``checks_flat_timing/bsu.func.sdc``, ``core_clk`` at 900 ps
+check-skew-bad          ``checks_skew/bsu.func.sdc``, 200 ps more in slice 3's root clock gate
+check-macro-slack-bad   ``checks_macro_slack/bsu_slice.func.sdc``, the macro's late derate at 2.2
+check-slvt-bad          ``checks_slvt``, two small netlists with three SLVT cells of four in the slice
+check-outline-bad       ``checks_outline/wide_channel.tcl``, the east slices moved 6 um east
+check-reset-bad         ``checks_reset_x/lost_reset.patch``, ``core_ready`` without its reset
+check-scan-bad          ``checks_scan/break_chain.py``, the scan input of the slice's hundredth scan flop
+                        tied low
+check-mbist-bad         ``checks_mbist/stuck_bit.mk``, bit 41 of macro 22 stuck at one
+check-idle-power-bad    ``checks_idle_power/limits.mk``, a limit of 1%
+======================  ==================================================================================
+
+Model checking
+--------------
+
+Two Murphi models check the ordering rules at the ports and the slice pipeline: ``murphi/bsu_messages.m`` for the messages between ports, crossbars and slices, and ``murphi/bsu_pipeline.m`` for one slice cycle by cycle. ``make model`` runs both outside CI by calling ``make -C murphi``. Each model is translated by rumur, compiled with ``-O2 -mcx16 -pthread`` and run with two threads, and its outputs go to ``build/murphi``. A run fails on a failed assertion or invariant, a cover statement that was never reached, a state from which every rule leads back to itself (rumur's stuttering deadlock), or a time-out after five minutes.
+
+================  =========  =============  ====================================================================
+model             states     time           size
+================  =========  =============  ====================================================================
+``bsu_messages``  3,822,186  165 to 200 s   two ports, two slices with one semaphore each, request allowance and buffer of two, response allowance of one
+``bsu_pipeline``  2,195,944  120 to 140 s   one slice with two words in one bank, a pool of three entries (eight in one start state), a walk queue of six, a look-ahead of two cycles
+================  =========  =============  ====================================================================
+
+The times are the wall-clock times of several runs with two threads on the development machine, and they vary with its load. ``make model`` takes about six and a half minutes in all.
+
+Messages model
+~~~~~~~~~~~~~~
+
+Port 0 stands for an on-die port with one request outstanding and port 1 for a die-to-die port with two, and both issue in order. Each port has its ingress register, a request buffer of two and its credit return, and the neighbour behind it holds the request credits and returns a response credit for every response it takes. Either neighbour can go into reset in any cycle and come out in any later one, and a core reset can come between any two cycles. The request crossbar picks one request a cycle for each slice by round robin and combines the other port's oldest request with it when both are RELEASEs of that slice's semaphore. A request reaches its slice two cycles after it leaves the buffer, and the slice applies it whole to a count from -3 to 1 and a queue of up to three waiters. WAITs ask for one unit, or for two from port 1 to slice 0, and every RELEASE asks for an ACK. A slice output holds three responses, and the return crossbar takes one a cycle for each port by round robin while the port holds a response credit, or takes and drops it while the port's link is down. A slice takes a new request only when its delivery path and its output are empty, which stands in for its flow control.
+
+At every fall of a link the port drops its ingress register and buffer and zeroes its counts, and the neighbour forgets its requests. The purge starts once no request is left between the buffers and the slices, removes the port's waiters from both slices in one step, and ``link_up`` rises again once no response for the port is left in the slices.
+
+The neighbour takes any response that it does not expect as an error: a code that does not fit the request, a tag that is not outstanding, or an answer to a request sent before its last link fall. The model also checks the following.
+
+- A request applies only when it is the oldest request of its port still in flight, so issue order is kept across both slices.
+- While both sides see the link up, the request credits held by the neighbour, the requests in the ingress register and buffer, and the credits owed or on the wire add up to the allowance. The same holds for the response credits, and every count has an overflow assertion.
+- While both sides see the link up, every outstanding request is held exactly once (as a request, a parked waiter or a response), and nothing sent before the last link fall is left anywhere. This covers lost, repeated and stale responses and stale wakeups.
+- A slice's count is minus the sum of its unpaid amounts while its queue is not empty, and zero or above while it is empty.
+- From any state the neighbours may stop sending, and the block must then drain, or the run reports a deadlock.
+
+The model leaves out barriers, INIT and QUERY, RELEASEs without an ACK, more than one semaphore in a slice, the slice pipeline and its walks, the order of a RELEASE's ACK and the WAKEs it paid (the model sends the WAKEs first), the sizes of the response buffer and the wakeup FIFO, the register block, and more than two ports.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model holds one slice with the registers that Pipeline, Bypasses and Flow control describe: the two crossbar stages, S0, S1 and S2, ``req_ready`` with its look-ahead of two cycles and its full condition for walk work, the S2 result and the S3 register for the word, the waiter forward register with its flag, the link table read in S1 with the append of S2 patched in, the free-entry bitmap with W and R, and the walk queue of six entries for release walks and detached lists. Both words sit in bank 0, so that a read and a write of one word meet on the macro. A read that meets a write of its row on the same edge is an error unless a bypass replaces it. What a request asks for is chosen when it reaches the input register, because nothing ahead of that point depends on it. A full wakeup FIFO is represented by letting the walk passes be held back in any cycle.
+
+The model starts from three states.
+
+======================  ======================================================================================
+start                   traffic
+======================  ======================================================================================
+after the init sweep    Word 0 is a semaphore with WAITs and RELEASEs of one or two units and INIT as a semaphore. Word 1 takes INIT with a target of 0, 2 or 3, ARRIVE, and RELEASE while it is a barrier. The pool has three entries, counts run from -4 to 3, and two requesters can wait or arrive at once.
+two waiters parked      A(1) and B(1) are parked on word 0 with a count of -2, followed by RELEASEs of one or two units and WAITs of one unit from two more requesters.
+eight waiters parked    Eight waiters of one unit are parked on word 0 in a pool of eight, followed by RELEASEs of one or two units.
+======================  ======================================================================================
+
+A reference applies each request on its own, as the interface specification describes it, at the moment S1 decides the request's outcome. The slice's response code and count must match the reference, every wakeup must go to the first waiter that the reference has paid and the slice has not yet woken, and whenever the slice is quiet its memories must hold the reference's queues. Waiters that the reference has paid and the slice has not yet woken count as parked, as QUERY in the interface specification allows. The model also checks the following.
+
+- The count equals the surplus minus the unpaid amounts while the queue is not empty. While it is empty the surplus is zero and the count is zero or above. A barrier's count equals its parked arrivals and stays below its target.
+- Free, parked and detached entries and the entry being parked add up to the pool, W and R match the words, and a barrier's arrivals and detached entries stay within its reservation. No allocation fails, and no ARRIVE is refused for want of an entry.
+- The walk queue never overflows.
+- From any state the top may stop sending, and the slice must then go quiet with every paid waiter woken, or the run reports a deadlock. With the reservation check this gives barrier liveness.
+
+The second start state holds the case that the surplus exists for. With RELEASE(2), RELEASE(1), WAIT(1) and WAIT(1) back to back, A and B are woken, the first WAIT is granted and the second (C) stays parked with a count of -1, although the walk that RELEASE(2) queued is still pending. In the third start state RELEASEs follow each other as fast as ``req_ready`` allows and each leaves walk work, which is the seven-release case of finding 9.
+
+The model leaves out the response buffer, the contents of the wakeup FIFO and the output order, QUERY, ACKs, combined RELEASEs, purge passes, the init sweep, MBIST, the second bank, engines and tags, and amounts and counts beyond the small ranges above, so the width of the surplus is not checked. Targets stop at 3, and because at most two requesters wait or arrive at once, a barrier of target 3 never completes in the model while one of target 2 does.
+
+Findings
+~~~~~~~~
+
+Each finding below was shown by a counterexample of a model in which the mechanism named was missing or followed an earlier wording. The models pass with the design as specified now.
+
+#. Stale response after a link fall. A RELEASE with ACK from port 1 is in flight when its neighbour resets. The purge finds no waiter of port 1, and the link comes up again while the ACK still waits in the slice output behind a WAKE for port 0, which has no response credit. The restarted neighbour then receives an ACK that it never asked for. ``link_up`` of a port must therefore stay low until no response or wakeup addressed to the port is left in any slice, and the return crossbar takes and drops everything for a port whose link is down. Purge in the interface specification does not yet say so.
+#. Stale waiter after a purge. A WAIT from port 1 is between the buffer and the slice when its neighbour resets, and a purge that starts at once lets it park afterwards. The purge must start only once no request can still arrive and the pipeline is empty, as Purge above states.
+#. Purge that pays on. Port 0's WAIT(1) is at the head, port 1's WAIT(1) is behind it and the count is -2, and port 0's link falls. The rule in the interface specification returns the unpaid unit to the count and pays it to the waiter behind, which is woken although nothing was released, and the count is left at -1 with an empty queue. A removed WAIT returns only its unpaid amount and nothing is paid on, as Purge above states, and the sentence in the interface specification must be corrected.
+#. Requests kept in the buffer across a link fall make the credits exceed the allowance once the link returns, which confirms that every fall drops the buffer.
+#. Word read on the edge that writes it. Two RELEASE(1) of one semaphore that reach the slice one cycle apart, or RELEASEs of X, Y and X back to back, make the last one read the word on the edge at which the first writes it, when the first has already left S2. The S3 register of Bypasses closes this, and a single bypass from S2 is not enough.
+#. Waiter entry read on the edge that writes it. Without the forward register, a part payment followed by a RELEASE of the same semaphore reads the entry on the edge that writes it, as in R1 of the design review.
+#. Link of an append. With A(1) and B(1) parked, RELEASE(1), WAIT(1) from C and RELEASE(1) back to back make the second RELEASE pay B while C is linked behind B on the same edge. Without the patch of Bypasses the new head is lost.
+#. RETRY while a barrier is freed. On a barrier of target 2, one ARRIVE parks and a second completes the round, and an INIT of the barrier two cycles later meets the detached pass as it leaves the walk queue. A compare over the queue alone answers ACK while the arrival's entry is still held. The compare must cover the queue, the entry leaving it and S0 to S2, as Errors states.
+#. Walk queue depth. When ``req_ready`` is lowered only while the walk queue holds an entry, seven RELEASEs back to back that each leave work overflow six entries while the wakeup FIFO holds the passes back. With the condition of Flow control, where a push in this cycle and a walk pass in S0 to S2 also hold ``req_ready`` low, the queue fills to exactly six and never overflows, and five entries overflow. When the passes are never held back the queue holds three entries at most, because a pass takes the input register as soon as the pins are empty.
+#. Pool tests. With W taken straight from its register, a WAIT that follows the RELEASE freeing the last unreserved entry gets ``POOL_FULL``. The pool tests must count W as it will be after the item in S2, as Errors states, and the model checks that ``POOL_FULL`` and ``NO_ROOM`` then agree with the reference exactly.
+
+Decisions
+~~~~~~~~~
+
+The models rest on the following decisions where the documents were silent or disagreed.
+
+- A WAIT that meets a semaphore with a walk pending parks behind the waiters still being paid, with its full amount, even when the count covers it, and gets WAKE from the walk, as Bypasses states. It gets ``POOL_FULL`` when the pool is full at that moment. The rule for WAIT in the interface specification is read with the slice's own queue, which QUERY already describes, so the testbench must accept WAKE for such a WAIT. Granting such a WAIT from the count would be closer to what a user expects and would hold no entry, and an earlier version of the model passed its other checks with it, but it is not the specified behaviour.
+- INIT of a semaphore whose waiters are paid but not yet woken gets ``PARKED``, by the order of Errors, so software that initialises a semaphore again right after its last RELEASE must retry.
+- An ARRIVE or INIT that meets the pass freeing a barrier's last detached entry in S2 gets RETRY, although the entry is free one edge later.
+- The WAKE of a waiter paid by a walk pass can leave after the responses to requests that the slice applied before that pass. The rule in Ordering of the interface specification holds only for waiters paid in the release's own pass and must be qualified in the same way.
+- The GRANT of the ARRIVE that completes a barrier leaves before the WAKEs of its parked arrivals, which follow in park order.
+- ``link_up`` is low in the cycle after every edge at which the link was seen down, and no request leaves the buffer at that edge. Letting the head leave is also safe, because the purge waits for it.
+- A neighbour zeroes its request credits and forgets its outstanding requests at every edge at which it sees the link down, and after the link comes up it returns its response allowance one credit a cycle.
+
+Test plan
+~~~~~~~~~
+
+The counterexamples give the following cases of the testbench run ``+test=review``. The R1 case and the surplus case of that run already cover finding 6 and the case that the surplus exists for.
+
+- ``+test=review`` ``stale_ack_after_link_fall``: park a WAIT(1) of noc0 in slice k and wake it while noc0's response credits are withheld, so that its WAKE waits in the slice output. Then send a RELEASE(1) with ACK to another semaphore of slice k from d2d0 and pull ``d2d0_peer_up`` low for one cycle as it leaves the buffer. ``d2d0_link_up`` must stay low until noc0's credits return and the ACK has been dropped, and d2d0 must receive no response to its earlier tags.
+- ``+test=review`` ``wait_in_flight_at_link_fall``: send a WAIT(1) from d2d0 to a semaphore with a count of zero and pull ``d2d0_peer_up`` low for one cycle while the WAIT is between the request buffer and the slice. Once the link is up again, a RELEASE(1) from noc0 must produce no WAKE on d2d0, and QUERY must read 1.
+- ``+test=review`` ``purge_head_with_waiter_behind``: with a count of zero, park a WAIT(1) of noc1 and then a WAIT(1) of d2d0 on one semaphore and reset noc1's neighbour. d2d0 must not be woken, QUERY must read -1, and a RELEASE(1) must then wake d2d0.
+- ``+test=review`` ``purge_partly_paid_head``: with a count of 1, park a WAIT(2) of d2d0, which is paid one unit, and a WAIT(1) of noc0 behind it, and reset d2d0's neighbour. noc0 must not be woken and QUERY must read -1, because the unit already paid is not returned.
+- ``+test=review`` ``link_fall_with_full_buffer``: keep d2d0's target slice busy so that its buffer holds eight requests, pull ``d2d0_peer_up`` low for one cycle, and check that exactly eight request credits come back and that d2d0 then sends a request every cycle with no overflow assertion.
+- ``+test=review`` ``same_semaphore_one_cycle_apart``: send two RELEASE(1) of one semaphore that reach the slice one cycle apart, and then RELEASE(1) of semaphores s, s + 16 and s back to back. Every count must rise by the sum of its releases, and a WAIT(2) parked before the first pair must be woken exactly once.
+- ``+test=review`` ``append_then_release``: with A(1) and B(1) parked and a count of -2, send RELEASE(1), WAIT(1) from C and RELEASE(1) back to back, then one more RELEASE(1). A, B and C must be woken in that order and the count must end at 0.
+- ``+test=review`` ``init_after_detach``: on a barrier of target 2, send ARRIVE, ARRIVE and then INIT of the barrier, with the INIT reaching the slice one to six cycles after the completing ARRIVE, and repeat with an ARRIVE in place of the INIT. Each must get RETRY until the detached entry is free and ACK or park afterwards, and all 128 entries must be free at the end.
+- ``+test=review`` ``seven_releases_held_passes``: park WAIT(1) of eight engines on one semaphore, fill the wakeup FIFO with wakeups of other waiters while their port's response credits are withheld, and send RELEASE(2) and six RELEASE(1) of that semaphore as fast as the ports allow. The walk queue's overflow assertion must not fire, a cover of the queue full must be hit, all eight waiters must be woken in park order once the credits return, and the count must end at 0.
+- ``+test=review`` ``wait_after_last_entry_freed``: fill the pool with a barrier of target 128 and one parked WAIT(1) of A, then send RELEASE(1) of A's semaphore and a WAIT(1) of C on a semaphore with a count of zero back to back. C must park and not get ``POOL_FULL``.
+- ``+test=review`` ``wait_behind_walk``: with A(1) and B(1) parked and a count of -2, send RELEASE(3) and a WAIT(1) of C back to back. A, B and C must get WAKE in that order and the count must end at 0.
+- ``+test=review`` ``pool_full_during_walk``: fill the pool with a barrier reservation, A(1), B(1) and C(1) parked on one semaphore and one more waiter elsewhere, send RELEASE(3) of the semaphore and a WAIT(1) of D back to back, and then a WAIT(1) of E. D must park, and E must get ``POOL_FULL`` while B and C are still being woken.
+- ``+test=review`` ``init_with_paid_waiters``: with A(1) and B(1) parked, send RELEASE(2) and INIT(0, 0) of the semaphore back to back. The INIT must get ``PARKED`` while B's WAKE is pending, and an INIT after B's WAKE must get ACK.
+- ``+test=review`` ``barrier_grant_before_wakes``: on a barrier of target 3 with two arrivals parked, the GRANT of the third ARRIVE must leave before the two WAKEs, which must follow in park order.
