@@ -1,0 +1,2 @@
+read_db $::env(ODB)
+write_def $::env(DEF)

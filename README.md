@@ -2,7 +2,9 @@
 
 Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet. It holds 2,048 counting semaphores and barriers in eight hardened slices, parks waiters in hardware and wakes them in queue order, for engines on its own die (six NoC ports) and on its two neighbours (two die-to-die ports). It is built in ASAP7 at 800 MHz with MBIST over its 24 `fakeregfile_128x64` macros and full scan. The interface is specified in [doc/interface.rst](doc/interface.rst) and the plan in [doc/plan.rst](doc/plan.rst).
 
-LAYOUT_PICTURE
+![placed top](doc/images/bsu.png)
+
+The placed top with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by `make pictures` (scripts/layout_picture.py) from the placed databases. The placed slice is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
