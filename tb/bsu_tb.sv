@@ -194,6 +194,7 @@ module bsu_tb;
   int     accept_after_release;
   int     trace_port;
   int     errors_before_clear;
+  longint error_cycles [$];
 
   // port state, as the neighbour sees it
   int     credits [PORTS];
@@ -258,6 +259,7 @@ module bsu_tb;
   bit        r_open;
   int        axi_accept_edge;
   longint    last_write_edge;
+  longint    last_response_edge;
   bit [37:0] axi_outputs;
   bit        axi_outputs_known;
   int        axi_wait_edges;
@@ -578,6 +580,8 @@ module bsu_tb;
           block_credits[p]--;
         check(!$isunknown(rsp_data[p]), $sformatf("port %0d: unknown bits in response data", p));
         sb.received(p, rsp_data[p], cycle);
+        if (rsp_data[p][31:29] == RSP_ERROR)
+          error_cycles.push_back(cycle);
         delay = random_delay[p] ? 1 + rand_below(6) : return_delay[p];
         return_due[p].push_back(cycle + delay);
       end
@@ -746,6 +750,8 @@ module bsu_tb;
     handshake_w = axi_wvalid && axi_wready === 1'b1;
     handshake_ar = axi_arvalid && axi_arready === 1'b1;
     handshake_b = axi_bready && axi_bvalid === 1'b1 && !aw_open && !w_open;
+    if (handshake_b)
+      last_response_edge = cycle;
     handshake_r = axi_rready && axi_rvalid === 1'b1 && !ar_open;
     if (handshake_aw)
       aw_open = 0;
@@ -989,12 +995,12 @@ module bsu_tb;
     $display("responses checked %0d, requests %0d", sb.received_total, window_ops);
   endtask
 
-  task automatic run_same_semaphore();
-    int sem;
+  // requests to one semaphore follow each other every cycle, and none of these leaves walk work
+  // before the last ARRIVE
+  task automatic same_semaphore_burst(int sem, output real rate);
     longint first;
     int ops;
-    power_on(0);
-    sem = sem_id(5, 17);
+    sb.clear_tallies();
     for (int i = 0; i < 64; i++)
       push(0, OP_WAIT, sem, 1);
     for (int i = 0; i < 64; i++)
@@ -1016,7 +1022,22 @@ module bsu_tb;
                     sb.by_code[sem][RSP_WAKE], sb.by_code[sem][RSP_GRANT], sb.by_code[sem][RSP_ACK]));
     cycles(300);
     query(1, sem, 0);
-    $display("FIGURE same_semaphore_ops_per_cycle %0.3f", real'(ops) / real'(last_sent[0] - first + 1));
+    push(1, OP_INIT, sem, 0, 0);
+    wait_idle(20);
+    rate = real'(ops) / real'(last_sent[0] - first + 1);
+    $display("semaphore %0d: %0d requests at %0.3f a cycle", sem, ops, rate);
+    check(rate > 0.99, $sformatf("same semaphore: %0.3f requests a cycle to semaphore %0d, expected one", rate, sem));
+  endtask
+
+  task automatic run_same_semaphore();
+    real rate;
+    real worst;
+    power_on(0);
+    same_semaphore_burst(sem_id(5, 17), worst);
+    same_semaphore_burst(sem_id(0, 17), rate);
+    if (rate < worst)
+      worst = rate;
+    $display("FIGURE same_semaphore_ops_per_cycle %0.3f", worst);
   endtask
 
   task automatic run_latency();
@@ -1142,23 +1163,41 @@ module bsu_tb;
     for (int p = 0; p < PORTS; p++)
       check(link_up[p] === 1'b0, "link_up high with mbist_mode high");
 
-    begin_case("a run stopped by mbist_mode falling");
-    pulse_start();
-    cycles(1000);
-    off_edge();
-    mbist_mode = 1'b0;
-    for (int i = 0; i < 6000; i++) begin
+    // MBIST_CYCLES counts from the start at the controller, two cycles after the pin is sampled, to
+    // the edge that sees mbist_mode low, so it equals the cycles from the pin's rise to the fall
+    begin_case("runs stopped by mbist_mode falling after an even and an odd number of cycles");
+    for (int length = 1000; length < 1002; length++) begin
+      longint rise;
+      longint cut;
+      bit [31:0] data;
+      bit [1:0] resp;
       @(posedge core_clk);
-      if (mbist_done === 1'b1) begin
-        fail("mbist_done rose after mbist_mode fell during the run");
-        break;
+      #(period_ns / 4.0);
+      mbist_start = 1'b1;
+      rise = cycle;
+      cycles(6);
+      mbist_start = 1'b0;
+      cycles(length - 6);
+      off_edge();
+      mbist_mode = 1'b0;
+      cut = cycle;
+      for (int i = 0; i < 5000; i++) begin
+        @(posedge core_clk);
+        if (mbist_done === 1'b1) begin
+          fail("mbist_done rose after mbist_mode fell during the run");
+          break;
+        end
       end
+      for (int p = 0; p < PORTS; p++)
+        check(link_up[p] === 1'b0, "link_up high after a cut MBIST run without a core reset");
+      axi_read(REG_MBIST_CYCLES, data, resp);
+      $display("run cut %0d cycles after the start pin rose: MBIST_CYCLES %0d", cut - rise, data);
+      check(resp == OKAY && data >= 32'(cut - rise - 1) && data <= 32'(cut - rise + 1),
+            $sformatf("MBIST_CYCLES reads %0d after a run cut %0d cycles after the start pin rose", data, cut - rise));
+      off_edge();
+      mbist_mode = 1'b1;
+      cycles(20);
     end
-    for (int p = 0; p < PORTS; p++)
-      check(link_up[p] === 1'b0, "link_up high after a cut MBIST run without a core reset");
-    off_edge();
-    mbist_mode = 1'b1;
-    cycles(20);
 
     begin_case("a run with a second start during it");
     mbist_second_start = 1;
@@ -1545,6 +1584,111 @@ module bsu_tb;
     query(2, sem, 0);
   endtask
 
+  // parked requests answer nothing, so a QUERY from every port shows that they have all applied
+  task automatic settle_ports();
+    for (int p = 0; p < PORTS; p++)
+      if (peer_ctl[p])
+        push(p, OP_QUERY, sem_id(p, 251));
+    wait_idle(20);
+  endtask
+
+  // the second release meets the first in S2 and takes over what is left after the head
+  task automatic case_surplus_carried();
+    int sem;
+    int amounts [2][3] = '{'{1, 5, 5}, '{3, 20, 30}};
+    begin_case("releases back to back in slice 0, the second one adding to a surplus left past the head");
+    foreach (amounts[i]) begin
+      sem = sem_id(0, 60 + i);
+      push(3, OP_WAIT, sem, amounts[i][0]);
+      wait_idle(20);
+      push(4, OP_WAIT, sem, 100);
+      wait_idle(20);
+      push(2, OP_RELEASE, sem, amounts[i][1]);
+      push(2, OP_RELEASE, sem, amounts[i][2]);
+      wait_idle(20);
+      check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("carried surplus: %0d wakeups, expected 1", sb.by_code[sem][RSP_WAKE]));
+      query(5, sem, amounts[i][1] + amounts[i][2] - amounts[i][0] - 100);
+      push(5, OP_RELEASE, sem, 100 + amounts[i][0] - amounts[i][1] - amounts[i][2], 0, 1);
+      wait_idle(20);
+      check(sb.by_code[sem][RSP_WAKE] == 2, "carried surplus: the second waiter was not woken by the rest of its amount");
+      query(5, sem, 0);
+    end
+  endtask
+
+  // the fifth completion lands in the fifth slot of the walk queue, with a list from entry 0 to entry 64
+  task automatic case_detach_slots();
+    int barriers [5];
+    int targets [5] = '{8, 4, 4, 4, 3};
+    int sem;
+    begin_case("five barriers of slice 0 completed back to back, the last list running from entry 0 to entry 64");
+    sem = sem_id(0, 50);
+    foreach (barriers[k]) begin
+      barriers[k] = sem_id(0, 40 + k);
+      push(0, OP_INIT, barriers[k], 0, targets[k]);
+    end
+    wait_idle(20);
+    push(1, OP_ARRIVE, barriers[4]);
+    wait_idle(20);
+    for (int i = 0; i < 63; i++)
+      push(i % 8, OP_WAIT, sem, 1);
+    settle_ports();
+    push(1, OP_ARRIVE, barriers[4]);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < targets[k] - 1; i++)
+        push((k + i) % 8, OP_ARRIVE, barriers[k]);
+    settle_ports();
+    foreach (barriers[k])
+      push(PORT_D2D1, OP_ARRIVE, barriers[k]);
+    wait_idle(30);
+    foreach (barriers[k])
+      check(sb.by_code[barriers[k]][RSP_WAKE] == targets[k] - 1 && sb.by_code[barriers[k]][RSP_GRANT] == 1,
+            $sformatf("barrier %0d gave %0d WAKE and %0d GRANT, expected %0d and 1", barriers[k],
+                      sb.by_code[barriers[k]][RSP_WAKE], sb.by_code[barriers[k]][RSP_GRANT], targets[k] - 1));
+    check(sb.by_code[sem][RSP_WAKE] == 0, "a WAIT was woken by a barrier's walk");
+    push(2, OP_RELEASE, sem, 63, 0, 1);
+    wait_idle(30);
+    check(sb.by_code[sem][RSP_WAKE] == 63, $sformatf("%0d of 63 WAITs woken", sb.by_code[sem][RSP_WAKE]));
+    cycles(200);
+    foreach (barriers[k])
+      push(0, OP_INIT, barriers[k], 0, 0);
+    wait_idle(20);
+  endtask
+
+  // barriers 36 and 4 of slice 0 differ only in bit 5 of the index, and only 36 is being freed
+  task automatic case_detach_neighbour();
+    int freed;
+    int other;
+    int retries;
+    begin_case("ARRIVEs on one barrier while another barrier of slice 0 is freed");
+    freed = sem_id(0, 36);
+    other = sem_id(0, 4);
+    push(0, OP_INIT, freed, 0, 6);
+    push(0, OP_INIT, other, 0, 8);
+    wait_idle(20);
+    for (int i = 0; i < 5; i++)
+      push(i, OP_ARRIVE, freed);
+    settle_ports();
+    retries = sb.retries;
+    push(5, OP_ARRIVE, freed);
+    for (int i = 0; i < 5; i++)
+      push(5, OP_ARRIVE, other);
+    wait_idle(30);
+    check(sb.retries == retries, "an ARRIVE on a barrier with no list being freed got RETRY");
+    check(sb.by_code[freed][RSP_WAKE] == 5 && sb.by_code[freed][RSP_GRANT] == 1, "the freed barrier did not complete");
+    query(5, other, 5);
+    push(6, OP_ARRIVE, other);
+    push(6, OP_ARRIVE, other);
+    push(6, OP_ARRIVE, other);
+    wait_idle(30);
+    check(sb.by_code[other][RSP_WAKE] == 7 && sb.by_code[other][RSP_GRANT] == 1,
+          $sformatf("barrier %0d gave %0d WAKE and %0d GRANT, expected 7 and 1", other, sb.by_code[other][RSP_WAKE],
+                    sb.by_code[other][RSP_GRANT]));
+    cycles(200);
+    push(0, OP_INIT, freed, 0, 0);
+    push(0, OP_INIT, other, 0, 0);
+    wait_idle(20);
+  endtask
+
   task automatic case_reservation();
     int barrier;
     int sem;
@@ -1636,16 +1780,26 @@ module bsu_tb;
   task automatic case_purge_overlap();
     int middle;
     int other;
+    int deeper;
     int wakes [2];
     begin_case("purge of an entry inside a queue, with a second purge starting during the first");
     middle = sem_id(6, 92);
     other = sem_id(2, 93);
+    deeper = sem_id(6, 94);
     push(3, OP_WAIT, middle, 1);
     wait_idle(10);
     push(PORT_D2D1, OP_WAIT, middle, 2);
     wait_idle(10);
     push(3, OP_WAIT, middle, 1);
     push(PORT_D2D0, OP_WAIT, other, 4);
+    wait_idle(10);
+    push(3, OP_WAIT, deeper, 1);
+    wait_idle(10);
+    push(4, OP_WAIT, deeper, 1);
+    wait_idle(10);
+    push(PORT_D2D1, OP_WAIT, deeper, 2);
+    wait_idle(10);
+    push(3, OP_WAIT, deeper, 1);
     wait_idle(10);
     query(PORT_D2D1, middle, -4);
     query(PORT_D2D0, other, -4);
@@ -1669,6 +1823,11 @@ module bsu_tb;
     check(sb.wakes_seen[PORT_D2D0] == wakes[0] && sb.wakes_seen[PORT_D2D1] == wakes[1],
           "purge: a neighbour got a wakeup after its reset");
     query(4, middle, 0);
+    query(4, deeper, -3);
+    push(5, OP_RELEASE, deeper, 3, 0, 1);
+    wait_idle(20);
+    check(sb.by_code[deeper][RSP_WAKE] == 3, "purge: a waiter around the entry removed third in its queue was not woken");
+    query(4, deeper, 0);
   endtask
 
   // eight saturated ports on one slice share it evenly
@@ -1700,6 +1859,53 @@ module bsu_tb;
       check(most - least <= 2 && least >= 18,
             $sformatf("slice %0d: ports got between %0d and %0d requests in 160 cycles", slice, least, most));
       wait_idle(10);
+    end
+  endtask
+
+  // a purge takes at most 1,532 cycles once the pipeline is empty, so the link is back within 2,000
+  task automatic link_cycle(int p);
+    longint fell;
+    peer_ctl[p] = 0;
+    fell = cycle;
+    cycles(20);
+    peer_ctl[p] = 1;
+    while (!was_up[p] && cycle - fell < 2000)
+      @(posedge core_clk);
+    check(was_up[p], $sformatf("port %0d: link not back up 2000 cycles after it fell", p));
+    $display("port %0d: link back up %0d cycles after it fell", p, cycle - fell);
+    cycles(5);
+  endtask
+
+  // a purge must not start while requests that were let in before it are still in the pipeline.
+  // Each trial purges noc5 first, which leaves slice 1 idle with nothing to remove, and then
+  // drops noc4, whose waiter heads one queue of slice 1, while noc0 streams WAITs that alternate
+  // between that queue and another one. The two phases put either queue last before the purge.
+  task automatic case_purge_in_flight();
+    int sems [2];
+    begin_case("purge of a queue head while WAITs from another port stream into the same queue");
+    for (int trial = 0; trial < 8; trial++) begin
+      sems[0] = sem_id(1, trial / 2);
+      sems[1] = sem_id(1, 8 + trial / 2);
+      sb.clear_tallies();
+      push(4, OP_WAIT, sems[0], 5);
+      settle_ports();
+      query(4, sems[0], -5);
+      link_cycle(5);
+      for (int i = 0; i < 40; i++)
+        push(0, OP_WAIT, sems[(i + trial) % 2], 1);
+      cycles(12);
+      link_cycle(4);
+      wait_idle(20);
+      foreach (sems[i]) begin
+        query(0, sems[i], -20);
+        push(0, OP_RELEASE, sems[i], 20, 0, 1);
+      end
+      wait_idle(20);
+      foreach (sems[i]) begin
+        check(sb.by_code[sems[i]][RSP_WAKE] == 20, $sformatf("purge in flight: %0d of 20 wakeups on semaphore %0d",
+                                                           sb.by_code[sems[i]][RSP_WAKE], sems[i]));
+        query(0, sems[i], 0);
+      end
     end
   endtask
 
@@ -1768,10 +1974,14 @@ module bsu_tb;
     case_r3();
     case_r4();
     case_surplus();
+    case_surplus_carried();
+    case_detach_slots();
+    case_detach_neighbour();
     case_reservation();
     case_purge();
     case_purge_overlap();
     case_purge_slices();
+    case_purge_in_flight();
     case_r8();
     case_r6();
     case_round_robin();
@@ -1869,6 +2079,40 @@ module bsu_tb;
       @(posedge core_clk);
   endtask
 
+  // the wakeups go to noc2, which returns no response credit until each stream has stalled. Six
+  // release walks in the walk queue at once give a pass in every cycle.
+  task automatic wake_fifo_streams(int slice);
+    int single;
+    int walked [6];
+    int wakes;
+    single = sem_id(slice, 117);
+    foreach (walked[k])
+      walked[k] = sem_id(slice, 110 + k);
+    sb.clear_tallies();
+    for (int i = 0; i < 60; i++) begin
+      push(2, OP_WAIT, single, 1);
+      push(2, OP_WAIT, walked[i % 6], 1);
+    end
+    settle_ports();
+    withhold[2] = 1;
+    for (int i = 0; i < 60; i++)
+      push(0, OP_RELEASE, single, 1);
+    cycles(200);
+    withhold[2] = 0;
+    wait_idle(20);
+    withhold[2] = 1;
+    foreach (walked[k])
+      push(1, OP_RELEASE, walked[k], 10, 0, 1);
+    cycles(200);
+    withhold[2] = 0;
+    wait_idle(20);
+    wakes = 0;
+    foreach (walked[k])
+      wakes += sb.by_code[walked[k]][RSP_WAKE];
+    check(sb.by_code[single][RSP_WAKE] == 60 && wakes == 60,
+          $sformatf("slice %0d: %0d and %0d of 60 wakeups for noc2 arrived", slice, sb.by_code[single][RSP_WAKE], wakes));
+  endtask
+
   task automatic run_link();
     bit [31:0] data;
     bit [1:0] resp;
@@ -1948,6 +2192,10 @@ module bsu_tb;
     for (int slice = 0; slice < SLICES; slice++)
       check(sb.by_code[sem_id(slice, 118)][RSP_WAKE] == 40, $sformatf("slice %0d: %0d of 40 wakeups for noc2 arrived",
                                                                       slice, sb.by_code[sem_id(slice, 118)][RSP_WAKE]));
+
+    begin_case("a stream of single releases, then six release walks, into each slice's wakeup FIFO held full");
+    for (int slice = 0; slice < SLICES; slice++)
+      wake_fifo_streams(slice);
     start_traffic(TRAFFIC_DIAGONAL);
     cycles(100);
 
@@ -2227,6 +2475,30 @@ module bsu_tb;
     push(0, OP_INIT, sem, 0, 0);
     wait_idle(20);
 
+    // a write takes effect in the core cycle after the edge that raises axi_bvalid, which is the
+    // cycle in which the master first sees it, so the errors sent from that cycle on stay logged
+    begin_case("ERR_CLEAR written while three ports receive an ERROR in every cycle");
+    error_cycles.delete();
+    for (int i = 0; i < 40; i++)
+      for (int p = 3; p < 6; p++)
+        push(p, 3'd5, sem_id(p, 240 + i % 4), 1);
+    cycles(15);
+    write_expect(REG_ERR_CLEAR, 32'h0);
+    wait_idle(20);
+    cycles(20);
+    begin
+      int kept;
+      kept = 0;
+      foreach (error_cycles[i])
+        if (error_cycles[i] >= last_response_edge)
+          kept++;
+      $display("ERR_CLEAR seen at cycle %0d: %0d of %0d errors sent from then on", last_response_edge, kept,
+               error_cycles.size());
+      check(kept > 0 && kept < error_cycles.size(), "ERR_CLEAR did not land inside the stream of errors");
+      read_expect(REG_ERR_COUNT, 32'(kept));
+      read_expect(REG_ERR_INFO, {1'b1, 11'd0, 4'(ERR_OPCODE), 16'd0}, 32'h800F_0000);
+    end
+
     begin_case("error log across clears");
     write_expect(REG_ERR_CLEAR, 32'h0);
     write_expect(REG_ERR_CLEAR, 32'h0);
@@ -2393,6 +2665,7 @@ module bsu_tb;
     axi_accept_edge = -1;
     axi_wait_edges = 0;
     last_write_edge = -1;
+    last_response_edge = -1;
     axi_outputs = '0;
     axi_outputs_known = 0;
     traffic_rate = 100;
@@ -2449,7 +2722,10 @@ module bsu_tb;
         cycle_limit = 80000;
         run_mbist_fault();
       end
-      "review": run_review();
+      "review": begin
+        cycle_limit = 90000;
+        run_review();
+      end
       "resets": run_resets();
       "link": run_link();
       "errors": run_errors();
