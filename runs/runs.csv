@@ -13,3 +13,6 @@ slice_fifo_8,bsu_slice,synthesis,16891,,,,,,,,,,wake_fifo_depth.rst
 slice_fifo_16,bsu_slice,synthesis,17464,,,,,,,,,,wake_fifo_depth.rst
 slice_fifo_24,bsu_slice,synthesis,18140,,,,,,,,,,wake_fifo_depth.rst
 slice_fifo_32,bsu_slice,synthesis,18626,,,,,,,,,,wake_fifo_depth.rst
+slice_place_3,bsu_slice,placement,17689,2661,51.7,0.0,0.0,9.7,172.8,7.3,,,slice_backend.rst
+slice_cts_1,bsu_slice,clock tree,21718,3082,57.9,0.0,0.0,8.1,195.3,6.1,,,slice_backend.rst
+slice_groute_1,bsu_slice,global route,21861,3093,58.1,0.0,0.0,10.0,134.5,6.1,0,,slice_backend.rst

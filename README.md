@@ -8,7 +8,7 @@ The placed top with its eight slices (blue), flip-flops (orange), clock gates (r
 
 ## Status
 
-The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner. The testbench passes all twelve runs at both levels. Routing, GDS and a whole sign-off run are open, as is RTL freeze.
+The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6), and the mutant bars are missed at both levels (tb/pending).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -17,16 +17,18 @@ The design is not signed off. Both levels are synthesised at full size and place
 | release to wakeup | at most 14 cycles | 10 | bench `+test=latency` |
 | MBIST run | under 20,000 cycles | 5,413 at the pins (5,411 in `MBIST_CYCLES`) | bench `+test=mbist` |
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
-| slice setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +27 ps) | run `slice_place_2` |
-| top setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +83 ps) | run `top_place_1` |
-| slack on macro paths at placement | at least 60 ps | 209 ps | run `slice_place_2` |
-| SLVT share | at most 25% | 7.3% slice, 14.1% top (placement) | runs `slice_place_2`, `top_place_1` |
-| scan chains | 6 per slice, 8 at the top, none over 1,000 | 6 (longest 566), 8 (longest 784) | placement runs |
-| slice utilisation | 52% | 51.8% | run `slice_place_2` |
+| slice setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +33 ps) | run `slice_place_3` |
+| slice setup and hold at global route, SS to FF | not negative | setup 0 at every corner (worst +9.8 ps), hold +10.0 ps at FF | run `slice_groute_1` (estimated parasitics) |
+| slice clock skew and clock-pin slew | skew within the 100 ps target, slew at most 60 ps at TT | 41 ps, 50 ps | run `slice_groute_1` |
+| top setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +83 ps) | run `top_place_3`, with the slice's trial views |
+| slack on macro paths, SS | at least 60 ps | 134.5 ps out of, 180.8 ps into a macro | run `slice_groute_1` (estimate: typical-only macro view) |
+| SLVT share | at most 25% | 6.1% slice, 14.1% top | runs `slice_groute_1`, `top_place_3` |
+| scan chains | 6 per slice, 8 at the top, none over 1,000 | 6 (longest 566), 8 (longest 784) | runs `slice_place_2`, `top_place_3` |
+| slice utilisation | 52% | 51.7% (71.712 by 97.74 um) | run `slice_place_3` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff --only coverage` on the top |
 | mutants | 26 of 30, 14 of 20 in control | top 25 and 19, slice 23 and 17 | `signoff --only mutants`, listed in tb/pending |
 
-Setup and hold at every corner with extracted parasitics, clock skew, idle power, IR drop, DRC and LVS are not measured yet, because no level is routed. The figures above come from the commit that carries this README and the runs named in [runs/runs.csv](runs/runs.csv).
+Setup and hold with extracted parasitics in every mode, flat timing and skew across both levels, idle power, IR drop, DRC and LVS are not measured yet, because no level is routed. The top was placed with views of the slice from its placement, before the wakeup FIFO depth became 24. The figures above come from the commit that carries this README and the runs named in [runs/runs.csv](runs/runs.csv).
 
 ## Layout of the repository
 
