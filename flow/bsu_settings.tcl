@@ -42,3 +42,27 @@ set bump_pad 16.0
 set place_density 0.55
 # pins keep the order that the floorplan gives them
 set refine_pins 0
+
+# clock tree
+set clock_port core_clk
+# the reg_clk gate stands at the clock pin, ahead of the core_clk tree
+set root_gates {u_clock_reset.u_reg_clk_gate.u_icg}
+set clock_min_layer M4
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer BUFx12
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+set macro_clock_buffer BUFx8
+# in ps; hold keeps room for flat timing across both levels
+set setup_margin 10
+set hold_margin 10
+
+# global route
+set layer_adjustment 0.25
+
+# detailed route
+set route_iterations 64
+set fill_cells {FILLER FILLERxp5}
+
+# eco, in ps
+set eco_hold_margin 5

@@ -53,3 +53,10 @@ set hold_margin 10
 
 # global route
 set layer_adjustment 0.25
+
+# detailed route
+set route_iterations 64
+set fill_cells {FILLER FILLERxp5}
+
+# eco, in ps
+set eco_hold_margin 5

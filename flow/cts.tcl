@@ -1,0 +1,160 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/stage_reports.tcl
+source flow/modes.tcl
+
+# hold is repaired at the slow and fast corners together, and the clock slew is judged at typical
+read_libraries {slow typical fast}
+read_db $out/place.odb
+read_constraints
+set_flow_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set block [ord::get_db_block]
+set lead [cell_suffix [lindex $vt_list 0]]
+
+# root gates beside the clock pin
+set clock_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+foreach name $root_gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no root clock gate $name"
+  }
+  set master [$inst getMaster]
+  set x [expr {min(max(([$clock_box xMin] + [$clock_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$clock_box yMin] + [$clock_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  puts "root gate $name at [$inst getLocation]"
+}
+detailed_placement
+
+# the tree builder would give the macros a tree of their own, clocked well apart from the
+# registers, so their clock pins leave the net here and join the register tree below
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend macro_pins $inst [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# clock wires are estimated on M5, where the tree is routed, not at the platform's average
+set_wire_rc -clock -layer M5
+set buffers {}
+foreach buffer $clock_buffers {
+  lappend buffers $buffer$lead
+}
+clock_tree_synthesis -buf_list $buffers -root_buf $clock_root_buffer$lead \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# leaf buffers of the tree below a net: those that drive a register, a gate or a macro
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# each macro gets a buffer of its own beside its clock pins, driven from the net that feeds the
+# nearest leaf buffer, so that it sits at the same depth as the registers
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer$lead]
+set index 0
+dict for {inst pins} $macro_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[lindex $pin 0] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+  }
+  set root_net [lindex $pins 0 1]
+  set nearest ""
+  foreach leaf [tree_leaves $root_net] {
+    if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    fail "no leaf of the tree on [$root_net getName] for [$inst getName]"
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: clock from [$feed getName] beside [$nearest getName]"
+  incr index
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_stage $out/cts_tree $clock_port
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage $out/cts_budgets $clock_port
+
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
+# memory test drives the macros from the collar's side of the multiplexers, which the functional mode leaves untimed
+read_mode mbist
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+report_stage $out/cts_mbist $clock_port
+read_mode func
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement found illegal cells ($message)"
+}
+check_supply_pins
+check_grid 1
+
+report_design $out/cts
+report_stage $out/cts $clock_port
+write_db $out/cts.odb
