@@ -8,7 +8,7 @@ The placed top with its eight slices (blue), flip-flops (orange), clock gates (r
 
 ## Status
 
-The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6), and the mutant bars are missed at both levels (tb/pending).
+The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -25,8 +25,8 @@ The design is not signed off. Both levels are synthesised at full size and place
 | SLVT share | at most 25% | 6.1% slice, 14.1% top | runs `slice_groute_1`, `top_place_3` |
 | scan chains | 6 per slice, 8 at the top, none over 1,000 | 6 (longest 566), 8 (longest 784) | runs `slice_place_2`, `top_place_3` |
 | slice utilisation | 52% | 51.7% (71.712 by 97.74 um) | run `slice_place_3` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff --only coverage` on the top |
-| mutants | 26 of 30, 14 of 20 in control | top 25 and 19, slice 23 and 17 | `signoff --only mutants`, listed in tb/pending |
+| coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff --only coverage` on the top (CI) |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 29 and 19 | `signoff --only mutants` (CI); the four survivors and why they change no port are in tb/pending |
 
 Setup and hold with extracted parasitics in every mode, flat timing and skew across both levels, idle power, IR drop, DRC and LVS are not measured yet, because no level is routed. The top was placed with views of the slice from its placement, before the wakeup FIFO depth became 24. The figures above come from the commit that carries this README and the runs named in [runs/runs.csv](runs/runs.csv).
 
