@@ -26,7 +26,7 @@ The design is not signed off. Both levels are synthesised at full size and place
 | scan chains | 6 per slice, 8 at the top, none over 1,000 | 6 (longest 566), 8 (longest 784) | runs `slice_place_2`, `top_place_3` |
 | slice utilisation | 52% | 51.7% (71.712 by 97.74 um) | run `slice_place_3` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff --only coverage` on the top (CI) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 29 and 19 | `signoff --only mutants` (CI); the four survivors and what each changes are in tb/pending; one of them (slice survivor 1) only delays admission by a cycle, which the bench does not time |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 29 and 19 | `signoff --only mutants` (CI); the four survivors and what each changes are in tb/mutant_survivors.txt; one of them (slice survivor 1) only delays admission by a cycle, which the bench does not time |
 
 Setup and hold with extracted parasitics in every mode, flat timing and skew across both levels, idle power, IR drop, DRC and LVS are not measured yet, because no level is routed. The top was placed with views of the slice from its placement, before the wakeup FIFO depth became 24. The figures above come from the commit that carries this README and the runs named in [runs/runs.csv](runs/runs.csv).
 
