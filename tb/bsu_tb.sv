@@ -1163,8 +1163,8 @@ module bsu_tb;
     for (int p = 0; p < PORTS; p++)
       check(link_up[p] === 1'b0, "link_up high with mbist_mode high");
 
-    // MBIST_CYCLES counts from the start at the controller, two cycles after the pin is sampled, to
-    // the edge that sees mbist_mode low, so it equals the cycles from the pin's rise to the fall
+    // MBIST_CYCLES counts from the start at the controller to the edge that sees mbist_mode low,
+    // which is within a cycle of what the bench counts from the rise of the start pin to the fall
     begin_case("runs stopped by mbist_mode falling after an even and an odd number of cycles");
     for (int length = 1000; length < 1002; length++) begin
       longint rise;
