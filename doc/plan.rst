@@ -335,7 +335,7 @@ The gate-level simulations take their cells from the kit's Liberty through Yosys
 
 MBIST is run here because signoff's gate simulation of the top takes the slices as RTL, and the slice's own places its netlist in the top's RTL, so neither runs the test through both netlists together.
 
-The full-load activity is the first 500 cycles of the workload run's measurement window (``+test=workload``, every slice busy in every cycle). The idle activity is 400 cycles of the project's own testbench (``scripts/checks/gate_tb.sv``), starting 64 cycles after the links are up, with ``reg_clk_en`` toggling and no request. The testbench writes no files, so a wrapper (``scripts/checks/gate_bench.sv``) dumps the window and ends the run there. Macro power and glitches are left out.
+The full-load activity is the first 500 cycles of the workload run's measurement window (``+test=workload``, every slice busy in every cycle). The idle activity is 400 cycles of the project's own testbench (``scripts/checks/gate_tb.sv``), starting 64 cycles after the links are up, with ``reg_clk_en`` toggling and no request. The testbench writes no files, so a wrapper (``scripts/checks/gate_bench.sv``) dumps the window and ends the run there. The dumps hold every cell pin, and the cells' internal Liberty pins are the only ones without activity. Macro power and glitches are left out.
 
 Each check is also run on a bad input from ``tests/cases``, and ``make own-checks-bad`` passes only when every one of them fails with its own FAIL line.
 
@@ -343,7 +343,7 @@ Each check is also run on a bad input from ``tests/cases``, and ``make own-check
 target                  bad input
 ======================  ==================================================================================
 check-flat-timing-bad   ``checks_flat_timing/bsu.func.sdc``, ``core_clk`` at 900 ps
-check-skew-bad          ``checks_skew/bsu.func.sdc``, 200 ps more in slice 3's root clock gate
+check-skew-bad          ``checks_skew/bsu.func.sdc``, a delay of 200 ps in slice 3's root clock gate
 check-macro-slack-bad   ``checks_macro_slack/bsu_slice.func.sdc``, the macro's late derate at 2.2
 check-slvt-bad          ``checks_slvt``, two small netlists with three SLVT cells of four in the slice
 check-outline-bad       ``checks_outline/wide_channel.tcl``, the east slices moved 6 um east

@@ -8,7 +8,7 @@ The placed top with its eight slices (blue), flip-flops (orange), clock gates (r
 
 ## Status
 
-The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6).
+The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6). The project's own checks (`make own-checks`, flow/checks.mk) were run only on the placed databases with estimated parasitics: flat timing across both levels fails setup by 266.8 ps in func and mbist at SS, on slice `rsp_valid` through the top's return arbitration back to the slice's `rsp_accept`, because the top was placed against stale slice views; skew cannot be measured without the top's tree; macro slack (172.8 ps), SLVT (8.4%), outline, four-state reset, scan shift of all 56 chains, MBIST on the netlists (5,413 cycles) and idle power (7.0% of full load, typical corner) pass there.
 
 | target | limit | measured | source |
 |---|---|---|---|
