@@ -96,5 +96,5 @@ Second review
    * - S6
      - Found by the message model after the second review: a RELEASE with ACK from a die-to-die port is in flight when the neighbour resets, and its ACK waits in a slice behind a WAKE for another port that has no response credit. The link comes back first and the restarted neighbour gets an ACK that it never asked for.
      - major
-     - Open. The rule is that ``_link_up`` of the port stays low until no response for it is left in any slice, or that a purge removes the port from every buffered response. Neither is built yet.
-     - message model (``stale_ack_after_link_fall``); no testbench case yet
+     - Fixed. When a slice has removed the purged ports' entries, its ``purge_busy`` stays high until every response and wakeup that it held at that moment has left, and the return crossbar drops those for a port whose link is down. Requests from other ports are served meanwhile.
+     - message model, ``+test=review`` (``stale_ack_after_link_fall``)

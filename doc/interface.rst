@@ -156,7 +156,7 @@ A WAKE paid in the release's own pass leaves the slice before the response to an
 Purge
 ~~~~~
 
-When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked. A removed WAIT's unpaid amount is returned to its semaphore's count, and a removed arrival decreases its barrier's count by one. Units that were already paid to a removed WAIT in part are not returned. No response is sent for a removed entry. Responses for the port that are still held in a slice behind a response for another port without response credits are not removed, and can reach the port after its link has come back (an open fault of this release, listed in the design review).
+When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked, and until every response and wakeup that a slice held when it finished removing them has left the slice. A removed WAIT's unpaid amount is returned to its semaphore's count, and a removed arrival decreases its barrier's count by one. Units that were already paid to a removed WAIT in part are not returned. No response is sent for a removed entry. A response or wakeup for the port that leaves a slice while the link is down is dropped by the return crossbar, so a response held behind one for a port without response credits never reaches the port after its link has come back. The link of the purged port then stays down until those credits return. Requests from other ports are served while a slice waits for its output to drain.
 
 Resets
 ------

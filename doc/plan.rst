@@ -108,7 +108,7 @@ port                     direction  width  function
 ``cleared``              out        1      the memories have been cleared since the last reset
 ``purge_start``          in         1      one-cycle pulse, starts a purge of the ports in ``purge_ports``
 ``purge_ports``          in         8      ports whose parked waiters are removed, valid with ``purge_start``
-``purge_busy``           out        1      a purge is running
+``purge_busy``           out        1      a purge or its drain is running
 ``mbist_mode``           in         1      static, selects the test side of every macro multiplexer
 ``bist_*``               in                memory test command, registered at the slice's edge
 ``bist_fail``            out        3      sticky fail flag of each macro
@@ -245,7 +245,7 @@ The root clock gate is enabled by ``core_rst``, the reset flag, the sweep, ``mbi
 Purge
 ~~~~~
 
-A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until it ends.
+A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until the last word has been visited. ``req_ready`` then follows its usual conditions again, while ``purge_busy`` stays high until the responses and wakeups held in the response buffer, the wakeup FIFO and the output register at that moment have left the slice. Both queues are in order, so two down-counters loaded at the end of the scan and the first cycle that frees the output register after they reach zero mark that point. The top drops what leaves for a port whose link is down and keeps ``_link_up`` low while any slice's ``purge_busy`` is high, so nothing reaches a purged port after its link returns (design review S6).
 
 A removed WAIT adds its unpaid amount to the count and leaves W, a removed arrival takes one from the count, and the queue is linked around the entry. Because no walk is pending when the purge runs, no queue holds a surplus, so the returned amount only lowers what the queue is owed and no waiter becomes payable. Units already paid to a removed WAIT are not returned. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
 

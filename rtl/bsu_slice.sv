@@ -146,6 +146,9 @@ module bsu_slice #(
   logic [6:0]  purge_next;
   logic        purge_is_tail;
   logic [7:0]  purge_ports_held;
+  logic        purge_scan_busy;
+  logic        purge_mark;
+  logic        output_marked;
   logic [6:0]  purge_prev;
   logic        purge_prev_none;
   logic        drained;
@@ -208,7 +211,7 @@ module bsu_slice #(
     .req_ready             (req_ready),
     .mbist_mode            (mbist_mode),
     .purge_start           (purge_start),
-    .purge_busy            (purge_busy),
+    .purge_busy            (purge_scan_busy),
     .walk_has_pass         (walk_has_pass),
     .walk_pass_detach      (walk_pass_detach),
     .walk_pass_index       (walk_pass_index),
@@ -447,6 +450,9 @@ module bsu_slice #(
     .purge_start(purge_start),
     .purge_ports(purge_ports),
     .drained    (drained),
+    .output_marked(output_marked),
+    .mark       (purge_mark),
+    .scan_busy  (purge_scan_busy),
     .busy       (purge_busy),
     .has_pass   (purge_has_pass),
     .pass_index (purge_pass_index),
@@ -496,6 +502,8 @@ module bsu_slice #(
     .count_if_held      (response_count_if_held),
     .free               (output_free),
     .busy               (output_busy),
+    .mark               (purge_mark),
+    .marked             (output_marked),
     .rsp_valid          (rsp_valid),
     .rsp_ports          (rsp_ports),
     .rsp_code           (rsp_code),

@@ -27,6 +27,10 @@ module bsu_slice_output
   output logic        free,
   output logic        busy,
 
+  // what the output holds at the end of a purge
+  input  logic        mark,
+  output logic        marked,
+
   output logic        rsp_valid,
   output logic [7:0]  rsp_ports,
   output logic [2:0]  rsp_code,
@@ -68,6 +72,8 @@ module bsu_slice_output
   logic       direct;
   logic       take_direct;
   logic       store;
+  logic [3:0] marked_responses_q;
+  logic [5:0] marked_wakes_q;
 
   // the late rsp_accept and S2 wakeup each land in a flag of their own,
   // and the pointers and counters take the step in the next cycle
@@ -171,6 +177,23 @@ module bsu_slice_output
       end
     end
   end
+
+  // both queues are in order, so the entries held at the mark are the next ones taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marked_responses_q <= 4'd0;
+      marked_wakes_q <= 6'd0;
+    end else if (mark) begin
+      marked_responses_q <= count + 4'(store) - 4'(take_buffer);
+      marked_wakes_q <= wakes_in + 6'(wake_push) - wakes_out - 6'(take_wake);
+    end else begin
+      marked_responses_q <= marked_responses_q - 4'(take_buffer & (marked_responses_q != 4'd0));
+      marked_wakes_q <= marked_wakes_q - 6'(take_wake & (marked_wakes_q != 6'd0));
+    end
+  end
+
+  // the last of them leaves the output register in the first cycle that frees it
+  assign marked = (marked_responses_q != 4'd0) | (marked_wakes_q != 6'd0) | !free;
 
   // the ready test leaves room for every response in flight, so a full buffer takes no response
   response_no_overflow: assert property (@(posedge clk) disable iff (rst)

@@ -4,6 +4,9 @@ module bsu_slice_purge (
   input  logic       purge_start,
   input  logic [7:0] purge_ports,
   input  logic       drained,
+  input  logic       output_marked,
+  output logic       mark,
+  output logic       scan_busy,
   output logic       busy,
 
   // one pass at a time, so that no pass needs the bypass
@@ -26,6 +29,9 @@ module bsu_slice_purge (
   output logic       prev_none
 );
 
+  logic       draining_q;
+  logic       scan_busy_next;
+  logic       draining_next;
   logic       running_q;
   logic       in_flight_q;
   logic       restart_q;
@@ -46,24 +52,43 @@ module bsu_slice_purge (
   assign restart = restart_q | (purge_start & running_q);
   assign finish = word_done & (word_q == 8'd255) & !restart;
 
+  // after the scan, the responses and wakeups that the slice holds must leave before the ports come up,
+  // because the top drops those of a port only while its link is down
+  assign mark = finish;
+
+  always_comb begin
+    scan_busy_next = scan_busy;
+    draining_next = draining_q & output_marked;
+    if (finish) begin
+      scan_busy_next = 1'b0;
+      draining_next = 1'b1;
+    end
+    if (purge_start) begin
+      scan_busy_next = 1'b1;
+      draining_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
+      scan_busy <= 1'b0;
+      draining_q <= 1'b0;
       running_q <= 1'b0;
       in_flight_q <= 1'b0;
       restart_q <= 1'b0;
       ports <= 8'd0;
     end else begin
+      busy <= scan_busy_next | draining_next;
+      scan_busy <= scan_busy_next;
+      draining_q <= draining_next;
       if (finish) begin
-        busy <= 1'b0;
         running_q <= 1'b0;
         ports <= 8'd0;
       end
-      if (purge_start) begin
-        busy <= 1'b1;
+      if (purge_start)
         ports <= ports | purge_ports;
-      end
-      if (busy & !running_q & drained)
+      if (scan_busy & !running_q & drained)
         running_q <= 1'b1;
       if (issue)
         in_flight_q <= 1'b1;
@@ -78,7 +103,7 @@ module bsu_slice_purge (
 
   // scan position
   always_ff @(posedge clk) begin
-    if (busy & !running_q) begin
+    if (scan_busy & !running_q) begin
       word_q <= 8'd0;
       first_q <= 1'b1;
       prev_none <= 1'b1;
