@@ -4,8 +4,11 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-# physical design: two sessions side by side at most, four threads each
+# physical design: the slice's stages on eight threads and the top's on six, so that both fit side by side
+# on 15 cores; short checks on four. Each count is fixed, so that a run repeats exactly.
 THREADS ?= 4
+THREADS_bsu_slice ?= 8
+THREADS_bsu ?= 6
 BUILD ?= build/flow
 RTL_DIR ?= rtl
 RTL := $(RTL_DIR)/bsu_pkg.sv \
@@ -30,7 +33,7 @@ views: bsu_slice-views
 define run
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$(date +%s); \
-	SETTINGS=flow/$(1)_settings.tcl OUT=$(BUILD)/$(1) THREADS=$(THREADS) SDC=constraints/$(1).func.sdc \
+	SETTINGS=flow/$(1)_settings.tcl OUT=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) SDC=constraints/$(1).func.sdc \
 	  VIEWS_bsu_slice=$(SLICE_VIEWS) $(3) $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	  || { grep -v STA-1212 $(BUILD)/$(1)/logs/$(2)$(4).log | tail -40; exit 1; }; \
 	echo "$(1): $(2)$(4) $$(( $$(date +%s) - start )) s"
@@ -139,7 +142,7 @@ clean-flow:
 	rm -rf $(BUILD)/bsu_slice $(BUILD)/bsu
 
 # back end: clock tree, routing, finishing, views
--include flow/backend.mk
+include flow/backend.mk
 
 # checks of every landing
 .PHONY: ci
@@ -147,7 +150,10 @@ ci:
 	scripts/ci.sh
 
 # the project's own checks of the targets that signoff does not measure
--include flow/checks.mk
+include flow/checks.mk
+
+# both levels to GDS, signoff's whole run of each, and the own checks
+include flow/signoff.mk
 
 # Murphi models of the port protocol and the slice pipeline, outside CI
 .PHONY: model

@@ -53,12 +53,18 @@ set clock_root_buffer BUFx12
 set clock_cluster_size 20
 set clock_cluster_diameter 20
 set macro_clock_buffer BUFx8
+# the reg_clk gate's registers are brought level with the others by a chain of buffers, about 22 ps each
+set delay_step 22
+set delay_chain_limit 40
+# clock-pin slew at typical, in ps
+set clock_slew_limit 60
 # in ps; hold keeps room for flat timing across both levels
 set setup_margin 10
 set hold_margin 10
 
 # global route
-set layer_adjustment 0.25
+# M2 and M3 carry the pin access, and crowding them slowed detailed routing, so they give up most of their capacity
+set layer_adjustments {M2 0.8 M3 0.7 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 
 # detailed route
 set route_iterations 64

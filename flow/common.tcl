@@ -57,7 +57,18 @@ proc read_constraints {} {
   if {[regexp {(WARNING|ERROR) STA-\d+[^\n]*} $messages line]} {
     fail "constraints: $line"
   }
+  free_scan_controls
   source $rc_script
+}
+
+# The functional SDC holds scan_en and test_mode by case analysis, and repair then leaves their nets
+# alone: scan_en reached all 3,587 scan inputs of the slice on one unbuffered net. The flow frees them,
+# so that their nets get buffer trees and the shift paths get hold repair; sign-off's modes hold them.
+proc free_scan_controls {} {
+  set ports [get_ports -quiet {scan_en test_mode}]
+  if {[llength $ports]} {
+    unset_case_analysis $ports
+  }
 }
 
 proc set_flow_dont_use {} {

@@ -43,6 +43,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tree builder balances a gate like any other sink and its own clock's tree then comes on top,
+# and with several corners loaded a generated clock takes the slow corner's latency up to its gate;
+# so a root gate whose output is a clock of its own stays off the tree, on the clock pin's net
+set own_clock_gates {}
+foreach name $root_gates {
+  set output [get_full_name [get_pins $name/GCLK]]
+  foreach clock [all_clocks] {
+    if {[lsearch -exact [get_full_name [get_property $clock sources]] $output] >= 0} {
+      set iterm [[$block findInst $name] findITerm CLK]
+      dict set own_clock_gates $name [list [get_name $clock] $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
 # clock wires are estimated on M5, where the tree is routed, not at the platform's average
 set_wire_rc -clock -layer M5
 set buffers {}
@@ -53,7 +68,7 @@ clock_tree_synthesis -buf_list $buffers -root_buf $clock_root_buffer$lead \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# leaf buffers of the tree below a net: those that drive a register, a gate or a macro
+# leaf buffers of the register tree below a net: those that drive a register's clock pin, not a gate
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -66,8 +81,13 @@ proc tree_leaves {net} {
           continue
         }
         set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
         foreach load [$output getITerms] {
-          if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set master [[$load getInst] getMaster]
+          if {![$load isOutputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]
+              && ![string match ICG* [$master getName]]} {
             lappend leaves $inst
             break
           }
@@ -120,6 +140,120 @@ dict for {inst pins} $macro_pins {
   $buffer setPlacementStatus PLACED
   puts "[$inst getName]: clock from [$feed getName] beside [$nearest getName]"
   incr index
+}
+
+# With blocks on the tree, the tree builder delays every gate's branch on its own to meet the blocks'
+# insertion delay, and the branches then differ by over 100 ps. The gates are moved to the register
+# tree instead, two levels above its leaves to allow for their own subtrees, and the branches that
+# only fed gates are taken out.
+if {[llength $blackboxes]} {
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set leaves [tree_leaves $clock_net]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] || $name in $root_gates} {
+      continue
+    }
+    set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+    set nearest ""
+    foreach leaf $leaves {
+      if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
+        set nearest $leaf
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set feed [[$driver findITerm A] getNet]
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr moved
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "gates: $moved moved to the register tree, $removed buffers of their branches removed"
+}
+
+# the gate's registers would lead the others by a whole tree, so a chain of buffers below the gate
+# brings their mean latency at the slow corner level with that of the registers on the clock pin
+dict for {name gate} $own_clock_gates {
+  lassign $gate gate_clock iterm net
+  $iterm connect $net
+}
+estimate_parasitics -placement
+dict for {name gate} $own_clock_gates {
+  set gate_clock [lindex $gate 0]
+  set times [dict get [register_latencies $clock_port] slow]
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set box [[$block findInst $name] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set index 0} {$index < $delay_chain_limit} {incr index} {
+    set times [dict get [register_latencies $gate_clock] slow]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $target - $delay_step / 2} {
+      break
+    }
+    set output [[[$block findInst $name] findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $clock_root_buffer$lead -net [$output getName] -location $location \
+      -buffer_name ${gate_clock}_delay_$index -net_name ${gate_clock}_delay_$index
+  }
+  puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f ps" $gate_clock $index $mean $target]
+}
+
+# a block's clock pin that hangs on a long wire gets a buffer of its own beside it
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $macro_master} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+    if {[pin_slew $pin typical] <= $clock_slew_limit} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $macro_clock_buffer$lead -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
+  }
+}
+
+# leaf buffers whose sinks see too slow an edge at typical are sized up
+estimate_parasitics -placement
+set drivers {}
+foreach pin [sink_clock_pins] {
+  if {[pin_slew $pin typical] > $clock_slew_limit} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx(\d+)} $master -> drive] && $drive < 16} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f$lead]
+    puts "$name: $master to BUFx16f$lead for the clock slew"
+  }
 }
 
 global_connect

@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 set_flow_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_report_file $out/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -39,6 +39,9 @@ proc read_mode {mode} {
   if {[llength $held_enables]} {
     read_sdc $sdc
   }
+  if {$mode eq "func"} {
+    free_scan_controls
+  }
   source $rc_script
   set_wire_rc -clock -layer M5
   puts "mode $mode: [llength $held_enables] held gate enables cut"

@@ -14,7 +14,8 @@ step() {
   fi
 }
 
-step make bsu_slice-gplace
+# four threads here, beside the two sign-off runs of four
+step make bsu_slice-gplace THREADS_bsu_slice=4
 if [[ $failed -eq 0 ]]; then
   step make check-constraints LEVELS=bsu_slice CHECK_STAGE=gplace
   step make check-floorplan LEVELS=bsu_slice CHECK_STAGE=gplace

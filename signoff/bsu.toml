@@ -1,5 +1,10 @@
-include = "signoff/bsu.limits.toml"
+include = ["signoff/bsu.limits.toml", "signoff/bsu.power.toml"]
 design = "design.json"
+
+[files]
+synth = "build/flow/bsu/synth.v"
+odb = "build/flow/bsu/final.odb"
+gds = "build/flow/bsu/final.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +54,6 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "bsu_slice"
+lef = "build/flow/bsu_slice/routed_views/bsu_slice.lef"
+gds = "build/flow/bsu_slice/final.gds"
+lib = { slow = "build/flow/bsu_slice/routed_views/bsu_slice_slow.lib", typical = "build/flow/bsu_slice/routed_views/bsu_slice_typical.lib", fast = "build/flow/bsu_slice/routed_views/bsu_slice_fast.lib" }
