@@ -66,8 +66,9 @@ set_output_delay {*}$reg -min 0 [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports reg_clk_en]
 set_input_delay {*}$core -min 0 [get_ports reg_clk_en]
 
-# static test controls, set by the test controller well before use, so half the period
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports {test_mode scan_en mbist_mode}]
+# static test controls, set by the test controller long before use. Sign-off holds them in every mode, but
+# the flow leaves scan_en and test_mode free to buffer their nets, and the slices' own trees take 400 ps.
+set_input_delay {*}$core -max [expr {0.20 * $core_period}] [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en mbist_mode}]
 
 # scan data from and to the test access port at the die's edge, which leaves the chains most of the period

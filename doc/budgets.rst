@@ -34,11 +34,13 @@ ports                                       direction  budget                  r
 ``d2d0_*``, ``d2d1_*``                      in, out    680 ps                  the edge adapters' timing
 ``axi_*``                                   in, out    1000 ps of ``reg_clk``  the register port's 1.0 ns of 2.5 ns
 ``reg_clk_en``                              in         40%                     a register at the chip's clock root
-``test_mode``, ``scan_en``, ``mbist_mode``  in         50%                     static, set long before use
+``test_mode``, ``scan_en``, ``mbist_mode``  in         20%                     static, set long before use
 ``scan_in``, ``scan_out``                   in, out    20%                     the test access port at the die's edge
 ``mbist_done``, ``mbist_pass``              out        50%                     registered status for the test controller
 ``core_rst_n``, ``mbist_start``             in         1.25 ns maximum         asynchronous, into a synchroniser
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
+
+Sign-off holds ``test_mode``, ``scan_en`` and ``mbist_mode`` constant in every mode. The flow leaves ``scan_en`` and ``test_mode`` free so that their nets are buffered, and the small budget then leaves room for each slice's own buffer tree of about 400 ps behind its pin.
 
 The asynchronous inputs keep a maximum delay to the first synchroniser stage, counted without clock latency, and have no hold check. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. The hand-off views of the slice are written without the driving cells, because the timing model would otherwise count the clock port's driver into every arc.
