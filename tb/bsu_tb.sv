@@ -26,6 +26,7 @@ module bsu_tb;
   localparam bit [11:0] REG_WAKE_COUNT = 12'h040;
   localparam bit [31:0] ID_VALUE = 32'h4253_0100;
   localparam int MBIST_RUN_CYCLES = 5411;
+  localparam int WAKEUP_CYCLES = 10;
   localparam bit [31:0] ERR_INFO_MASK = 32'h800F_77FF;
   localparam bit [31:0] STATUS_MASK = 32'h0000_FF1F;
 
@@ -195,6 +196,8 @@ module bsu_tb;
   int     trace_port;
   int     errors_before_clear;
   longint error_cycles [$];
+  bit     logging;
+  seen_t  response_log [$];
 
   // port state, as the neighbour sees it
   int     credits [PORTS];
@@ -385,6 +388,88 @@ module bsu_tb;
     check(sb.last_count_seen(sem) == expected,
           $sformatf("QUERY of semaphore %0d gave %0d, expected %0d", sem, sb.last_count_seen(sem), expected));
   endtask
+
+  function automatic bit [63:0] send(int port, bit [2:0] op, int sem, int amount = 0, int target = 0, bit ack = 0);
+    bit [63:0] word;
+    word = make_request(port, op, sem, amount, target, ack);
+    send_queue[port].push_back(word);
+    return word;
+  endfunction
+
+  // the next request of the port takes a new engine number
+  function automatic void next_engine(int port);
+    sb.next_id[port] = ((sb.next_id[port] + 255) / 256 * 256) % IDS;
+  endfunction
+
+  task automatic wait_sent(int port);
+    while (send_queue[port].size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  // a semaphore in a known state for a case
+  task automatic fresh(int sem, int count = 0, int target = 0);
+    push(0, OP_INIT, sem, count, target);
+    wait_idle(20);
+    check(!sb.model.unknown[sem] && sb.model.count[sem] == count && sb.model.target[sem] == target &&
+          sb.model.queue[sem].size() == 0, $sformatf("INIT of semaphore %0d to count %0d target %0d did not apply", sem, count,
+                                                     target));
+  endtask
+
+  function automatic void check_pool_empty(int slice);
+    check(sb.model.parked_waits[slice] == 0 && sb.model.reserved[slice] == 0,
+          $sformatf("bench: slice %0d starts a case with %0d parked WAITs and %0d reserved entries", slice,
+                    sb.model.parked_waits[slice], sb.model.reserved[slice]));
+  endfunction
+
+  // the neighbour keeps every response credit, and QUERYs use up those that the block holds
+  task automatic use_up_response_credits(int port, int sem);
+    withhold[port] = 1;
+    repeat (block_credits[port])
+      push(port, OP_QUERY, sem);
+    cycles(40);
+    check(block_credits[port] == 0, $sformatf("bench: port %0d still has %0d response credits", port, block_credits[port]));
+  endtask
+
+  // peer_up is low at the one edge that ends cycle `at`
+  task automatic peer_pulse(int port, longint at);
+    while (cycle < at - 1)
+      @(posedge core_clk);
+    peer_ctl[port] = 0;
+    @(posedge core_clk);
+    peer_ctl[port] = 1;
+  endtask
+
+  // the logged responses on a port to these requests, in this order and with these codes
+  function automatic void check_order(string name, int port, bit [63:0] requests [$], bit [2:0] codes [$]);
+    string seen;
+    string expected;
+    int next;
+    bit good;
+    seen = "";
+    expected = "";
+    next = 0;
+    good = 1;
+    foreach (requests[k])
+      expected = {expected, $sformatf(" %s(%0d)", code_name(codes[k]), k)};
+    foreach (response_log[i])
+      if (response_log[i].port == port)
+        foreach (requests[k])
+          if (response_log[i].word[28:16] == requests[k][44:32]) begin
+            seen = {seen, $sformatf(" %s(%0d)", code_name(response_log[i].word[31:29]), k)};
+            if (k != next || response_log[i].word[31:29] != codes[k])
+              good = 0;
+            next++;
+          end
+    check(good && next == requests.size(), $sformatf("%s: port %0d received%s, expected%s", name, port, seen, expected));
+  endfunction
+
+  function automatic string loose_text();
+    string text;
+    text = "";
+    foreach (sb.loose_seen[i])
+      text = {text, i > 0 ? ", " : "", response_text(sb.loose_seen[i].word)};
+    return sb.loose_seen.size() > 0 ? text : "nothing";
+  endfunction
 
   // traffic
 
@@ -580,6 +665,8 @@ module bsu_tb;
           block_credits[p]--;
         check(!$isunknown(rsp_data[p]), $sformatf("port %0d: unknown bits in response data", p));
         sb.received(p, rsp_data[p], cycle);
+        if (logging)
+          response_log.push_back('{p, rsp_data[p], 64'd0, cycle});
         if (rsp_data[p][31:29] == RSP_ERROR)
           error_cycles.push_back(cycle);
         delay = random_delay[p] ? 1 + rand_below(6) : return_delay[p];
@@ -1061,6 +1148,18 @@ module bsu_tb;
       latency = int'(sb.last_wake_cycle[waiter] - released);
       check(sb.last_wake_sem[waiter] == sem && latency > 0, $sformatf("no WAKE for semaphore %0d", sem));
       $display("release on port %0d to wakeup on port %0d: %0d cycles", releaser, waiter, latency);
+      check(latency == WAKEUP_CYCLES, $sformatf("release on port %0d to wakeup on port %0d took %0d cycles, expected %0d",
+                                                releaser, waiter, latency, WAKEUP_CYCLES));
+      logging = 1;
+      response_log.delete();
+      push(waiter, OP_QUERY, sem);
+      wait_sent(waiter);
+      released = last_sent[waiter];
+      wait_idle(20);
+      logging = 0;
+      latency = response_log.size() == 1 ? int'(response_log[0].cycle - released) : -1;
+      check(latency == WAKEUP_CYCLES, $sformatf("QUERY on port %0d answered after %0d cycles, expected %0d", waiter, latency,
+                                                WAKEUP_CYCLES));
       if (latency > worst)
         worst = latency;
     end
@@ -1349,9 +1448,10 @@ module bsu_tb;
   endtask
 
   // exactly `room` WAITs park in a slice, and the next one gets POOL_FULL
-  task automatic pool_holds(int slice, int room);
+  task automatic pool_holds(int slice, int room, bit named = 1);
     int sem;
-    begin_case($sformatf("slice %0d holds %0d parked WAITs", slice, room));
+    if (named)
+      begin_case($sformatf("slice %0d holds %0d parked WAITs", slice, room));
     sem = sem_id(slice, 200);
     for (int i = 0; i < room; i++)
       push(i % 8, OP_WAIT, sem, 1);
@@ -1966,6 +2066,493 @@ module bsu_tb;
     wait_idle(20);
   endtask
 
+  // test plan cases from the pipeline and message models
+
+  // noc0's WAKE waits in slice 2's output for a response credit, and d2d0's ACK waits behind it
+  // when d2d0's link falls. The pulse comes first just after the RELEASE has left the buffer,
+  // then once its ACK is surely held.
+  task automatic case_stale_ack_after_link_fall();
+    int p;
+    int waited;
+    int released;
+    int offsets [2] = '{3, 12};
+    bit held_once;
+    p = PORT_D2D0;
+    waited = sem_id(2, 130);
+    released = sem_id(2, 131);
+    held_once = 0;
+    begin_case("stale_ack_after_link_fall");
+    fresh(waited);
+    fresh(released);
+    foreach (offsets[i]) begin
+      bit [63:0] ack_request;
+      longint fell;
+      int errors;
+      int stale;
+      int count;
+      errors = sb.errors;
+      push(0, OP_WAIT, waited, 1);
+      wait_idle(20);
+      use_up_response_credits(0, sem_id(5, 252));
+      push(1, OP_RELEASE, waited, 1);
+      cycles(30);
+      logging = 1;
+      response_log.delete();
+      ack_request = send(p, OP_RELEASE, released, 1, 0, 1);
+      wait_sent(p);
+      peer_pulse(p, last_sent[p] + offsets[i]);
+      fell = cycle;
+      cycles(1700);
+      withhold[0] = 0;
+      while (!was_up[p] && cycle - fell < 4000)
+        @(posedge core_clk);
+      check(was_up[p], "stale_ack_after_link_fall: d2d0's link did not come back");
+      cycles(40);
+      wait_idle(20);
+      logging = 0;
+      check(sb.by_code[waited][RSP_WAKE] == i + 1, "stale_ack_after_link_fall: noc0's WAKE did not arrive");
+      check(rise_cycle[p] > sb.last_wake_cycle[0],
+            $sformatf("stale_ack_after_link_fall: d2d0_link_up rose at cycle %0d, before noc0's WAKE left at cycle %0d",
+                      rise_cycle[p], sb.last_wake_cycle[0]));
+      stale = 0;
+      foreach (response_log[k])
+        if (response_log[k].port == p && response_log[k].word[28:16] == ack_request[44:32])
+          stale++;
+      check(stale == 0, $sformatf("stale_ack_after_link_fall: d2d0 received %0d responses to the RELEASE sent before its link fell",
+                                  stale));
+
+      // the count shows whether the RELEASE left the buffer before the fall
+      sb.loose[released] = 1;
+      sb.loose_seen.delete();
+      push(1, OP_QUERY, released);
+      wait_loose(1);
+      wait_idle(10);
+      count = sb.loose_seen.size() == 1 ? int'($signed(sb.loose_seen[0].word[15:0])) : -1;
+      check(count == 0 || count == 1, $sformatf("stale_ack_after_link_fall: QUERY after the fall read %0d", count));
+      $display("pulse %0d cycles after the RELEASE: %s", offsets[i], count == 1 ? "applied, its ACK held" : "dropped in the buffer");
+      if (count == 1)
+        held_once = 1;
+      unloose(released);
+      if (sb.errors > errors)
+        break;
+    end
+    check(held_once, "stale_ack_after_link_fall: the RELEASE was dropped in every trial, so no ACK was held");
+  endtask
+
+  task automatic case_wait_in_flight_at_link_fall();
+    int p;
+    int sem;
+    p = PORT_D2D0;
+    sem = sem_id(3, 132);
+    begin_case("wait_in_flight_at_link_fall");
+    for (int offset = 2; offset <= 5; offset++) begin
+      longint fell;
+      int wakes;
+      fresh(sem);
+      wakes = sb.wakes_seen[p];
+      push(p, OP_WAIT, sem, 1);
+      wait_sent(p);
+      peer_pulse(p, last_sent[p] + offset);
+      fell = cycle;
+      while (!was_up[p] && cycle - fell < 2000)
+        @(posedge core_clk);
+      check(was_up[p], "wait_in_flight_at_link_fall: d2d0's link did not come back");
+      cycles(5);
+      sb.loose[sem] = 1;
+      sb.loose_seen.delete();
+      push(0, OP_RELEASE, sem, 1, 0, 1);
+      push(0, OP_QUERY, sem);
+      wait_loose(2);
+      wait_idle(20);
+      check(sb.wakes_seen[p] == wakes, $sformatf("wait_in_flight_at_link_fall: d2d0 was woken (pulse %0d cycles after the WAIT)",
+                                                 offset));
+      check(sb.loose_seen.size() == 2 && sb.loose_seen[0].word[31:29] == RSP_ACK && sb.loose_seen[1].word[31:29] == RSP_COUNT &&
+            sb.loose_seen[1].word[15:0] == 16'd1,
+            $sformatf("wait_in_flight_at_link_fall: RELEASE and QUERY got %s, expected ACK and COUNT 1 (pulse %0d cycles after the WAIT)",
+                      loose_text(), offset));
+      unloose(sem);
+    end
+  endtask
+
+  task automatic case_purge_head_with_waiter_behind();
+    int sem;
+    int wakes;
+    sem = sem_id(4, 133);
+    begin_case("purge_head_with_waiter_behind");
+    fresh(sem);
+    push(1, OP_WAIT, sem, 1);
+    wait_idle(20);
+    push(PORT_D2D0, OP_WAIT, sem, 1);
+    wait_idle(20);
+    query(1, sem, -2);
+    wakes = sb.wakes_seen[PORT_D2D0];
+    link_cycle(1);
+    check(sb.wakes_seen[PORT_D2D0] == wakes, "purge_head_with_waiter_behind: d2d0 was woken by the purge of noc1's WAIT");
+    query(2, sem, -1);
+    push(2, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    check(sb.wakes_seen[PORT_D2D0] == wakes + 1 && sb.last_wake_sem[PORT_D2D0] == sem,
+          "purge_head_with_waiter_behind: RELEASE(1) did not wake d2d0");
+    query(2, sem, 0);
+  endtask
+
+  task automatic case_purge_partly_paid_head();
+    int sem;
+    sem = sem_id(5, 134);
+    begin_case("purge_partly_paid_head");
+    fresh(sem, 1);
+    push(PORT_D2D0, OP_WAIT, sem, 2);
+    wait_idle(20);
+    push(0, OP_WAIT, sem, 1);
+    wait_idle(20);
+    query(PORT_D2D0, sem, -2);
+    link_cycle(PORT_D2D0);
+    check(sb.by_code[sem][RSP_WAKE] == 0, "purge_partly_paid_head: noc0 was woken by the purge of d2d0's WAIT");
+    query(0, sem, -1);
+    push(1, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_WAKE] == 1 && sb.last_wake_sem[0] == sem, "purge_partly_paid_head: RELEASE(1) did not wake noc0");
+    query(0, sem, 0);
+  endtask
+
+  // wakeups for noc2, which keeps its response credits, fill slice 6's FIFO and hold its walk
+  task automatic case_link_fall_with_full_buffer();
+    int p;
+    int busy;
+    int buffered;
+    longint fell;
+    longint first;
+    p = PORT_D2D0;
+    busy = sem_id(6, 135);
+    buffered = sem_id(6, 136);
+    begin_case("link_fall_with_full_buffer");
+    fresh(busy);
+    for (int i = 0; i < 32; i++)
+      push(2, OP_WAIT, busy, 1);
+    wait_idle(20);
+    use_up_response_credits(2, sem_id(1, 252));
+    push(3, OP_RELEASE, busy, 32);
+    cycles(60);
+    check(credits[p] == REQ_CREDITS, $sformatf("link_fall_with_full_buffer: d2d0 holds %0d request credits at the start", credits[p]));
+    for (int i = 0; i < REQ_CREDITS; i++)
+      push(p, OP_QUERY, buffered);
+    cycles(40);
+    check(credits[p] == 0 && send_queue[p].size() == 0,
+          $sformatf("link_fall_with_full_buffer: d2d0's buffer does not hold eight requests (%0d credits back)", credits[p]));
+    peer_pulse(p, cycle + 1);
+    fell = cycle;
+    cycles(10);
+    withhold[2] = 0;
+    while (!was_up[p] && cycle - fell < 3000)
+      @(posedge core_clk);
+    check(was_up[p], "link_fall_with_full_buffer: d2d0's link did not come back");
+    cycles(30);
+    check(credits[p] == REQ_CREDITS, $sformatf("link_fall_with_full_buffer: %0d request credits came back, expected exactly %0d",
+                                               credits[p], REQ_CREDITS));
+    for (int i = 0; i < 48; i++)
+      push(p, OP_QUERY, sem_id(i % SLICES, 253));
+    first = -1;
+    while (send_queue[p].size() > 0) begin
+      @(posedge core_clk);
+      if (first < 0 && send_queue[p].size() < 48)
+        first = last_sent[p];
+    end
+    check(last_sent[p] - first == 47, $sformatf("link_fall_with_full_buffer: d2d0 took %0d cycles to send 48 requests",
+                                                last_sent[p] - first + 1));
+    wait_idle(20);
+    check(sb.by_code[busy][RSP_WAKE] == 32, "link_fall_with_full_buffer: not every wakeup for noc2 arrived");
+    push(0, OP_INIT, buffered, 0, 0);
+    wait_idle(20);
+  endtask
+
+  // the pair goes with no gap, one and two empty cycles between, and the triple right behind it
+  task automatic case_same_semaphore_one_cycle_apart();
+    int sem;
+    sem = sem_id(6, 40);
+    begin_case("same_semaphore_one_cycle_apart");
+    for (int gap = 0; gap < 3; gap++) begin
+      fresh(sem);
+      fresh(sem + 16);
+      sb.clear_tallies();
+      push(5, OP_WAIT, sem, 2);
+      wait_idle(20);
+      push(0, OP_RELEASE, sem, 1);
+      cycles(gap + 1);
+      push(0, OP_RELEASE, sem, 1);
+      push(0, OP_RELEASE, sem, 1);
+      push(0, OP_RELEASE, sem + 16, 1);
+      push(0, OP_RELEASE, sem, 1);
+      wait_idle(20);
+      check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("same_semaphore_one_cycle_apart: WAIT(2) woken %0d times with %0d cycles between",
+                                                      sb.by_code[sem][RSP_WAKE], gap));
+      query(1, sem, 2);
+      query(1, sem + 16, 1);
+    end
+    fresh(sem);
+    fresh(sem + 16);
+  endtask
+
+  task automatic case_append_then_release();
+    int sem;
+    bit [63:0] waiters [$];
+    sem = sem_id(7, 137);
+    begin_case("append_then_release");
+    fresh(sem);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    wait_idle(20);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    wait_idle(20);
+    logging = 1;
+    response_log.delete();
+    push(4, OP_RELEASE, sem, 1);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    push(4, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    push(4, OP_RELEASE, sem, 1);
+    wait_idle(20);
+    logging = 0;
+    check_order("append_then_release", 4, waiters, '{RSP_WAKE, RSP_WAKE, RSP_WAKE});
+    query(4, sem, 0);
+  endtask
+
+  // offset d puts the second request d cycles behind the completing ARRIVE at the slice
+  task automatic case_init_after_detach();
+    int barrier;
+    bit [6:1] retried [2];
+    barrier = sem_id(5, 138);
+    begin_case("init_after_detach");
+    check_pool_empty(5);
+    for (int variant = 0; variant < 2; variant++) begin
+      string name;
+      name = variant == 0 ? "INIT" : "ARRIVE";
+      for (int offset = 1; offset <= 6; offset++) begin
+        int attempts;
+        bit retry;
+        fresh(barrier, 0, 2);
+        push(3, OP_ARRIVE, barrier);
+        wait_idle(20);
+        push(3, OP_ARRIVE, barrier);
+        cycles(offset);
+        attempts = 0;
+        do begin
+          int earlier;
+          earlier = sb.retries;
+          if (variant == 0)
+            push(3, OP_INIT, barrier, 0, 2);
+          else
+            push(3, OP_ARRIVE, barrier);
+          wait_idle(30);
+          retry = sb.retries > earlier;
+          if (attempts == 0)
+            retried[variant][offset] = retry;
+          attempts++;
+        end while (retry && attempts < 2);
+        check(!retry, $sformatf("init_after_detach: %s %0d cycles after the completion got RETRY again 30 cycles after the first",
+                                name, offset));
+        if (variant == 1) begin
+          query(3, barrier, 1);
+          push(3, OP_ARRIVE, barrier);
+          wait_idle(20);
+        end
+        cycles(40);
+      end
+      $display("%s 6 to 1 cycles after the completing ARRIVE, first answer RETRY: %b", name, retried[variant]);
+      check(retried[variant][1], $sformatf("init_after_detach: %s one cycle after the completing ARRIVE did not get RETRY", name));
+      for (int offset = 2; offset <= 6; offset++)
+        check(!retried[variant][offset] || retried[variant][offset - 1],
+              $sformatf("init_after_detach: %s got RETRY %0d cycles after the completion but not %0d cycles after it",
+                        name, offset, offset - 1));
+    end
+    fresh(barrier);
+    fresh(sem_id(5, 200));
+    fresh(sem_id(5, 201));
+    pool_holds(5, WAITERS, 0);
+  endtask
+
+  // noc2 keeps its response credits, so `held` wakeups for it wait in slice 4 when noc1's releases
+  // arrive. The walk queue fills only at the level where all six releases are still admitted and
+  // the passes then find the wakeup FIFO full, so the case runs the levels around it.
+  task automatic case_seven_releases_held_passes();
+    int sem;
+    int other;
+    sem = sem_id(4, 139);
+    other = sem_id(4, 140);
+    begin_case("seven_releases_held_passes");
+    fresh(sem);
+    fresh(other);
+    for (int held = 14; held <= 22; held++) begin
+      bit [63:0] waiters [$];
+      bit [2:0] codes [$];
+      sb.clear_tallies();
+      for (int i = 0; i < 8; i++) begin
+        next_engine(1);
+        waiters.push_back(send(1, OP_WAIT, sem, 1));
+        codes.push_back(RSP_WAKE);
+      end
+      for (int i = 0; i < held; i++)
+        push(2, OP_WAIT, other, 1);
+      wait_idle(20);
+      use_up_response_credits(2, sem_id(0, 252));
+      push(3, OP_RELEASE, other, held);
+      cycles(held + 20);
+      logging = 1;
+      response_log.delete();
+      push(1, OP_RELEASE, sem, 2);
+      for (int i = 0; i < 6; i++)
+        push(1, OP_RELEASE, sem, 1);
+      cycles(60);
+      withhold[2] = 0;
+      wait_idle(20);
+      logging = 0;
+      check_order($sformatf("seven_releases_held_passes with %0d wakeups held", held), 1, waiters, codes);
+      check(sb.by_code[other][RSP_WAKE] == held, "seven_releases_held_passes: not every wakeup for noc2 arrived");
+      query(1, sem, 0);
+    end
+  endtask
+
+  task automatic case_wait_after_last_entry_freed();
+    int barrier;
+    int first;
+    int second;
+    barrier = sem_id(7, 141);
+    first = sem_id(7, 142);
+    second = sem_id(7, 143);
+    begin_case("wait_after_last_entry_freed");
+    check_pool_empty(7);
+    fresh(first);
+    fresh(second);
+    fresh(sem_id(7, 144));
+    fresh(barrier, 0, MAX_TARGET);
+    push(1, OP_WAIT, first, 1);
+    wait_idle(20);
+    error_case(2, OP_WAIT, sem_id(7, 144), 1, 0, ERR_POOL_FULL);
+    push(3, OP_RELEASE, first, 1);
+    push(3, OP_WAIT, second, 1);
+    wait_idle(20);
+    check(sb.by_code[first][RSP_WAKE] == 1, "wait_after_last_entry_freed: A was not woken");
+    check(sb.by_code[second][RSP_ERROR] == 0, "wait_after_last_entry_freed: C got ERROR after the RELEASE that freed A's entry");
+    query(3, second, -1);
+    push(4, OP_RELEASE, second, 1);
+    wait_idle(20);
+    check(sb.by_code[second][RSP_WAKE] == 1, "wait_after_last_entry_freed: C was not woken");
+    fresh(barrier);
+  endtask
+
+  task automatic case_wait_behind_walk();
+    int sem;
+    bit [63:0] waiters [$];
+    sem = sem_id(3, 137);
+    begin_case("wait_behind_walk");
+    fresh(sem);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    wait_idle(20);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    wait_idle(20);
+    logging = 1;
+    response_log.delete();
+    push(4, OP_RELEASE, sem, 3);
+    waiters.push_back(send(4, OP_WAIT, sem, 1));
+    wait_idle(20);
+    logging = 0;
+    check_order("wait_behind_walk", 4, waiters, '{RSP_WAKE, RSP_WAKE, RSP_WAKE});
+    query(4, sem, 0);
+  endtask
+
+  // E's semaphore is left out of the model, which frees B's and C's entries at the RELEASE
+  task automatic case_pool_full_during_walk();
+    int barrier;
+    int sem;
+    int elsewhere;
+    int late;
+    barrier = sem_id(2, 145);
+    sem = sem_id(2, 146);
+    elsewhere = sem_id(2, 147);
+    late = sem_id(2, 148);
+    begin_case("pool_full_during_walk");
+    check_pool_empty(2);
+    fresh(sem);
+    fresh(elsewhere);
+    fresh(late);
+    fresh(sem_id(2, 149));
+    fresh(barrier, 0, WAITERS - 3);
+    for (int i = 0; i < 3; i++)
+      push(4, OP_WAIT, sem, 1);
+    push(5, OP_WAIT, elsewhere, 1);
+    wait_idle(20);
+    error_case(0, OP_WAIT, sem_id(2, 149), 1, 0, ERR_POOL_FULL);
+    sb.loose[late] = 1;
+    sb.loose_seen.delete();
+    push(4, OP_RELEASE, sem, 3);
+    push(4, OP_WAIT, sem, 1);
+    push(4, OP_WAIT, late, 1);
+    wait_loose(1);
+    wait_idle(20);
+    check(sb.loose_seen.size() == 1 && sb.loose_seen[0].word[31:29] == RSP_ERROR &&
+          sb.loose_seen[0].word[15:12] == 4'(ERR_POOL_FULL) && sb.loose_seen[0].word[10:0] == 11'(late),
+          $sformatf("pool_full_during_walk: E got %s, expected ERROR POOL_FULL",
+                    loose_text()));
+    check(sb.by_code[sem][RSP_WAKE] == 3 && sb.by_code[sem][RSP_ERROR] == 0,
+          $sformatf("pool_full_during_walk: %0d WAKE and %0d ERROR on A's semaphore, expected 3 and 0 with D parked",
+                    sb.by_code[sem][RSP_WAKE], sb.by_code[sem][RSP_ERROR]));
+    query(4, sem, -1);
+    unloose(late);
+    push(4, OP_RELEASE, sem, 1);
+    push(5, OP_RELEASE, elsewhere, 1);
+    wait_idle(20);
+    fresh(barrier);
+  endtask
+
+  // the INIT is left out of the model, which has paid B at the RELEASE
+  task automatic case_init_with_paid_waiters();
+    int sem;
+    int acks;
+    sem = sem_id(1, 150);
+    begin_case("init_with_paid_waiters");
+    fresh(sem);
+    push(3, OP_WAIT, sem, 1);
+    wait_idle(20);
+    push(3, OP_WAIT, sem, 1);
+    wait_idle(20);
+    sb.loose_seen.delete();
+    push(3, OP_RELEASE, sem, 2);
+    @(posedge core_clk);
+    sb.loose[sem] = 1;
+    push(3, OP_INIT, sem, 0, 0);
+    wait_sent(3);
+    sb.loose[sem] = 0;
+    wait_loose(1);
+    wait_idle(20);
+    check(sb.loose_seen.size() == 1 && sb.loose_seen[0].word[31:29] == RSP_ERROR &&
+          sb.loose_seen[0].word[15:12] == 4'(ERR_PARKED) && sb.loose_seen[0].word[10:0] == 11'(sem),
+          $sformatf("init_with_paid_waiters: INIT behind RELEASE(2) got %s, expected ERROR PARKED",
+                    loose_text()));
+    check(sb.by_code[sem][RSP_WAKE] == 2, "init_with_paid_waiters: A and B were not both woken");
+    acks = sb.by_code[sem][RSP_ACK];
+    push(3, OP_INIT, sem, 0, 0);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_ACK] == acks + 1, "init_with_paid_waiters: INIT after B's WAKE did not get ACK");
+  endtask
+
+  task automatic case_barrier_grant_before_wakes();
+    int barrier;
+    bit [63:0] arrivals [$];
+    barrier = sem_id(0, 151);
+    begin_case("barrier_grant_before_wakes");
+    fresh(barrier, 0, 3);
+    arrivals.push_back(send(5, OP_ARRIVE, barrier));
+    wait_idle(20);
+    arrivals.push_back(send(5, OP_ARRIVE, barrier));
+    wait_idle(20);
+    logging = 1;
+    response_log.delete();
+    arrivals.push_front(send(5, OP_ARRIVE, barrier));
+    wait_idle(20);
+    logging = 0;
+    check_order("barrier_grant_before_wakes", 5, arrivals, '{RSP_GRANT, RSP_WAKE, RSP_WAKE});
+    cycles(100);
+    fresh(barrier);
+  endtask
+
   task automatic run_review();
     power_on(0);
     case_r1();
@@ -1985,6 +2572,20 @@ module bsu_tb;
     case_r8();
     case_r6();
     case_round_robin();
+    case_stale_ack_after_link_fall();
+    case_wait_in_flight_at_link_fall();
+    case_purge_head_with_waiter_behind();
+    case_purge_partly_paid_head();
+    case_link_fall_with_full_buffer();
+    case_same_semaphore_one_cycle_apart();
+    case_append_then_release();
+    case_init_after_detach();
+    case_seven_releases_held_passes();
+    case_wait_after_last_entry_freed();
+    case_wait_behind_walk();
+    case_pool_full_during_walk();
+    case_init_with_paid_waiters();
+    case_barrier_grant_before_wakes();
   endtask
 
   // resets and links
@@ -2609,6 +3210,7 @@ module bsu_tb;
     reg_released = 1;
     accept_after_release = -1;
     errors_before_clear = 0;
+    logging = 0;
     seed = 1;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
