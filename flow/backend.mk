@@ -16,6 +16,9 @@ TOP_PLACE_STAMPS := $(foreach stage,scan floorplan pdn gplace place,$(BUILD)/bsu
 $(TOP_PLACE_STAMPS): $(ROUTED_VIEW_FILES)
 $(TOP_PLACE_STAMPS): private bsu_SETTINGS += $(ROUTED_VIEW_FILES)
 
+# only the top's tree is balanced against its blocks, so only its stamp hashes that script
+$(BUILD)/bsu/cts.stamp: private bsu_SETTINGS += flow/clock_balance.tcl
+
 # back-end stages of one level: LEVEL, views of its blocks, streams of its blocks
 define backend
 $(1)_BACKEND := flow/stage_reports.tcl flow/reports.tcl flow/checks.tcl $(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $(2)

@@ -256,6 +256,11 @@ foreach name [dict keys $drivers] {
   }
 }
 
+# the top's registers are brought level with the slices' registers
+if {[llength $blackboxes]} {
+  source flow/clock_balance.tcl
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
