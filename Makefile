@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # physical design: the slice's stages on eight threads and the top's on six, so that both fit side by side
 # on 15 cores; short checks on four. Each count is fixed, so that a run repeats exactly.
 THREADS ?= 4
-THREADS_bsu_slice ?= 8
+THREADS_bsu_slice ?= 9
 THREADS_bsu ?= 6
 BUILD ?= build/flow
 RTL_DIR ?= rtl

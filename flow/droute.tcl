@@ -6,12 +6,15 @@ read_db $out/groute.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+write_db $out/droute_wires.odb
 
-# fill every gap in the rows; decap cells beside routed wires can break spacing, so plain fillers only
-set lead [cell_suffix [lindex $vt_list 0]]
+# fill every gap in the rows; decap cells beside routed wires can break spacing, so plain fillers only.
+# Each implant needs fillers of its own flavour.
 set fillers {}
-foreach cell $fill_cells {
-  lappend fillers $cell$lead
+foreach vt $vt_list {
+  foreach cell $fill_cells {
+    lappend fillers $cell[cell_suffix $vt]
+  }
 }
 filler_placement $fillers
 if {[catch {check_placement -verbose} message]} {

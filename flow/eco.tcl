@@ -117,10 +117,11 @@ if {$changed} {
   global_route -end_incremental
 
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set lead [cell_suffix [lindex $vt_list 0]]
   set fillers {}
-  foreach cell $fill_cells {
-    lappend fillers $cell$lead
+  foreach vt $vt_list {
+    foreach cell $fill_cells {
+      lappend fillers $cell[cell_suffix $vt]
+    }
   }
   filler_placement $fillers
   if {[catch {check_placement -verbose} message]} {
