@@ -62,8 +62,10 @@ set_input_delay {*}$reg -min 0 [get_ports -filter "direction == input" axi_*]
 set_output_delay {*}$reg -max 1000 [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$reg -min 0 [get_ports -filter "direction == output" axi_*]
 
-# the chip's clock controller drives reg_clk_en from a register at the clock root, 40% of the period
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports reg_clk_en]
+# The chip's clock controller drives reg_clk_en from a register at the clock root, and it feeds the reg_clk gate
+# at the clock pin, which sees the edge about 700 ps before the registers at SS. Counted from the registers'
+# mean arrival, as every budget is, a quarter of the period leaves the gate's enable its setup.
+set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports reg_clk_en]
 set_input_delay {*}$core -min 0 [get_ports reg_clk_en]
 
 # static test controls, set by the test controller long before use. Sign-off holds them in every mode, but

@@ -1,7 +1,7 @@
 Port budgets
 ============
 
-Every budget counts from the mean clock arrival at the level's own registers, as an input or output delay of ``core_clk`` (``reg_clk`` for the register port). Minimum delays are zero throughout. The setup uncertainty of 30 ps comes on top of each budget.
+Every budget counts from the mean clock arrival at the level's own registers, as an input or output delay of ``core_clk`` (``reg_clk`` for the register port). ``reg_clk_en`` feeds the ``reg_clk`` gate at the clock pin, which sees each edge about 700 ps before the registers at SS, so its budget of a quarter of the period leaves the gate's enable its setup while the chip's controller still has most of a period from the clock root. Minimum delays are zero throughout. The setup uncertainty of 30 ps comes on top of each budget.
 
 Slice ports
 -----------
@@ -33,7 +33,7 @@ ports                                       direction  budget                  r
 ``noc0_*`` to ``noc5_*``                    in, out    560 ps                  the NoC's timing
 ``d2d0_*``, ``d2d1_*``                      in, out    680 ps                  the edge adapters' timing
 ``axi_*``                                   in, out    1000 ps of ``reg_clk``  the register port's 1.0 ns of 2.5 ns
-``reg_clk_en``                              in         40%                     a register at the chip's clock root
+``reg_clk_en``                              in         25%                     a register at the chip's clock root
 ``test_mode``, ``scan_en``, ``mbist_mode``  in         20%                     static, set long before use
 ``scan_in``, ``scan_out``                   in, out    20%                     the test access port at the die's edge
 ``mbist_done``, ``mbist_pass``              out        50%                     registered status for the test controller

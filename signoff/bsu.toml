@@ -21,7 +21,7 @@ sdc = ["constraints/bsu.mbist.sdc"]
 # budgets of the ports that the specification leaves to the block, as derived in the plan
 [[timing.port]]
 name = "reg_clk_en"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "scan_*"
