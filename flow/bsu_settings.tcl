@@ -58,6 +58,8 @@ set delay_step 22
 set delay_chain_limit 40
 # clock-pin slew at typical, in ps
 set clock_slew_limit 60
+# hold repair may add buffers up to this share of the cells
+set hold_buffer_percent 45
 # in ps; hold keeps room for flat timing across both levels
 set setup_margin 10
 set hold_margin 10

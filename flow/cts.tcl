@@ -195,31 +195,12 @@ if {[llength $blackboxes]} {
   puts "gates: $moved moved to the register tree, $removed buffers of their branches removed"
 }
 
-# the gate's registers would lead the others by a whole tree, so a chain of buffers below the gate
-# brings their mean latency at the slow corner level with that of the registers on the clock pin
+# the gate goes back on the clock pin's net, and its delay chain follows the balancing below
 dict for {name gate} $own_clock_gates {
   lassign $gate gate_clock iterm net
   $iterm connect $net
 }
 estimate_parasitics -placement
-dict for {name gate} $own_clock_gates {
-  set gate_clock [lindex $gate 0]
-  set times [dict get [register_latencies $clock_port] slow]
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set box [[$block findInst $name] getBBox]
-  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  for {set index 0} {$index < $delay_chain_limit} {incr index} {
-    set times [dict get [register_latencies $gate_clock] slow]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean >= $target - $delay_step / 2} {
-      break
-    }
-    set output [[[$block findInst $name] findITerm GCLK] getNet]
-    insert_buffer -buffer_cell $clock_root_buffer$lead -net [$output getName] -location $location \
-      -buffer_name ${gate_clock}_delay_$index -net_name ${gate_clock}_delay_$index
-  }
-  puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f ps" $gate_clock $index $mean $target]
-}
 
 # a block's clock pin that hangs on a long wire gets a buffer of its own beside it
 foreach inst [$block getInsts] {
@@ -261,10 +242,38 @@ if {[llength $blackboxes]} {
   source flow/clock_balance.tcl
 }
 
+# the gate's registers would lead the others by a whole tree, so a chain of buffers below the gate
+# brings their mean latency at the slow corner level with that of the registers on the clock pin
+estimate_parasitics -placement
+dict for {name gate} $own_clock_gates {
+  set gate_clock [lindex $gate 0]
+  set times [dict get [register_latencies $clock_port] slow]
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set box [[$block findInst $name] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set index 0} {$index < $delay_chain_limit} {incr index} {
+    set times [dict get [register_latencies $gate_clock] slow]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $target - $delay_step / 2} {
+      break
+    }
+    set output [[[$block findInst $name] findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $clock_root_buffer$lead -net [$output getName] -location $location \
+      -buffer_name ${gate_clock}_delay_$index -net_name ${gate_clock}_delay_$index
+  }
+  puts [format "%s: %d delay buffers, mean latency %.1f ps against %.1f ps" $gate_clock $index $mean $target]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_stage $out/cts_tree $clock_port
+
+# The top's scan inputs sit on leaves up to 60 ps apart, so its hold repair needs more buffers than the
+# default share of a fifth of the cells.
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -273,16 +282,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage $out/cts_budgets $clock_port
 
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+  -max_buffer_percent $hold_buffer_percent
 
 # memory test drives the macros from the collar's side of the multiplexers, which the functional mode leaves untimed
 read_mode mbist
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+  -max_buffer_percent $hold_buffer_percent
 report_stage $out/cts_mbist $clock_port
 read_mode func
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 global_connect
