@@ -163,6 +163,8 @@ if {$changed} {
   read_parasitics $out/final.spef
 } else {
   file copy -force $out/route.spef $out/final.spef
+  # the copy keeps the source's date, which would leave the stage older than its stamp
+  file mtime $out/final.spef [clock seconds]
 }
 set after [violations]
 report_design $out/final
