@@ -26,8 +26,8 @@ ports                                       direction  budget                  r
 ``noc0_*`` to ``noc5_*``                    in, out    560 ps                  the NoC's timing
 ``d2d0_*``, ``d2d1_*``                      in, out    680 ps                  the edge adapters' timing
 ``axi_*``                                   in, out    1.0 ns of ``reg_clk``   the register port's share of 2.5 ns
-``reg_clk_en``                              in         500 ps                  a register at the chip's clock root
-``test_mode``, ``scan_en``, ``mbist_mode``  in         static                  set long before use
+``reg_clk_en``                              in         312 ps                  a register at the chip's clock root
+``test_mode``, ``scan_en``, ``mbist_mode``  in         static (250 ps)         set long before use
 ``scan_in``, ``scan_out``                   in, out    250 ps                  the test access port at the die's edge
 ``mbist_done``, ``mbist_pass``              out        625 ps                  registered status for the test controller
 ``core_rst_n``, ``mbist_start``             in         1.25 ns maximum         asynchronous, into a synchroniser

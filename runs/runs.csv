@@ -16,3 +16,11 @@ slice_fifo_32,bsu_slice,synthesis,18626,,,,,,,,,,wake_fifo_depth.rst
 slice_place_3,bsu_slice,placement,17689,2661,51.7,0.0,0.0,9.7,172.8,7.3,,,slice_backend.rst
 slice_cts_1,bsu_slice,clock tree,21718,3082,57.9,0.0,0.0,8.1,195.3,6.1,,,slice_backend.rst
 slice_groute_1,bsu_slice,global route,21861,3093,58.1,0.0,0.0,10.0,134.5,6.1,0,,slice_backend.rst
+slice_place_5,bsu_slice,placement,18092,2695,51.9,0.0,0.0,9.4,198.8,7.2,,,slice_route.rst
+slice_cts_2,bsu_slice,clock tree,22309,3134,58.3,0.0,0.0,8.8,145.4,5.9,,,slice_route.rst
+slice_groute_2,bsu_slice,global route,22489,3147,58.5,0.0,0.0,9.6,83.5,5.9,0,,slice_route.rst
+top_place_4,bsu,placement,26684,4413,73.4,-33.2,-59.5,31.4,,14.0,,,top_placement.rst
+top_place_5,bsu,placement,26679,4415,73.4,0.0,0.0,29.1,,14.0,,,top_placement.rst
+top_cts_trial_1,bsu,clock tree (trial),,,,-3682.7,,-3778.0,,,,,top_clock_tree.rst
+top_cts_trial_2,bsu,clock tree (trial),,,,-290.3,,-165.5,,,,,top_clock_tree.rst
+top_cts_trial_3,bsu,clock tree (trial),,,,-621.2,,-753.7,,,,,top_clock_tree.rst

@@ -39,3 +39,20 @@ buffers added by balancing      0                625 in 4 rounds
 =============================  ===============  ===============
 
 The figures come from the tree stage's report (``cts_tree_stage.txt``) and a histogram of register latencies by leaf net, both with parasitics estimated from placement and clock wires on M5.
+
+Hold repair at the top
+----------------------
+
+The full clock-tree stage then ran with the balancing step, the ``reg_clk`` delay chain after it and the new ``reg_clk_en`` budget (run ``top_cts_1``, slice views from ``slice_groute_2``). The first run of it had stopped in hold repair at the default limit of a fifth of the cells::
+
+    [INFO RSZ-0046] Found 5447 endpoints with hold violations.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+With the limit at 45% the repair finished, but it needed more buffers than the spine can hold::
+
+    [INFO RSZ-0032] Inserted 10940 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Most of the violations are scan inputs. The flow leaves ``scan_en`` free, so the shift paths from each flip-flop's output to the next one's scan input are repaired in the functional session, as sign-off's shift mode requires. The chains were stitched by location before the tree, and neighbours in a chain sit on leaves up to 60 ps apart after balancing (up to 145 ps before it), while the path itself is a wire. The functional holds left after repair are on the register block's ``reg_clk`` registers (``u_regs.ar_index[0]``, -60.5 ps at SS), and setup misses by 157.1 ps on ``u_regs.aw_mbist_ctrl`` in the mbist mode.
+
+The top's clock tree is therefore not built. The remedies, neither yet tried in full, are hold repair with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list bars with every ``xp`` cell), which need far fewer cells for the same delay, and stitching each chain after the tree in order of falling clock latency, so that every shift path launches no earlier than it captures.
