@@ -2553,6 +2553,144 @@ module bsu_tb;
     fresh(barrier);
   endtask
 
+  // ACKs for d2d0 queue in a slice's response buffer behind a WAKE for noc0, which has no response
+  // credits, when d2d0's link falls. Only one slice holds responses in each trial, because d2d0's
+  // link waits for the slowest slice and would hide the others.
+  task automatic case_acks_queued_behind_wake();
+    localparam int RELEASES = 6;
+    int p;
+    p = PORT_D2D0;
+    begin_case("acks_queued_behind_wake");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int waited;
+      int released [RELEASES];
+      bit [63:0] requests [RELEASES];
+      int counts [RELEASES];
+      int falls_before;
+      int stale;
+      int applied;
+      bit up_while_held;
+      bit in_order;
+      longint start;
+
+      waited = sem_id(slice, 180);
+      foreach (released[j])
+        released[j] = sem_id(slice, 181 + j);
+      fresh(waited);
+      foreach (released[j])
+        fresh(released[j]);
+      sb.clear_tallies();
+
+      // noc0's WAKE held in the slice output
+      push(0, OP_WAIT, waited, 1);
+      wait_idle(20);
+      use_up_response_credits(0, waited);
+      push(1, OP_RELEASE, waited, 1);
+      cycles(30);
+
+      // ACKs queued behind it
+      logging = 1;
+      response_log.delete();
+      foreach (released[j])
+        requests[j] = send(p, OP_RELEASE, released[j], 1, 0, 1);
+      wait_sent(p);
+
+      // every RELEASE out of d2d0's request buffer before the fall
+      start = cycle;
+      while (credits[p] < REQ_CREDITS && cycle - start < 100)
+        @(posedge core_clk);
+      cycles(10);
+      falls_before = falls[p];
+      peer_pulse(p, cycle + 2);
+      start = cycle;
+      while (falls[p] == falls_before && cycle - start < 20)
+        @(posedge core_clk);
+      check(falls[p] > falls_before, $sformatf("bench: slice %0d, d2d0's link was not up before the pulse", slice));
+
+      // the purge ends long before noc0's credits return
+      up_while_held = 0;
+      repeat (1700) begin
+        @(posedge core_clk);
+        if (link_up[p] !== 1'b0)
+          up_while_held = 1;
+      end
+      check(!up_while_held, $sformatf("acks_queued_behind_wake: slice %0d, d2d0_link_up rose while noc0's WAKE had no credit",
+                                      slice));
+      withhold[0] = 0;
+      start = cycle;
+      while (!was_up[p] && cycle - start < 2000)
+        @(posedge core_clk);
+      check(was_up[p], $sformatf("acks_queued_behind_wake: slice %0d, d2d0's link did not come back after noc0's credits",
+                                 slice));
+      cycles(40);
+      wait_idle(20);
+      logging = 0;
+      check(sb.by_code[waited][RSP_WAKE] == 1, $sformatf("acks_queued_behind_wake: slice %0d, noc0's WAKE did not arrive", slice));
+      stale = 0;
+      foreach (response_log[k])
+        foreach (requests[j])
+          if (response_log[k].port == p && response_log[k].word[28:16] == requests[j][44:32])
+            stale++;
+      check(stale == 0, $sformatf("acks_queued_behind_wake: slice %0d, d2d0 received %0d ACKs to RELEASEs sent before its link fell",
+                                  slice, stale));
+
+      // applied RELEASEs, which must be the first ones sent
+      sb.loose_seen.delete();
+      foreach (released[j]) begin
+        sb.loose[released[j]] = 1;
+        counts[j] = -1;
+        push(1, OP_QUERY, released[j]);
+      end
+      wait_loose(RELEASES);
+      wait_idle(10);
+      foreach (sb.loose_seen[k])
+        foreach (released[j])
+          if (sb.loose_seen[k].request[55:45] == 11'(released[j]) && sb.loose_seen[k].word[31:29] == RSP_COUNT)
+            counts[j] = int'($signed(sb.loose_seen[k].word[15:0]));
+      applied = 0;
+      in_order = 1;
+      foreach (counts[j]) begin
+        check(counts[j] == 0 || counts[j] == 1, $sformatf("acks_queued_behind_wake: slice %0d, QUERY of semaphore %0d read %0d",
+                                                          slice, released[j], counts[j]));
+        if (counts[j] == 1) begin
+          if (applied < j)
+            in_order = 0;
+          applied++;
+        end
+      end
+      check(in_order, $sformatf("acks_queued_behind_wake: slice %0d, d2d0's RELEASEs applied out of order (%0d applied)",
+                                slice, applied));
+      $display("slice %0d: %0d of %0d RELEASEs applied before the fall", slice, applied, RELEASES);
+      // fewer held ACKs would all leave before the link could rise, even from a slice that forgot them
+      check(applied >= 4, $sformatf("bench: slice %0d applied only %0d RELEASEs before the fall, too few ACKs were held",
+                                    slice, applied));
+      foreach (released[j])
+        unloose(released[j]);
+    end
+  endtask
+
+  // a request every four cycles keeps every slice clocked for about 1,600 cycles without
+  // lowering its req_ready, and a link fall afterwards must still be purged in every slice
+  task automatic case_purge_after_sparse_traffic();
+    int senders [SLICES] = '{0, 1, 2, 3, 4, 5, PORT_D2D1, PORT_D2D1};
+    int sem;
+    begin_case("purge_after_sparse_traffic");
+    repeat (400) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        push(senders[slice], OP_QUERY, sem_id(slice, 188));
+      cycles(4);
+    end
+    wait_idle(20);
+    link_cycle(PORT_D2D0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sem = sem_id(slice, 188);
+      push(PORT_D2D0, OP_RELEASE, sem, 1, 0, 1);
+      query(PORT_D2D0, sem, 1);
+      push(PORT_D2D0, OP_WAIT, sem, 1);
+      wait_idle(20);
+    end
+  endtask
+
   task automatic run_review();
     power_on(0);
     case_r1();
@@ -2586,6 +2724,8 @@ module bsu_tb;
     case_pool_full_during_walk();
     case_init_with_paid_waiters();
     case_barrier_grant_before_wakes();
+    case_acks_queued_behind_wake();
+    case_purge_after_sparse_traffic();
   endtask
 
   // resets and links
@@ -3325,7 +3465,7 @@ module bsu_tb;
         run_mbist_fault();
       end
       "review": begin
-        cycle_limit = 90000;
+        cycle_limit = 100000;
         run_review();
       end
       "resets": run_resets();
