@@ -34,13 +34,16 @@ set before [violations]
 read_mode mbist
 report_stage $out/route_mbist $clock_port
 dict set before mbist [violations]
+# shift mode leaves mbist_mode free, and its path into the macros' data pins needs hold of its own
+read_mode shift
+dict set before shift [violations]
 read_mode func
 puts "before the ECO: $before"
 
 set changed 0
-foreach counts [list $before [dict get $before mbist]] {
+foreach counts [list $before [dict get $before mbist] [dict get $before shift]] {
   dict for {kind count} $counts {
-    if {$kind ne "mbist"} {
+    if {$kind ni {mbist shift}} {
       incr changed $count
     }
   }
@@ -72,6 +75,8 @@ if {$changed} {
   repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
   read_mode mbist
   repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
+  read_mode shift
+  repair_timing -hold -hold_margin $eco_hold_margin
   read_mode func
   repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
 
@@ -172,5 +177,7 @@ report_stage $out/final $clock_port
 read_mode mbist
 report_stage $out/final_mbist $clock_port
 dict set after mbist [violations]
+read_mode shift
+dict set after shift [violations]
 read_mode func
 puts "after the ECO: $after"

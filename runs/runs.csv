@@ -24,3 +24,6 @@ top_place_5,bsu,placement,26679,4415,73.4,0.0,0.0,29.1,,14.0,,,top_placement.rst
 top_cts_trial_1,bsu,clock tree (trial),,,,-3682.7,,-3778.0,,,,,top_clock_tree.rst
 top_cts_trial_2,bsu,clock tree (trial),,,,-290.3,,-165.5,,,,,top_clock_tree.rst
 top_cts_trial_3,bsu,clock tree (trial),,,,-621.2,,-753.7,,,,,top_clock_tree.rst
+slice_route_1,bsu_slice,detailed route (lost),,,,,,,,,,0,slice_route.rst
+slice_route_2,bsu_slice,routed and ECO,22489,3147,58.5,0.0,0.0,7.4,124.8,6.0,0,0,slice_route.rst
+top_cts_1,bsu,clock tree (failed),,,,-157.1,-3387.1,-60.5,,,,,top_clock_tree.rst

@@ -1,0 +1,58 @@
+Slice to GDS
+============
+
+The slice with the purge drain (design review S6) was taken from synthesis to GDS: placement ``slice_place_5``, clock tree ``slice_cts_2``, global route ``slice_groute_2``, detailed route and ECO ``slice_route_2``, then the GDS and the hand-off views, each view in a session with one corner loaded and from constraints without driving cells.
+
+Scan enable on one net
+----------------------
+
+The first detailed route of the slice (before the purge drain) was slow, and its log named the cause::
+
+    [WARNING DRT-0120] Large net scan_en_buffered has 3587 pins which may impact routing performance.
+
+The functional SDC holds ``scan_en`` and ``test_mode`` by case analysis, and repair leaves a constant net alone, so ``scan_en`` reached every scan input on one net behind a ``BUFx2``. The flow now frees both ports after reading the constraints. Their nets get buffer trees in placement (``scan_en`` drives 40 buffers, each with 11 to 57 loads) and the shift paths get hold repair; sign-off's modes still hold them.
+
+Lost route
+----------
+
+The next route ended clean after 1 h 44 min on eight threads, and the stage then stopped before writing the database::
+
+    [INFO DRT-0198] Complete detail routing.
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The filler list held the LVT fillers only, and each implant needs fillers of its own flavour. The stage now writes the wires as soon as the router ends and fills with ``FILLER`` and ``FILLERxp5`` of every Vt in use. The route was run again (``slice_route_2``, nine threads, 1 h 26 min).
+
+Route and ECO
+-------------
+
+The router went from 6,094 violations after its first pass to 683, 468, 16 and none, and the ECO stage found nothing to repair with the extracted parasitics in the functional and mbist modes::
+
+    router violations: 0
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0}
+    eco: nothing to repair, the design is left unchanged
+
+Global route found no overflow, with M2 and M3 giving up most of their capacity to pin access::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2               31586         18914           59.88%             0 /  0 /  0
+    M3               72587         47237           65.08%             0 /  0 /  0
+    M4              164690         63927           38.82%             0 /  0 /  0
+    M5              187892         69349           36.91%             0 /  0 /  0
+    M6              146625          7381            5.03%             0 /  0 /  0
+
+===========================  ==============  ==============  ==============  ==============
+figure                       placement       clock tree      global route    routed, ECO
+===========================  ==============  ==============  ==============  ==============
+cells (without fillers)      18,092          22,309          22,489          22,489
+utilisation                  51.9%           58.3%           58.5%           58.5%
+setup WNS, slow              0               0               0               0
+worst setup slack, slow      +17.0 ps        +12.2 ps        +10.3 ps        +20.3 ps
+hold slack, fast             (ideal)         +8.8 ps         +9.6 ps         +7.4 ps
+out of a macro, slow         198.8 ps        145.4 ps        83.5 ps         124.8 ps
+into a macro, slow           198.8 ps        185.3 ps        160.8 ps        184.3 ps
+clock skew, slow             (ideal)         49.9 ps         (as tree)       57.6 ps
+clock-pin slew, typical      (ideal)         46.4 ps         (as tree)       47.4 ps
+SLVT share                   7.2%            5.9%            5.9%            6.0%
+===========================  ==============  ==============  ==============  ==============
+
+Figures up to global route use parasitics estimated by OpenROAD, and the last column the SPEF that OpenROAD's extractor wrote from the routed database, with the macro's typical view derated by 10%. Stage times on nine threads: synthesis 70 s, global placement 144 s, placement 53 s, clock tree 310 s, global route 254 s, detailed route 5,149 s, ECO 166 s, views 92 s, GDS 15 s.
