@@ -56,3 +56,5 @@ With the limit at 45% the repair finished, but it needed more buffers than the s
 Most of the violations are scan inputs. The flow leaves ``scan_en`` free, so the shift paths from each flip-flop's output to the next one's scan input are repaired in the functional session, as sign-off's shift mode requires. The chains were stitched by location before the tree, and neighbours in a chain sit on leaves up to 60 ps apart after balancing (up to 145 ps before it), while the path itself is a wire. The functional holds left after repair are on the register block's ``reg_clk`` registers (``u_regs.ar_index[0]``, -60.5 ps at SS), and setup misses by 157.1 ps on ``u_regs.aw_mbist_ctrl`` in the mbist mode.
 
 The top's clock tree is therefore not built. The remedies, neither yet tried in full, are hold repair with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list bars with every ``xp`` cell), which need far fewer cells for the same delay, and stitching each chain after the tree in order of falling clock latency, so that every shift path launches no earlier than it captures.
+
+Two trials of the remedies followed, both on the same placement and views. With the delay cells freed for hold repair (``HB1xp67`` to ``HB4xp67``), the repair took 6,117 buffers in place of 10,940, and detailed placement still failed (DPL-0036). The placed top packs its logic into the middle of the spine (doc/images/bsu.png), so the hold buffers land where no site is free, and the next attempt has to spread the top's cells along the whole spine before the tree as well as cut the number of hold buffers.

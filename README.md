@@ -2,33 +2,42 @@
 
 Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet. It holds 2,048 counting semaphores and barriers in eight hardened slices, parks waiters in hardware and wakes them in queue order, for engines on its own die (six NoC ports) and on its two neighbours (two die-to-die ports). It is built in ASAP7 at 800 MHz with MBIST over its 24 `fakeregfile_128x64` macros and full scan. The interface is specified in [doc/interface.rst](doc/interface.rst) and the plan in [doc/plan.rst](doc/plan.rst).
 
-![placed top](doc/images/bsu.png)
+![top](doc/images/bsu.png)
 
-The placed top with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by `make pictures` (scripts/layout_picture.py) from the placed databases. The placed slice is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The top placed around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by `make pictures` (scripts/layout_picture.py). The routed slice is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
-The design is not signed off. Both levels are synthesised at full size and placed on their floorplans with setup met at the slow corner, and the slice has its clock tree and a global route with no overflow and timing met at the slow, typical and fast corners. The testbench passes all twelve runs at both levels. Detailed routing, GDS, the hand-off views, the project's own sign-off scripts and a whole sign-off run are open, as is RTL freeze. A response for a port whose link fell can still be delivered after the link returns (design review S6). The project's own checks (`make own-checks`, flow/checks.mk) were run only on the placed databases with estimated parasitics: flat timing across both levels fails setup by 266.8 ps in func and mbist at SS, on slice `rsp_valid` through the top's return arbitration back to the slice's `rsp_accept`, because the top was placed against stale slice views; skew cannot be measured without the top's tree; macro slack (172.8 ps), SLVT (8.4%), outline, four-state reset, scan shift of all 56 chains, MBIST on the netlists (5,413 cycles) and idle power (7.0% of full load, typical corner) pass there.
+The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um and the top at 323.568 by 258.93 um.
+
+The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`). It fails one check: hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The ECO stage now puts two buffers behind the `mbist_mode` input for that miss; its result had not been signed off when these figures were taken.
+
+The top is placed (run `top_place_5`) but has no clock tree: after the tree is balanced against the slices (top register skew 59 ps at SS, estimated), hold repair needs 10,940 buffers, most of them on scan inputs, and the spine cannot place them (runs/top_clock_tree.rst). The top therefore has no routed database, GDS or whole sign-off run, and the project's own checks (`make own-checks`), which need both levels' final netlists, were not run on final databases. On the placed databases of an earlier slice they last passed for macro slack, SLVT, outline, four-state reset, scan shift of all 56 chains, MBIST and idle power, and failed flat timing and skew.
+
+Design review S6 is fixed: a slice's `purge_busy` now stays high until the responses it held at the end of its purge have left, and the bench's review run covers it with the test plan's cases. The open items are listed in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload`, `bench_ops_per_cycle` |
+| operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload` (slice whole run) |
 | same-semaphore operations per cycle | at least 1.0 | 1.0 | bench `+test=same_semaphore` |
-| release to wakeup | at most 14 cycles | 10 | bench `+test=latency` |
+| release to wakeup | at most 14 cycles | 10 | bench `+test=latency`, which requires exactly 10 on every port pair |
 | MBIST run | under 20,000 cycles | 5,413 at the pins (5,411 in `MBIST_CYCLES`) | bench `+test=mbist` |
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
-| slice setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +33 ps) | run `slice_place_3` |
-| slice setup and hold at global route, SS to FF | not negative | setup 0 at every corner (worst +9.8 ps), hold +10.0 ps at FF | run `slice_groute_1` (estimated parasitics) |
-| slice clock skew and clock-pin slew | skew within the 100 ps target, slew at most 60 ps at TT | 41 ps, 50 ps | run `slice_groute_1` |
-| top setup slack at placement, SS | WNS at least -62 ps | 0 (worst path +83 ps) | run `top_place_3`, with the slice's trial views |
-| slack on macro paths, SS | at least 60 ps | 134.5 ps out of, 180.8 ps into a macro | run `slice_groute_1` (estimate: typical-only macro view) |
-| SLVT share | at most 25% | 6.1% slice, 14.1% top | runs `slice_groute_1`, `top_place_3` |
-| scan chains | 6 per slice, 8 at the top, none over 1,000 | 6 (longest 566), 8 (longest 784) | runs `slice_place_2`, `top_place_3` |
-| slice utilisation | 52% | 51.7% (71.712 by 97.74 um) | run `slice_place_3` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.0% branches | `signoff --only coverage` on the top (CI) |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 29 and 19 | `signoff --only mutants` (CI); the four survivors and what each changes are in tb/mutant_survivors.txt; one of them (slice survivor 1) only delays admission by a cycle, which the bench does not time |
+| slice setup slack, routed | not negative | +21 ps at SS (func and mbist), +3.5 ns in shift | slice whole run, `slack` |
+| slice hold slack, routed | not negative | +7.4 ps func at FF; -14.8 ps shift at FF (fails) | slice whole run, `slack`; runs/reports/bsu_slice_shift_hold_ff.txt |
+| slice clock skew and clock-pin slew | 100 ps target; slew at most 60 ps at TT | 57.6 ps at SS; 28.1 ps | slice whole run, `clocks` |
+| slack on macro paths, SS | at least 60 ps | 124.8 ps out of, 184.3 ps into a macro | run `slice_route_2` (the flow's extracted timing; the own check was not run on it) |
+| SLVT share | at most 25% | 6.0% slice; 14.0% top at placement | runs `slice_route_2`, `top_place_5` |
+| slice utilisation | 52% | 51.9% (72.144 by 97.74 um) | run `slice_place_5` |
+| top outline | 5:4, channels at most 12 um | 323.568 by 258.93 um, 11.664 um | run `top_place_5` |
+| slice IR drop | at most 1.0% | 0.65% | slice whole run, `ir` |
+| slice power, workload | reported | 22.5 mW, 18.7 mW of it in the three macros | slice whole run, `power` |
+| slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
+| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI run of commit 31beb9c; survivors in tb/mutant_survivors.txt |
+| top clock tree, route, GDS, sign-off | built and passing | not built | runs/top_clock_tree.rst |
 
-Setup and hold with extracted parasitics in every mode, flat timing and skew across both levels, idle power, IR drop, DRC and LVS are not measured yet, because no level is routed. The top was placed with views of the slice from its placement, before the wakeup FIFO depth became 24. The figures above come from the commit that carries this README and the runs named in [runs/runs.csv](runs/runs.csv).
+The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv) on the tree of commit ec6e594, and the coverage and the top's mutants from commit 31beb9c, whose CI run also passed. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
 
 ## Layout of the repository
 
@@ -36,19 +45,19 @@ Setup and hold with extracted parasitics in every mode, flat timing and skew acr
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | reference model of the operations and the macro's behavioural model |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench and the notes on surviving mutants |
 | murphi/ | Murphi models of the port protocol and of the slice pipeline |
 | constraints/ | SDC for each level and mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
-| signoff/ | sign-off configurations and the locked limits |
-| scripts/ | CI and the project's own checks |
-| doc/ | plan, interface, port budgets and design review |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the settings of each level, and the make fragments of the back end, the own checks and the sign-off |
+| signoff/ | sign-off configurations, the locked limits and the top's supply feed points (generated) |
+| scripts/ | CI, the project's own checks and small generators |
+| doc/ | plan, interface, port budgets, integration notes and design review |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | inputs that the project's checks must reject |
 
 ## Tools
 
-The project needs the `signoff` command, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` package.
+The project needs the `signoff` command, which is its sign-off, and OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` package.
 
 ## Use
 
@@ -56,5 +65,7 @@ The project needs the `signoff` command, OpenROAD, Yosys with read_slang, Verila
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels, the slice's flow through global placement with its floorplan and constraint checks, and the early sign-off of both levels |
 | `make place` | both levels through placement, in build/flow/ |
+| `make gds` | both levels through clock tree, routing, ECO and GDS, with the slice's hand-off views |
+| `make signoff` | both levels to GDS, `signoff run` of the slice and then of the top, and the project's own checks with their bad inputs (`RECORD=--record` writes runs/signoff.csv) |
+| `make own-checks` | the project's own checks of the targets that `signoff` does not measure (flow/checks.mk) |
 | `make model` | the Murphi models |
-| `signoff run signoff/bsu.toml` | the whole sign-off of the top, after the slice's |
