@@ -56,3 +56,14 @@ SLVT share                   7.2%            5.9%            5.9%            6.0
 ===========================  ==============  ==============  ==============  ==============
 
 Figures up to global route use parasitics estimated by OpenROAD, and the last column the SPEF that OpenROAD's extractor wrote from the routed database, with the macro's typical view derated by 10%. Stage times on nine threads: synthesis 70 s, global placement 144 s, placement 53 s, clock tree 310 s, global route 254 s, detailed route 5,149 s, ECO 166 s, views 92 s, GDS 15 s.
+
+Whole sign-off run
+------------------
+
+``make signoff-slice`` ran ``signoff run signoff/bsu_slice.toml`` on this database (runs/reports/bsu_slice_signoff.txt). Twenty-six checks pass, and slack fails on hold in shift mode::
+
+    FAIL  slack        52 of 54 items passed, 213 s
+            fail hold/shift/TT: -0.001561 ns (at least 0), mbist_mode to u_waiter_mem.u_macro/wdata_in[34]; 4 of 7609 endpoints miss, by 0.003953 ns in all
+            fail hold/shift/FF: -0.014818 ns (at least 0), mbist_mode to u_waiter_mem.u_macro/wdata_in[34]; 24 of 7609 endpoints miss, by 0.1428 ns in all
+
+Shift mode leaves ``mbist_mode`` free, and its path through the macro's test multiplexer into the data pins meets the macro's 50 ps hold too early (runs/reports/bsu_slice_shift_hold_ff.txt). The ECO stage, given shift mode as well, read no miss on these paths with its own extraction and repaired nothing. It now puts two ``BUFx2`` behind the ``mbist_mode`` input, which is constant in every other mode. That ECO's incremental detailed route reran the router's passes over the whole slice, 990 violations after its first pass and 25 minutes for it, and it had not finished when this record was written, so its effect is not measured.
