@@ -27,3 +27,5 @@ top_cts_trial_3,bsu,clock tree (trial),,,,-621.2,,-753.7,,,,,top_clock_tree.rst
 slice_route_1,bsu_slice,detailed route (lost),,,,,,,,,,0,slice_route.rst
 slice_route_2,bsu_slice,routed and ECO,22489,3147,58.5,0.0,0.0,7.4,124.8,6.0,0,0,slice_route.rst
 top_cts_1,bsu,clock tree (failed),,,,-157.1,-3387.1,-60.5,,,,,top_clock_tree.rst
+top_cts_trial_4,bsu,clock tree (trial; failed),,,,,,,,,,,top_clock_tree.rst
+top_cts_trial_5,bsu,clock tree (trial),34833,5373,74.5,-145.2,-7930.9,-66.9,,13.0,,,top_clock_tree.rst

@@ -57,4 +57,31 @@ Most of the violations are scan inputs. The flow leaves ``scan_en`` free, so the
 
 The top's clock tree is therefore not built. The remedies, neither yet tried in full, are hold repair with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, which the flow's dont-use list bars with every ``xp`` cell), which need far fewer cells for the same delay, and stitching each chain after the tree in order of falling clock latency, so that every shift path launches no earlier than it captures.
 
-Two trials of the remedies followed, both on the same placement and views. With the delay cells freed for hold repair (``HB1xp67`` to ``HB4xp67``), the repair took 6,117 buffers in place of 10,940, and detailed placement still failed (DPL-0036). The placed top packs its logic into the middle of the spine (doc/images/bsu.png), so the hold buffers land where no site is free, and the next attempt has to spread the top's cells along the whole spine before the tree as well as cut the number of hold buffers.
+Two trials of the remedies followed, both on the same placement and views, with the stage's script copied and changed outside the repository. With the delay cells freed for hold repair (``HB1xp67`` to ``HB4xp67``, trial ``top_cts_trial_4``), the repair took 6,117 buffers in place of 10,940, and detailed placement still failed (DPL-0036). The placed top packs its logic into the middle of the spine (doc/images/bsu.png), so the hold buffers land where no site is free. With the detailed placer's displacement also widened to 3,000 sites and 300 rows (trial ``top_cts_trial_5``), the stage finished::
+
+    [INFO RSZ-0032] Inserted 5784 hold buffers.
+    [INFO RSZ-0032] Inserted 271 hold buffers.
+    [INFO RSZ-0032] Inserted 62 hold buffers.
+    [INFO DPL-0023] HPWL delta               -1.1 %
+
+It left setup misses of up to 145 ps at SS on the register port's inputs and on the enables of clock gates fed from a slice's ``req_ready``, and hold misses on the register block's ``reg_clk`` registers::
+
+    slack      depth  start                                              end
+    -145.2     7      axi_awaddr[0]                                      u_regs.aw_mbist_ctrl$_DFF_P_/D
+    -122.4     22     u_slice_4/req_ready                                _40554_/ENA
+    -122.0     2      axi_arvalid                                        _40455_/ENA
+
+==========================  ===============
+figure at SS, estimated     top_cts_trial_5
+==========================  ===============
+cells                       34,833
+setup WNS                   -145.2 ps
+setup TNS                   -7,930.9 ps
+hold slack (FF)             -15.2 ps
+hold slack (SS)             -66.9 ps
+top register latency        627.5 to 753.7 ps
+clock-pin slew, typical     60.9 ps
+SLVT share                  13.0%
+==========================  ===============
+
+The gates' enables are late because the gates hang two levels above the leaves while the registers that drive them sit behind the balancing buffers, and the register port's paths were not analysed. Both remedies, together with a placement that spreads the top's cells along the whole spine, are for the flow's next top run; none of them is in the committed scripts yet.

@@ -12,7 +12,7 @@ The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), 
 
 The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`). It fails one check: hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The ECO stage now puts two buffers behind the `mbist_mode` input for that miss; its result had not been signed off when these figures were taken.
 
-The top is placed (run `top_place_5`) but has no clock tree: after the tree is balanced against the slices (top register skew 59 ps at SS, estimated), hold repair needs 10,940 buffers, most of them on scan inputs, and the spine cannot place them (runs/top_clock_tree.rst). The top therefore has no routed database, GDS or whole sign-off run, and the project's own checks (`make own-checks`), which need both levels' final netlists, were not run on final databases. On the placed databases of an earlier slice they last passed for macro slack, SLVT, outline, four-state reset, scan shift of all 56 chains, MBIST and idle power, and failed flat timing and skew.
+The top is placed (run `top_place_5`) but its flow stops at the clock tree: after the tree is balanced against the slices (top register skew 59 ps at SS, estimated), hold repair needs 10,940 buffers, most of them on scan inputs, and the spine cannot place them (runs/top_clock_tree.rst). A trial outside the committed scripts, with the kit's delay cells freed and a wider legalisation, finished the tree with 6,117 hold buffers and setup misses of up to 145 ps. The top therefore has no routed database, GDS or whole sign-off run, and the project's own checks (`make own-checks`), which need both levels' final netlists, were not run on final databases. On the placed databases of an earlier slice they last passed for macro slack, SLVT, outline, four-state reset, scan shift of all 56 chains, MBIST and idle power, and failed flat timing and skew.
 
 Design review S6 is fixed: a slice's `purge_busy` now stays high until the responses it held at the end of its purge have left, and the bench's review run covers it with the test plan's cases. The open items are listed in signoff/pending.
 
@@ -35,7 +35,7 @@ Design review S6 is fixed: a slice's `purge_busy` now stays high until the respo
 | slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top |
 | mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI run of commit 31beb9c; survivors in tb/mutant_survivors.txt |
-| top clock tree, route, GDS, sign-off | built and passing | not built | runs/top_clock_tree.rst |
+| top clock tree, route, GDS, sign-off | built and passing | not built by the flow; a trial tree misses setup by 145 ps | runs/top_clock_tree.rst |
 
 The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv) on the tree of commit ec6e594, and the coverage and the top's mutants from commit 31beb9c, whose CI run also passed. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
 
