@@ -4,7 +4,7 @@ Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet.
 
 ![top](doc/images/bsu.png)
 
-The top placed around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by `make pictures` (scripts/layout_picture.py). The routed slice is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The top placed around the routed slice's abstract (run `top_place_5`), with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures` runs it, from the top's placed and the slice's routed database. The routed slice (run `slice_route_2`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
@@ -33,11 +33,11 @@ Design review S6 is fixed: a slice's `purge_busy` now stays high until the respo
 | slice IR drop | at most 1.0% | 0.65% | slice whole run, `ir` |
 | slice power, workload | reported | 22.5 mW, 18.7 mW of it in the three macros | slice whole run, `power` |
 | slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI run of commit 31beb9c; survivors in tb/mutant_survivors.txt |
+| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top (CI run of commit b0db7dc) |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI runs of commits 31beb9c and b0db7dc; survivors in tb/mutant_survivors.txt |
 | top clock tree, route, GDS, sign-off | built and passing | not built by the flow; a trial tree misses setup by 145 ps | runs/top_clock_tree.rst |
 
-The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv) on the tree of commit ec6e594, and the coverage and the top's mutants from commit 31beb9c, whose CI run also passed. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
+The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv) on the tree of commit ec6e594, and the coverage and the top's mutants from the CI runs of commits 31beb9c and b0db7dc, which passed on clean clones with an empty HOME. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
 
 ## Layout of the repository
 
