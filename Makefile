@@ -4,11 +4,11 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-# physical design: the slice's stages on eight threads and the top's on six, so that both fit side by side
-# on 15 cores; short checks on four. Each count is fixed, so that a run repeats exactly.
+# physical design: the slice's stages on nine threads; the top's on twelve, since they read the routed
+# slice's views and so run after it; short checks on four. Each count is fixed, so that a run repeats exactly.
 THREADS ?= 4
 THREADS_bsu_slice ?= 9
-THREADS_bsu ?= 6
+THREADS_bsu ?= 12
 BUILD ?= build/flow
 RTL_DIR ?= rtl
 RTL := $(RTL_DIR)/bsu_pkg.sv \

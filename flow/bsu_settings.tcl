@@ -60,6 +60,12 @@ set delay_chain_limit 40
 set clock_slew_limit 60
 # hold repair may add buffers up to this share of the cells
 set hold_buffer_percent 45
+# The kit's delay cells, which the flow's dont-use list bars with every xp cell, give hold repair the same
+# delay in fewer cells: 6,117 in place of 10,940 on one placement (runs/top_clock_tree.rst).
+set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+# the placed top packs its logic into the middle of the spine, where the hold cells find no free site at the
+# legaliser's default reach; in sites and rows
+set max_displacement {3000 300}
 # in ps; hold keeps room for flat timing across both levels
 set setup_margin 10
 set hold_margin 10

@@ -9,6 +9,17 @@ read_libraries {slow typical fast}
 read_db $out/place.odb
 read_constraints
 set_flow_dont_use
+# hold repair may use the kit's delay cells where the settings name them; the flow's list bars every xp cell
+if {[info exists hold_delay_cells]} {
+  foreach cell $hold_delay_cells {
+    unset_dont_use [get_lib_cells $cell*]
+  }
+}
+# the legaliser's reach, in sites and rows, where the settings widen it
+set legalise_args {}
+if {[info exists max_displacement]} {
+  set legalise_args [list -max_displacement $max_displacement]
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 set lead [cell_suffix [lindex $vt_list 0]]
@@ -27,7 +38,7 @@ foreach name $root_gates {
   $inst setLocation $x $y
   puts "root gate $name at [$inst getLocation]"
 }
-detailed_placement
+detailed_placement {*}$legalise_args
 
 # the tree builder would give the macros a tree of their own, clocked well apart from the
 # registers, so their clock pins leave the net here and join the register tree below
@@ -68,9 +79,9 @@ clock_tree_synthesis -buf_list $buffers -root_buf $clock_root_buffer$lead \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# leaf buffers of the register tree below a net: those that drive a register's clock pin, not a gate
-proc tree_leaves {net} {
-  set leaves {}
+# buffers of the tree below a net, level by level; a gate's output starts a tree of its own
+proc tree_buffers {net} {
+  set buffers {}
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -84,20 +95,38 @@ proc tree_leaves {net} {
         if {$output eq "NULL"} {
           continue
         }
-        foreach load [$output getITerms] {
-          set master [[$load getInst] getMaster]
-          if {![$load isOutputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]
-              && ![string match ICG* [$master getName]]} {
-            lappend leaves $inst
-            break
-          }
-        }
+        lappend buffers $inst
         lappend next $output
       }
     }
     set nets $next
   }
+  return $buffers
+}
+
+# leaf buffers of the register tree below a net: those that drive a register's clock pin, not a gate
+proc tree_leaves {net} {
+  set leaves {}
+  foreach inst [tree_buffers $net] {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isOutputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]
+          && ![string match ICG* [$master getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
   return $leaves
+}
+
+# names of the nets of the tree below a net, itself included
+proc tree_nets {net} {
+  set names [dict create [$net getName] 1]
+  foreach inst [tree_buffers $net] {
+    dict set names [[[$inst findITerm Y] getNet] getName] 1
+  }
+  return $names
 }
 
 proc distance {inst x y} {
@@ -143,16 +172,24 @@ dict for {inst pins} $macro_pins {
 }
 
 # With blocks on the tree, the tree builder delays every gate's branch on its own to meet the blocks'
-# insertion delay, and the branches then differ by over 100 ps. The gates are moved to the register
-# tree instead, two levels above its leaves to allow for their own subtrees, and the branches that
-# only fed gates are taken out.
+# insertion delay, and the branches then differ by over 100 ps. The gates on the clock port's tree are
+# moved to its register tree instead, two levels above its leaves to allow for their own subtrees, and
+# the branches that only fed gates are taken out. Gates behind a root gate, whose own tree the root
+# gate's output drives, stay there: on the port's tree they would pass edges that the root gate stops.
 if {[llength $blackboxes]} {
   set clock_net [[$block findBTerm $clock_port] getNet]
   set leaves [tree_leaves $clock_net]
+  set port_tree [tree_nets $clock_net]
   set moved 0
+  set kept 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match ICG* [[$inst getMaster] getName]] || $name in $root_gates} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || ![dict exists $port_tree [[$clock_pin getNet] getName]]} {
+      incr kept
       continue
     }
     set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
@@ -170,7 +207,6 @@ if {[llength $blackboxes]} {
         set feed [[$driver findITerm A] getNet]
       }
     }
-    set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $feed
     incr moved
@@ -192,7 +228,8 @@ if {[llength $blackboxes]} {
       }
     }
   }
-  puts "gates: $moved moved to the register tree, $removed buffers of their branches removed"
+  puts "gates: $moved moved to the register tree, $kept behind root gates left in place,\
+    $removed buffers of their branches removed"
 }
 
 # the gate goes back on the clock pin's net, and its delay chain follows the balancing below
@@ -265,7 +302,7 @@ dict for {name gate} $own_clock_gates {
 }
 
 global_connect
-detailed_placement
+detailed_placement {*}$legalise_args
 estimate_parasitics -placement
 report_stage $out/cts_tree $clock_port
 
@@ -295,7 +332,7 @@ read_mode func
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
   -max_buffer_percent $hold_buffer_percent
-detailed_placement
+detailed_placement {*}$legalise_args
 optimize_mirroring
 global_connect
 estimate_parasitics -placement

@@ -49,13 +49,6 @@ foreach counts [list $before [dict get $before mbist] [dict get $before shift]] 
   }
 }
 
-# Sign-off reads the shift-mode hold of mbist_mode into the macros' data pins 15 ps worse than the flow does
-# (runs/slice_route.rst). mbist_mode is constant in every other mode, so its input takes two more buffers.
-set mbist_buffer [$block findInst mbist_mode_input_buffer]
-if {$mbist_buffer ne "NULL"} {
-  incr changed
-}
-
 if {$changed} {
   remove_fillers
   global_route -start_incremental
@@ -75,16 +68,6 @@ if {$changed} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set wiring [$net getName] [connections $net]
-    }
-  }
-
-  if {$mbist_buffer ne "NULL"} {
-    set box [$mbist_buffer getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    foreach index {0 1} {
-      set net [[$mbist_buffer findITerm Y] getNet]
-      insert_buffer -buffer_cell BUFx2[cell_suffix [lindex $vt_list 0]] -net [$net getName] -location $location \
-        -buffer_name mbist_mode_hold_$index -net_name mbist_mode_hold
     }
   }
 

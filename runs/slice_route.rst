@@ -66,4 +66,13 @@ Whole sign-off run
             fail hold/shift/TT: -0.001561 ns (at least 0), mbist_mode to u_waiter_mem.u_macro/wdata_in[34]; 4 of 7609 endpoints miss, by 0.003953 ns in all
             fail hold/shift/FF: -0.014818 ns (at least 0), mbist_mode to u_waiter_mem.u_macro/wdata_in[34]; 24 of 7609 endpoints miss, by 0.1428 ns in all
 
-Shift mode leaves ``mbist_mode`` free, and its path through the macro's test multiplexer into the data pins meets the macro's 50 ps hold too early (runs/reports/bsu_slice_shift_hold_ff.txt). The ECO stage, given shift mode as well, read no miss on these paths with its own extraction and repaired nothing. It now puts two ``BUFx2`` behind the ``mbist_mode`` input, which is constant in every other mode. That ECO's incremental detailed route reran the router's passes over the whole slice, 990 violations after its first pass and 25 minutes for it, and it had not finished when this record was written, so its effect is not measured.
+Shift mode leaves ``mbist_mode`` free, and its path through the macro's test multiplexer into the data pins meets the macro's 50 ps hold too early (runs/reports/bsu_slice_shift_hold_ff.txt). The ECO stage, given shift mode as well, read no miss on these paths with its own extraction and repaired nothing. A version of the ECO that put two ``BUFx2`` behind the ``mbist_mode`` input, which is constant in every other mode, was tried and withdrawn. Its two new cells changed three nets::
+
+    eco: 2 cells edited, 3 nets rerouted
+
+but the router's first pass then went over the whole slice, as a fresh route does, and ended with 990 violations after 34 minutes on five threads::
+
+    [INFO DRT-0199]   Number of violations = 990.
+    [INFO DRT-0267] cpu time = 02:45:44, elapsed time = 00:34:11, memory = 8643.45 (MB), peak = 9867.94 (MB)
+
+So any ECO on this slice costs a detailed route of the whole slice (86 minutes on nine threads for the first route), and this one was stopped in its second pass. The ECO stage is back to repairing only what the flow's own timing sees, the slice stays as routed in ``slice_route_2``, and the shift-mode hold miss stays listed in signoff/pending. Its fix belongs before routing, in the stages that repair hold with shift mode read, once the cause of the 15 ps between the flow's timing and sign-off's is known.
