@@ -64,7 +64,7 @@ set hold_buffer_percent 45
 # delay in fewer cells: 6,117 in place of 10,940 on one placement (runs/top_clock_tree.rst).
 set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # the placed top packs its logic into the middle of the spine, where the hold cells find no free site at the
-# legaliser's default reach; in sites and rows
+# legaliser's default reach; in um, across and up
 set max_displacement {3000 300}
 # in ps; hold keeps room for flat timing across both levels
 set setup_margin 10
@@ -80,3 +80,6 @@ set fill_cells {FILLER FILLERxp5}
 
 # eco, in ps
 set eco_hold_margin 5
+# Any ECO reroutes the whole level in detailed routing (runs/slice_route.rst), and the top's misses left after
+# global routing are clock-gate enables that resizing cannot close, so its ECO reports them and repairs nothing.
+set eco_repair 0

@@ -3,7 +3,7 @@
 # centre. Delay comes from buffers inserted on a leaf net or ahead of a slice pin, judged at the slow corner.
 set balance_window 50
 set balance_tolerance 8
-set balance_rounds 10
+set balance_rounds 24
 set balance_buffer BUFx4$lead
 set clock_name $clock_port
 

@@ -104,14 +104,15 @@ proc tree_buffers {net} {
   return $buffers
 }
 
-# leaf buffers of the register tree below a net: those that drive a register's clock pin, not a gate
-proc tree_leaves {net} {
+# leaf buffers of the register tree below a net: those that drive a register's clock pin, not a gate;
+# with dummies set, a buffer that drives only the tree builder's dummy loads (clkload*) is no leaf either
+proc tree_leaves {net {dummies 0}} {
   set leaves {}
   foreach inst [tree_buffers $net] {
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
       set master [[$load getInst] getMaster]
       if {![$load isOutputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]
-          && ![string match ICG* [$master getName]]} {
+          && ![string match ICG* [$master getName]] && !($dummies && [string match clkload* [[$load getInst] getName]])} {
         lappend leaves $inst
         break
       }
@@ -171,15 +172,46 @@ dict for {inst pins} $macro_pins {
   incr index
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# slow arrival of the clock at the driver of a net, in ps
+proc net_arrival {net clock} {
+  set driver [net_driver $net]
+  set pin [sta::find_pin [$driver getName]/Y]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $arrivals $clock slow] * 1e12}]
+}
+
 # With blocks on the tree, the tree builder delays every gate's branch on its own to meet the blocks'
 # insertion delay, and the branches then differ by over 100 ps. The gates on the clock port's tree are
-# moved to its register tree instead, two levels above its leaves to allow for their own subtrees, and
-# the branches that only fed gates are taken out. Gates behind a root gate, whose own tree the root
-# gate's output drives, stay there: on the port's tree they would pass edges that the root gate stops.
+# moved to its register tree instead, and the branches that only fed gates are taken out. Gates behind
+# a root gate, whose own tree the root gate's output drives, stay there: on the port's tree they would
+# pass edges that the root gate stops.
+# A gate hangs on the net above its nearest leaf whose arrival lies closest to that leaf's less the gate's
+# own branch (the gate and two levels of its tree, about 90 ps at SS). Levels are no measure, because
+# the tree builder's delay chains sit among them: two levels up put one gate 300 ps early. The blocks'
+# branches end on dummy loads, and their buffers are no leaves here.
 if {[llength $blackboxes]} {
   set clock_net [[$block findBTerm $clock_port] getNet]
-  set leaves [tree_leaves $clock_net]
+  set leaves [tree_leaves $clock_net 1]
   set port_tree [tree_nets $clock_net]
+  set gate_branch 90
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach name [dict keys $port_tree] {
+    set net [$block findNet $name]
+    if {[net_driver $net] ne ""} {
+      dict set arrivals $name [net_arrival $net $clock_port]
+    }
+  }
   set moved 0
   set kept 0
   foreach inst [$block getInsts] {
@@ -200,11 +232,23 @@ if {[llength $blackboxes]} {
         set nearest $leaf
       }
     }
-    set feed [[$nearest findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        set feed [[$driver findITerm A] getNet]
+    set target [expr {[dict get $arrivals [[[$nearest findITerm Y] getNet] getName]] - $gate_branch}]
+    set net [[$nearest findITerm A] getNet]
+    set feed $net
+    set error [expr {abs([dict get $arrivals [$net getName]] - $target)}]
+    while {1} {
+      set driver [net_driver $net]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {![dict exists $arrivals [$net getName]]} {
+        break
+      }
+      set gap [expr {abs([dict get $arrivals [$net getName]] - $target)}]
+      if {$gap < $error} {
+        set feed $net
+        set error $gap
       }
     }
     $clock_pin disconnect

@@ -49,6 +49,11 @@ foreach counts [list $before [dict get $before mbist] [dict get $before shift]] 
   }
 }
 
+if {$changed && [info exists eco_repair] && !$eco_repair} {
+  puts "eco: $changed violations left unrepaired, as the settings ask"
+  set changed 0
+}
+
 if {$changed} {
   remove_fillers
   global_route -start_incremental

@@ -75,4 +75,16 @@ but the router's first pass then went over the whole slice, as a fresh route doe
     [INFO DRT-0199]   Number of violations = 990.
     [INFO DRT-0267] cpu time = 02:45:44, elapsed time = 00:34:11, memory = 8643.45 (MB), peak = 9867.94 (MB)
 
-So any ECO on this slice costs a detailed route of the whole slice (86 minutes on nine threads for the first route), and this one was stopped in its second pass. The ECO stage is back to repairing only what the flow's own timing sees, the slice stays as routed in ``slice_route_2``, and the shift-mode hold miss stays listed in signoff/pending. Its fix belongs before routing, in the stages that repair hold with shift mode read, once the cause of the 15 ps between the flow's timing and sign-off's is known.
+So any ECO on this slice costs a detailed route of the whole slice (86 minutes on nine threads for the first route), and this one was stopped in its second pass. The ECO stage is back to repairing only what the flow's own timing sees, the slice stays as routed in ``slice_route_2``, and the shift-mode hold miss stays listed in signoff/pending.
+
+The flow missed these paths because of case analysis, not delay. ``read_mode`` (flow/modes.tcl) reads the next mode's SDC on top of the last, and ``read_sdc`` clears nothing. The shift SDC does not name ``mbist_mode``, so after the mbist mode it stays held at 1, and in the ECO's shift session no path from ``mbist_mode`` exists. A session on ``route.odb`` and ``route.spef`` with that case removed read the same path as sign-off, cell for cell, with the same clock arrival at the macro's ``wclk`` (226.2 ps) and the same 50 ps hold:
+
+=====================  ==========  =======================  ======================
+worst shift hold        sign-off    flow, after mbist        flow, mbist_mode free
+=====================  ==========  =======================  ======================
+FF                      -14.8 ps    +7.4 ps                  -15.6 ps
+TT                      -1.6 ps     +14.3 ps                 -1.9 ps
+SS                      +20.8 ps    +29.9 ps                 +19.1 ps
+=====================  ==========  =======================  ======================
+
+The 0.8 ps left at FF comes from the input delay's reference pin, which the flow picks with three corners loaded and sign-off with one. In that session ``repair_timing -hold`` put two buffers on the ``mbist_mode`` branch and read +7.4 ps at FF afterwards, without legalisation or routing. The fix, for the next build of both levels, is for ``read_mode`` to remove the mode ports' case values before it reads a mode, for the clock-tree and global-route stages to repair hold in shift mode too, and for the back-end stamps to hash flow/modes.tcl, which they do not yet, so that a change there reruns the stages that read it.
