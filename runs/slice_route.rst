@@ -88,3 +88,13 @@ SS                      +20.8 ps    +29.9 ps                 +19.1 ps
 =====================  ==========  =======================  ======================
 
 The 0.8 ps left at FF comes from the input delay's reference pin, which the flow picks with three corners loaded and sign-off with one. In that session ``repair_timing -hold`` put two buffers on the ``mbist_mode`` branch and read +7.4 ps at FF afterwards, without legalisation or routing. The fix, for the next build of both levels, is for ``read_mode`` to remove the mode ports' case values before it reads a mode, for the clock-tree and global-route stages to repair hold in shift mode too, and for the back-end stamps to hash flow/modes.tcl, which they do not yet, so that a change there reruns the stages that read it.
+
+Repeatability
+-------------
+
+The clock-tree stage was run again three times on the same placement after the top-only changes to flow/cts.tcl, to show that the slice's result does not change. Two runs (nine threads and three threads) wrote a database with the same SHA-256 as the one routed in ``slice_route_2`` (``4f399d08...``). The third, on nine threads under make, differed in one line of its log and one instance::
+
+    < [INFO DPL-0020] Mirrored 8028 instances
+    > [INFO DPL-0020] Mirrored 8027 instances
+
+So ``optimize_mirroring`` does not always repeat, even with the thread count fixed. The database from the matching runs was put back before global routing started again, since it is an output of the same script on the same input and the routed slice was built from it. Stages after the clock tree were not affected.

@@ -85,3 +85,51 @@ SLVT share                  13.0%
 ==========================  ===============
 
 The gates' enables are late because the gates hang two levels above the leaves while the registers that drive them sit behind the balancing buffers, and the register port's paths were not analysed. Both remedies, together with a placement that spreads the top's cells along the whole spine, are for the flow's next top run; none of them is in the committed scripts yet.
+
+The committed tree
+------------------
+
+The trial database showed why its register-port paths failed: the stage had moved every clock gate onto ``core_clk``'s register tree, the two gates behind the ``reg_clk`` gate as well, so ``u_regs.aw_*`` were clocked by ``core_clk`` through ``_40451_``::
+
+    == _40451_ ICGx1_ASAP7_75t_L
+      CLK -> clknet_1_0_0_core_clk_regs (13): ...
+
+while the placed netlist has it on ``reg_clk``. The AXI inputs, budgeted against ``reg_clk``, were then timed into them over one ``core_clk`` period (-145.2 ps), and ``u_regs.ar_index`` missed hold by the same fault. Only gates on the clock port's own tree move now.
+
+Rerun on the top placed with the routed slice's views (run ``top_place_6``, WNS 0, worst +5.3 ps at SS), the stage showed two more faults before its repairs. The gates still hung two levels above the nearest leaf, and where the tree builder's delay chains sit among the levels that put them far too early. The blocks' branches end on the tree builder's dummy loads (``clkload*``), and their buffers counted as leaves, so one gate hung on the root's second level::
+
+    263.6 ps clknet_1_0__leaf__21873_ (8 regs): ... <- _40467_(ICGx1) <- clkbuf_1_0_0_core_clk <- clkbuf_0_core_clk <- wire8413 <- port:core_clk
+
+A gate now hangs on the net above its nearest register leaf whose arrival at SS is closest to that leaf's less 90 ps, which the gate and the two levels of its own tree take, and buffers that drive only dummy loads are no leaves. The balancing step may take up to 24 rounds.
+
+=================================  ===================  ==============
+figure at SS, estimated             gates by level       gates by arrival
+=================================  ===================  ==============
+leaf nets before balancing          264 to 731 ps        713 to 801 ps
+balancing buffers                   644 (round limit)    195 in 7 rounds
+top register latency after tree     549 to 736 ps        746 to 814 ps
+top register skew after tree        187 ps               68 ps
+slice clock pins                    not measured         457 to 472 ps
+=================================  ===================  ==============
+
+With the kit's delay cells freed for hold repair and the legaliser's reach widened in the top's settings, the whole stage then finished (run ``top_cts_2``, 1,930 s on twelve threads)::
+
+    [INFO RSZ-0046] Found 6456 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5415 hold buffers.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Before its repairs the worst setup paths ran from a slice's ``req_ready`` through about twenty levels of the top's request logic into the enables of the ingress clock gates, 264.5 ps short at SS. The gate sees the clock about 90 ps before the registers that it gates, and ``req_ready`` leaves the slice 513 ps after its clock pin (routed view, SS). Repair brought them to -19.6 ps.
+
+=============================  ==============
+figure, estimated               top_cts_2
+=============================  ==============
+cells                           33,818
+setup WNS, SS                   -19.6 ps (11 gate enables)
+setup TNS, SS                   -231.1 ps
+hold slack, FF                  -21.3 ps
+hold slack, SS                  +4.1 ps
+top register latency, SS        742 to 813 ps
+top register skew, SS           70.3 ps
+clock-pin slew, typical         49.0 ps
+SLVT share                      12.7%
+=============================  ==============

@@ -60,3 +60,23 @@ utilisation          73.4%          73.4%
 ===================  =============  =============
 
 Global placement took 829 s on six threads, with the placer's routability passes reporting about a third of its tiles over capacity in its own estimate.
+
+Placement against the routed slice
+----------------------------------
+
+Run ``top_place_6`` placed the top again from its scan netlist with the routed slice's views in place of the trial views. Setup is still met at SS, but with 5.3 ps to spare in place of 83 ps, on the loop from one slice's ``rsp_valid`` through the return arbitration to another slice's ``rsp_accept``::
+
+    slack      depth  start                                              end
+    5.3        16     u_slice_3/rsp_valid                                u_slice_7/rsp_accept[2]
+    9.0        13     u_slice_4/rsp_valid                                u_slice_7/rsp_accept[0]
+    19.5       21     u_slice_4/req_ready                                g_port[4].u_ingress.ring_write[3]$_SDFFE_PP0P_/D
+
+=======================  ==============
+figure at SS             top_place_6
+=======================  ==============
+cells                    26,892
+setup WNS                0 (worst +5.3 ps)
+hold slack               +33.4 ps
+utilisation, slices in   73.4%
+SLVT share               14.2%
+=======================  ==============
