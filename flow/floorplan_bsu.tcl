@@ -72,6 +72,40 @@ set lead [cell_suffix [lindex $vt_list 0]]
 tapcell -distance $tap_distance -tapcell_master TAPCELL$lead -endcap_master TAPCELL$lead \
   -halo_width_x [lindex $slice_halo 0] -halo_width_y [lindex $slice_halo 1]
 
+# The channels between slices carry wires only, so their rows go with their end caps. Cells there drew
+# the NoC ports' buffers to the north ends, and every NoC net then ran sideways over the slices, which
+# leave only M7, a vertical layer, free.
+proc in_channel {box} {
+  global slices_per_row slice_width channel spine_bottom spine_top dbu
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu)}]
+  if {$top > $spine_bottom + 1e-3 && $bottom < $spine_top - 1e-3} {
+    return 0
+  }
+  for {set column 1} {$column < $slices_per_row} {incr column} {
+    set left [expr {$column * $slice_width + ($column - 1) * $channel}]
+    if {[$box xMin] / double($dbu) >= $left - 1e-3 && [$box xMax] / double($dbu) <= $left + $channel + 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+set rows 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr rows
+  }
+}
+puts "channels: $rows rows and $removed end caps removed"
+
 foreach {cell pin} [list TIELOx1$lead L TIEHIx1$lead H] {
   set lib_cell [get_lib_cell $cell]
   repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$cell/$pin

@@ -31,3 +31,4 @@ top_cts_trial_4,bsu,clock tree (trial; failed),,,,,,,,,,,top_clock_tree.rst
 top_cts_trial_5,bsu,clock tree (trial),34833,5373,74.5,-145.2,-7930.9,-66.9,,13.0,,,top_clock_tree.rst
 top_place_6,bsu,placement,26892,4439.6,73.4,0.0,0.0,33.4,,14.2,,,top_placement.rst
 top_cts_2,bsu,clock tree,33818,5264.8,74.4,-19.6,-231.1,-21.3,,12.7,,,top_clock_tree.rst
+top_groute_1,bsu,global route (stopped),,,,,,,,,32648,,top_route.rst
