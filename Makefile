@@ -165,11 +165,13 @@ LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
 PICTURE_STAGE ?= place
+SLICE_PICTURE_STAGE ?= $(PICTURE_STAGE)
+TOP_PICTURE_STAGE ?= $(PICTURE_STAGE)
 PICTURE_SLICE_LEF ?= $(SLICE_VIEWS)/bsu_slice.lef
 .PHONY: pictures
 pictures:
 	@mkdir -p $(BUILD)/pictures doc/images
-	ODB=$(BUILD)/bsu_slice/$(PICTURE_STAGE).odb DEF=$(BUILD)/pictures/bsu_slice.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/bsu_slice.log
+	ODB=$(BUILD)/bsu_slice/$(SLICE_PICTURE_STAGE).odb DEF=$(BUILD)/pictures/bsu_slice.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/bsu_slice.log
 	python3 scripts/layout_picture.py $(BUILD)/pictures/bsu_slice.def doc/images/bsu_slice.png 6 $(PICTURE_LEFS)
-	ODB=$(BUILD)/bsu/$(PICTURE_STAGE).odb DEF=$(BUILD)/pictures/bsu.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/bsu.log
+	ODB=$(BUILD)/bsu/$(TOP_PICTURE_STAGE).odb DEF=$(BUILD)/pictures/bsu.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/bsu.log
 	python3 scripts/layout_picture.py $(BUILD)/pictures/bsu.def doc/images/bsu.png 2 $(PICTURE_LEFS) $(PICTURE_SLICE_LEF)

@@ -10,9 +10,9 @@ The top placed around the routed slice's abstract (run `top_place_5`), with its 
 
 The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um and the top at 323.568 by 258.93 um.
 
-The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`). It fails one check: hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The ECO stage now puts two buffers behind the `mbist_mode` input for that miss; its result had not been signed off when these figures were taken.
+The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`, verdict OPEN). It misses one check, hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The cause of the miss is known: the flow's `read_mode` keeps the mbist mode's case value on `mbist_mode` when it reads shift mode, so no stage timed those paths (runs/slice_route.rst). The fix needs both levels built again and is not made yet.
 
-The top is placed (run `top_place_5`) but its flow stops at the clock tree: after the tree is balanced against the slices (top register skew 59 ps at SS, estimated), hold repair needs 10,940 buffers, most of them on scan inputs, and the spine cannot place them (runs/top_clock_tree.rst). A trial outside the committed scripts, with the kit's delay cells freed and a wider legalisation, finished the tree with 6,117 hold buffers and setup misses of up to 145 ps. The top therefore has no routed database, GDS or whole sign-off run, and the project's own checks (`make own-checks`), which need both levels' final netlists, were not run on final databases. On the placed databases of an earlier slice they last passed for macro slack, SLVT, outline, four-state reset, scan shift of all 56 chains, MBIST and idle power, and failed flat timing and skew.
+The top's committed flow now builds its clock tree (run `top_cts_2`): register skew 70 ps at SS and setup 19.6 ps short at SS on eleven clock-gate enables fed from a slice's `req_ready`, with parasitics estimated from placement (runs/top_clock_tree.rst). Its first global route overflowed over the north row of slices, because the NoC ports' cells stood at the north ends of the channels, and the channels' rows are now removed (runs/top_route.rst). The top therefore has no routed database, GDS or whole sign-off run yet. The project's own checks were run on both levels' clock-tree databases, where flat timing and skew fail (setup -94.9 ps, hold -87.9 ps, skew 170.3 ps at FF), and not on final databases.
 
 Design review S6 is fixed: a slice's `purge_busy` now stays high until the responses it held at the end of its purge have left, and the bench's review run covers it with the test plan's cases. The open items are listed in signoff/pending.
 
@@ -27,17 +27,23 @@ Design review S6 is fixed: a slice's `purge_busy` now stays high until the respo
 | slice hold slack, routed | not negative | +7.4 ps func at FF; -14.8 ps shift at FF (fails) | slice whole run, `slack`; runs/reports/bsu_slice_shift_hold_ff.txt |
 | slice clock skew and clock-pin slew | 100 ps target; slew at most 60 ps at TT | 57.6 ps at SS; 28.1 ps | slice whole run, `clocks` |
 | slack on macro paths, SS | at least 60 ps | 124.8 ps out of, 184.3 ps into a macro | run `slice_route_2` (the flow's extracted timing; the own check was not run on it) |
-| SLVT share | at most 25% | 6.0% slice; 14.0% top at placement | runs `slice_route_2`, `top_place_5` |
+| SLVT share | at most 25% | 6.0% slice routed; 7.0% of both levels together at their clock trees | run `slice_route_2`; own check on runs `top_cts_2` and `slice_cts_2` (runs/reports/own_checks_cts.txt) |
 | slice utilisation | 52% | 51.9% (72.144 by 97.74 um) | run `slice_place_5` |
-| top outline | 5:4, channels at most 12 um | 323.568 by 258.93 um, 11.664 um | run `top_place_5` |
+| top outline | 5:4, channels at most 12 um | 323.568 by 258.93 um, 11.664 um | run `top_place_5`; own check on run `top_cts_2` |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -94.9 ps at SS, hold -87.9 ps at FF (fails) | own check on runs `top_cts_2` and `slice_cts_2`, parasitics estimated (runs/reports/own_checks_cts.txt) |
+| core_clk skew, slice against top registers | at most 100 ps | 150.6 ps at SS, 170.3 ps at FF (fails) | the same own check run |
+| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 784 | the same own check run |
+| MBIST on the netlists of both levels | completes | 5,413 cycles | the same own check run |
+| idle against full-load standard-cell power | at most 15% | 10.0% (4.409 of 44.297 mW) | the same own check run |
 | slice IR drop | at most 1.0% | 0.65% | slice whole run, `ir` |
 | slice power, workload | reported | 22.5 mW, 18.7 mW of it in the three macros | slice whole run, `power` |
 | slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top (CI run of commit b0db7dc) |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI runs of commits 31beb9c and b0db7dc; survivors in tb/mutant_survivors.txt |
-| top clock tree, route, GDS, sign-off | built and passing | not built by the flow; a trial tree misses setup by 145 ps | runs/top_clock_tree.rst |
+| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top (CI run of commit e9cc801) |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI run of commit e9cc801; survivors in tb/mutant_survivors.txt |
+| top clock tree | built, setup and hold met | built; setup -19.6 ps at SS, hold -21.3 ps at FF, register skew 70.3 ps at SS (estimated) | run `top_cts_2` (runs/top_clock_tree.rst) |
+| top route, GDS, sign-off | routed clean and passing | first global route overflowed by 32,648 over the north slices; no route, GDS or sign-off | run `top_groute_1` (runs/top_route.rst) |
 
-The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv) on the tree of commit ec6e594, and the coverage and the top's mutants from the CI runs of commits 31beb9c and b0db7dc, which passed on clean clones with an empty HOME. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
+The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv), last run on the tree of commit e6f2580 with the same figures as on commit ec6e594, and the coverage and the top's mutants from the CI run of commit e9cc801, which passed on a clean clone with an empty HOME. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
 
 ## Layout of the repository
 
