@@ -32,3 +32,6 @@ top_cts_trial_5,bsu,clock tree (trial),34833,5373,74.5,-145.2,-7930.9,-66.9,,13.
 top_place_6,bsu,placement,26892,4439.6,73.4,0.0,0.0,33.4,,14.2,,,top_placement.rst
 top_cts_2,bsu,clock tree,33818,5264.8,74.4,-19.6,-231.1,-21.3,,12.7,,,top_clock_tree.rst
 top_groute_1,bsu,global route (stopped),,,,,,,,,32648,,top_route.rst
+top_place_7,bsu,placement,27043,4454.4,73.3,0.0,0.0,16.1,,14.0,,,top_route.rst
+top_cts_3,bsu,clock tree,36245,5520.0,74.5,-180.6,-15168.0,-32.3,,13.1,,,top_route.rst
+top_groute_2,bsu,global route (stopped),,,,,,,,,57156,,top_route.rst

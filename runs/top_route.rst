@@ -32,3 +32,34 @@ flat timing, setup          -94.9 ps at SS (func and mbist)
 flat timing, hold           -38.1 ps at SS, -87.9 ps at FF
 core_clk skew               150.6 ps at SS, 170.3 ps at FF (limit 100)
 ==========================  ============================================
+
+Without the channels
+--------------------
+
+The top was placed and its tree built again on the new floorplan (runs ``top_place_7`` and ``top_cts_3``, commit e9cc801). Placement still met setup at SS (worst +1.4 ps), and the layout picture (doc/images/bsu.png) shows the channels empty and the logic packed into the middle three fifths of the spine. The clock tree came out worse than ``top_cts_2``:
+
+=============================  ==============  ==============
+figure, estimated               top_cts_2       top_cts_3
+=============================  ==============  ==============
+cells                           33,818          36,245
+setup WNS, SS                   -19.6 ps        -180.6 ps
+setup TNS, SS                   -231.1 ps       -15,168 ps
+hold slack, FF                  -21.3 ps        -32.3 ps
+top register skew, SS / FF      70.3 / 61.6 ps  59.3 / 95.9 ps
+stage time, twelve threads      1,930 s         6,951 s
+=============================  ==============  ==============
+
+The worst paths are again the ingress clock-gate enables fed from a slice's ``req_ready``. On the tree before repair the gate ``_40556_`` sees the clock at 570 ps while its registers arrive at about 845 ps, so a gate's own branch is far more than the 90 ps that the stage allows for when it hangs the gate. The gated registers then come late, balancing moves the centre to 819 ps and every slice pin later with it (534 ps for ``u_slice_4``), and the enable path loses both. Measuring each gate's branch on the built tree, before the gate is moved, is the next change to the stage.
+
+Global routing (run ``top_groute_2``) was stopped in its ninth extra iteration. A side run with three congestion iterations read 57,156 of overflow. The sideways overflow over the north slices fell from 19,204 to 2,195, but 10,582 of vertical overflow remains there, again in cells without capacity::
+
+    M3              330853        108242           32.72%             1 /  3 / 13242
+    M5              801059        225830           28.19%             1 /  5 / 22342
+    M7              613068         48860            7.97%             0 /  2 / 17672
+
+A NoC net now runs down its slice in one straight segment, but on M5, which the slice's abstract blocks, not on M7, which carries 8% of its capacity::
+
+    noc0_req_data[18]
+    9120 159600 9690 258930 M5
+
+Why the global router assigns these segments to M5 over the slices was not found in this run, so the top has no global route without overflow, and detailed routing was not started.

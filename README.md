@@ -4,15 +4,15 @@ Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet.
 
 ![top](doc/images/bsu.png)
 
-The top placed around the routed slice's abstract (run `top_place_5`), with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures` runs it, from the top's placed and the slice's routed database. The routed slice (run `slice_route_2`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The top after its clock tree (run `top_cts_3`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=cts` runs it. The channels between slices hold no rows. The routed slice (run `slice_route_2`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um and the top at 323.568 by 258.93 um.
 
-The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`, verdict OPEN). It misses one check, hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The cause of the miss is known: the flow's `read_mode` keeps the mbist mode's case value on `mbist_mode` when it reads shift mode, so no stage timed those paths (runs/slice_route.rst). The fix needs both levels built again and is not made yet.
+The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`, verdict OPEN). It misses one check, hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The cause of the miss is known: the flow's `read_mode` keeps the mbist mode's case value on `mbist_mode` when it reads shift mode, so no stage timed those paths (runs/slice_route.rst). The fix needs both levels built again and is not made yet, and the back-end stamps do not yet hash flow/modes.tcl, so a change there would not rerun the stages that read it.
 
-The top's committed flow now builds its clock tree (run `top_cts_2`): register skew 70 ps at SS and setup 19.6 ps short at SS on eleven clock-gate enables fed from a slice's `req_ready`, with parasitics estimated from placement (runs/top_clock_tree.rst). Its first global route overflowed over the north row of slices, because the NoC ports' cells stood at the north ends of the channels, and the channels' rows are now removed (runs/top_route.rst). The top therefore has no routed database, GDS or whole sign-off run yet. The project's own checks were run on both levels' clock-tree databases, where flat timing and skew fail (setup -94.9 ps, hold -87.9 ps, skew 170.3 ps at FF), and not on final databases.
+The top's committed flow now builds its clock tree (run `top_cts_2`): register skew 70 ps at SS and setup 19.6 ps short at SS on eleven clock-gate enables fed from a slice's `req_ready`, with parasitics estimated from placement (runs/top_clock_tree.rst). Its first global route overflowed over the north row of slices, because the NoC ports' cells stood at the north ends of the channels. With the channels' rows removed (runs `top_place_7`, `top_cts_3`) the sideways overflow there fell from 19,204 to 2,195, but the global router runs the NoC nets down the north slices on M5, under the slices' blockage, and the total overflow is 57,156. The gates also hang too early on that tree, and setup misses by 180.6 ps (runs/top_route.rst). The top therefore has no routed database, GDS or whole sign-off run yet. The project's own checks were run on both levels' clock-tree databases, where flat timing and skew fail (setup -94.9 ps, hold -87.9 ps, skew 170.3 ps at FF), and not on final databases.
 
 Design review S6 is fixed: a slice's `purge_busy` now stays high until the responses it held at the end of its purge have left, and the bench's review run covers it with the test plan's cases. The open items are listed in signoff/pending.
 
@@ -40,8 +40,8 @@ Design review S6 is fixed: a slice's `purge_busy` now stays high until the respo
 | slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
 | coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only coverage` on the top (CI run of commit e9cc801) |
 | mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 19 | slice whole run; `signoff --only mutants` on the top in the CI run of commit e9cc801; survivors in tb/mutant_survivors.txt |
-| top clock tree | built, setup and hold met | built; setup -19.6 ps at SS, hold -21.3 ps at FF, register skew 70.3 ps at SS (estimated) | run `top_cts_2` (runs/top_clock_tree.rst) |
-| top route, GDS, sign-off | routed clean and passing | first global route overflowed by 32,648 over the north slices; no route, GDS or sign-off | run `top_groute_1` (runs/top_route.rst) |
+| top clock tree | built, setup and hold met | built; setup -19.6 ps at SS, hold -21.3 ps at FF, register skew 70.3 ps at SS (estimated); -180.6 ps at SS without the channels' rows | runs `top_cts_2` (runs/top_clock_tree.rst), `top_cts_3` (runs/top_route.rst) |
+| top route, GDS, sign-off | routed clean and passing | global route overflows by 32,648, and by 57,156 without the channels' rows, over the north slices; no route, GDS or sign-off | runs `top_groute_1`, `top_groute_2` (runs/top_route.rst) |
 
 The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv), last run on the tree of commit e6f2580 with the same figures as on commit ec6e594, and the coverage and the top's mutants from the CI run of commit e9cc801, which passed on a clean clone with an empty HOME. The other figures come from the runs named in [runs/runs.csv](runs/runs.csv); each run that decided something has a record in runs/.
 
