@@ -62,4 +62,4 @@ A NoC net now runs down its slice in one straight segment, but on M5, which the 
     noc0_req_data[18]
     9120 159600 9690 258930 M5
 
-The demand is small. Over the north slices the side run's guides hold 514 long vertical segments, at most nine in one routing cell's column and one in the median column, 232 of them on M5, 143 on M3 and 139 on M7. So the layers are chosen against the slices' blockage, not for want of M7 tracks. Why the global router assigns them so was not found in this run, so the top has no global route without overflow, and detailed routing was not started.
+The demand is small. Over the north slices the side run's guides hold 514 long vertical segments, at most nine in one routing cell's column and one in the median column, 232 of them on M5, 143 on M3 and 139 on M7. So the layers are chosen against the slices' blockage, not for want of M7 tracks. Why the global router assigns them so was not found in this run, so the top has no global route without overflow, and detailed routing was not started. One explanation, not yet tested here, is that FastRoute routes a pin on an upper layer as if it lay on the lowest one and adds the stack of vias to it afterwards, which would start every NoC net on the blocked layers above its slice.
