@@ -97,4 +97,4 @@ The clock-tree stage was run again three times on the same placement after the t
     < [INFO DPL-0020] Mirrored 8028 instances
     > [INFO DPL-0020] Mirrored 8027 instances
 
-So ``optimize_mirroring`` does not always repeat, even with the thread count fixed. The database from the matching runs was put back before global routing started again, since it is an output of the same script on the same input and the routed slice was built from it. Stages after the clock tree were not affected.
+So ``optimize_mirroring`` does not always repeat, even with the thread count fixed. The database from the matching runs was put back before global routing started again, since it is an output of the same script on the same input and the routed slice was built from it. The global-route stage had already started on the third run's database and rewritten its stamp; it was stopped, and its stamp was put back by hand to the earlier content and date, which name the matching database. Its database and the later stages were not changed, but two of its report files (groute_first_stage.txt and groute_mbist_stage.txt) are from the stopped run.
