@@ -11,6 +11,12 @@ set scan_chain_limit 1000
 # floorplan
 set aspect 0.8
 set channel 12.0
+# A strip of free tracks between the north row and the north edge, in um (a whole number of rows). The NoC
+# nets that come up a channel turn along it to their pins; with the row against the edge they turned on M6
+# over the slices' blockage, where the global route kept 4,757 of overflow and the detailed router left
+# 1,645 violations (runs/top_route.rst). The die is widened by an equal margin at the west and east edges,
+# so that the outline stays 5:4 and the spine keeps its height.
+set north_strip 5.4
 # slice origins on a multiple of the site width and the M5 pitch keep the slice pins on the top's tracks
 set placement_step 0.432
 set slice_master bsu_slice
@@ -22,7 +28,7 @@ set tap_distance 25
 set macro_master fakeregfile_128x64
 set north_ports {noc0 noc1 noc2 noc3 noc4 noc5}
 set east_ports {d2d0 d2d1}
-# the north row reaches the north edge, so the NoC pins sit on M7 above it
+# the NoC pins sit on M7 on the north edge, above the strip over the north row
 set pin_layers {M4 M7}
 set min_layer M2
 set max_layer M7

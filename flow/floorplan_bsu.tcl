@@ -21,18 +21,22 @@ set master [[dict get $slices 0] getMaster]
 set slice_width [expr {[$master getWidth] / double($dbu)}]
 set slice_height [expr {[$master getHeight] / double($dbu)}]
 
-# outline: four slices and three channels wide, 5:4, spine between the rows
+# outline: four slices and three channels wide, and an edge margin at the west and east edges that makes the
+# die high enough for the strip above the north row; 5:4, spine between the rows
 set channel [expr {floor($channel / $placement_step) * $placement_step}]
-set die_width [expr {$slices_per_row * $slice_width + ($slices_per_row - 1) * $channel}]
+set rows_width [expr {$slices_per_row * $slice_width + ($slices_per_row - 1) * $channel}]
+set edge_margin [expr {ceil($north_strip / $aspect / 2.0 / $placement_step) * $placement_step}]
+set die_width [expr {$rows_width + 2 * $edge_margin}]
 set die_height [expr {round($aspect * $die_width / $row_height) * $row_height}]
 set spine_bottom $slice_height
-set spine_top [expr {$die_height - $slice_height}]
+set spine_top [expr {$die_height - $slice_height - $north_strip}]
 set pin_margin [lindex $slice_halo 1]
 if {$spine_top - $spine_bottom < 10.0} {
   fail [format "the spine is %.1f um high" [expr {$spine_top - $spine_bottom}]]
 }
-puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um, channels %.3f um, spine %.3f um" \
-  $die_width $die_height $slice_width $slice_height $channel [expr {$spine_top - $spine_bottom}]]
+puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um, channels %.3f um, spine %.3f um, edge margins %.3f um, north strip %.3f um" \
+  $die_width $die_height $slice_width $slice_height $channel [expr {$spine_top - $spine_bottom}] $edge_margin \
+  [expr {$die_height - $spine_top - $slice_height}]]
 
 # the rows stop a margin short of the die, since pdngen drops the vias of a rail on the core's edge
 initialize_floorplan -site $site \
@@ -41,10 +45,10 @@ initialize_floorplan -site $site \
 source $tracks_script
 
 # slices 0 to 3 west to east in the north row, 4 to 7 in the south row mirrored, pins facing the
-# spine; they reach the die's edges, outside the core, where place_macro won't put them
+# spine; the south row reaches the die's south edge, outside the core, where place_macro won't put them
 dict for {index inst} $slices {
   set column [expr {$index % $slices_per_row}]
-  set x [expr {$column * ($slice_width + $channel)}]
+  set x [expr {$edge_margin + $column * ($slice_width + $channel)}]
   if {$index < $slices_per_row} {
     set y $spine_top
     set orient R0
@@ -72,23 +76,15 @@ set lead [cell_suffix [lindex $vt_list 0]]
 tapcell -distance $tap_distance -tapcell_master TAPCELL$lead -endcap_master TAPCELL$lead \
   -halo_width_x [lindex $slice_halo 0] -halo_width_y [lindex $slice_halo 1]
 
-# The channels between slices carry wires only, so their rows go with their end caps. Cells there drew
-# the NoC ports' buffers to the north ends, and every NoC net then ran sideways over the slices, which
-# leave only M7, a vertical layer, free.
+# The channels between slices, the edge margins beside them and the strip above the north row carry wires
+# only, so their rows go with their end caps: every row outside the spine. Cells in the channels drew the NoC
+# ports' buffers to the north ends, and every NoC net then ran sideways over the slices, which leave only M7,
+# a vertical layer, free.
 proc in_channel {box} {
-  global slices_per_row slice_width channel spine_bottom spine_top dbu
+  global spine_bottom spine_top dbu
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
-  if {$top > $spine_bottom + 1e-3 && $bottom < $spine_top - 1e-3} {
-    return 0
-  }
-  for {set column 1} {$column < $slices_per_row} {incr column} {
-    set left [expr {$column * $slice_width + ($column - 1) * $channel}]
-    if {[$box xMin] / double($dbu) >= $left - 1e-3 && [$box xMax] / double($dbu) <= $left + $channel + 1e-3} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {!($top > $spine_bottom + 1e-3 && $bottom < $spine_top - 1e-3)}]
 }
 set removed 0
 foreach inst [$block getInsts] {
@@ -111,8 +107,8 @@ foreach {cell pin} [list TIELOx1$lead L TIEHIx1$lead H] {
   repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$cell/$pin
 }
 
-# NoC pins above the north row on its routing layer, each port in its own section of the north
-# edge in port order; the pin placer keeps off an edge that a block touches, so they are placed here
+# NoC pins on the north edge on M7, each port in its own section of the edge in port order; the pin placer
+# kept off an edge that a block touched, so they are placed here
 set north_layer [[ord::get_db_tech] findLayer [lindex $pin_layers 1]]
 set tracks [lsort -integer [[$block findTrackGrid $north_layer] getGridX]]
 set pin_width [expr {[$north_layer getWidth] / double($dbu)}]

@@ -40,3 +40,6 @@ top_cts_4,bsu,clock tree,33818,5267.0,74.2,-27.7,-27.7,5.8,,11.4,,,top_clock_tre
 top_groute_3,bsu,global route (stopped),,,,,,,,,,,top_route.rst
 top_groute_4,bsu,global route,35814,5415.1,74.4,-75.5,-391.5,0.9,,11.0,4757,,top_route.rst
 top_route_1,bsu,routed (five iterations) and ECO report,35814,5415.1,74.4,-60.6,-789.8,-11.4,,11.0,,1645,top_route.rst
+top_place_9,bsu,placement,26838,4430.7,70.2,0.0,0.0,23.2,,12.9,,,top_route.rst
+top_cts_5,bsu,clock tree,34948,5370.4,71.3,-112.1,-277.3,2.3,,11.0,,,top_route.rst
+top_groute_5,bsu,global route,36426,5481.7,71.4,-154.2,-482.7,-7.7,,11.1,280,,top_route.rst

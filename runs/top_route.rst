@@ -188,3 +188,24 @@ antenna         n/a     the kit has no antenna rules
 ==============  ======  =====================================================================================
 
 The verdict was SIGNOFF FAIL, with 16 checks passed in 1,948 s at fourteen cores, and 18 figures recorded in runs/signoff.csv. Each miss now has its row in signoff/pending, written from this run's results after it had started, so the run itself counted none of them as pending. The configuration gaps (structure, equiv, rtl, crossings) were found by this run, the first whole one at the top, and are not yet mended.
+
+A strip above the north row (top_place_9 to top_groute_5)
+-----------------------------------------------------------
+
+The floorplan now leaves a strip of 5.4 um between the north row and the north edge, with no rows, and widens the die by 3.456 um at the west and east edges so that the outline stays 5:4 and the spine keeps its 63.45 um (die 330.48 by 264.33 um, channels 11.664 um). NoC nets that come up a channel turn along the strip to their pins instead of over a slice's blockage. Built by ``make bsu-groute THREADS_bsu=10`` from the tree of this commit (ten threads, not the Makefile's twelve, because the slice's whole run shared the machine). The global route's overflow fell from 4,757 to 280, none of it left on M7 over the slices::
+
+    M4              840460        332553           39.57%             2 /  0 / 132
+    M6              702584        212192           30.20%             4 /  0 / 96
+    M7             1166519         94476            8.10%             1 /  1 /  2
+    Total          4168879       1032113           24.76%             9 /  3 / 280
+
+The clock tree came out worse on the new placement, and the cause was not analysed: after balancing the leaves span 817.1 to 1016.2 ps at SS (792.7 to 831.1 ps in top_cts_4), skew reads 205.9 ps at SS, and a leaf net of ``g_port[6].u_ingress`` sees a clock edge of 165.4 ps at typical. Setup after the stage's repair is -112.1 ps at SS and -154.2 ps after global route (estimated parasitics), on the ``reg_clk`` gate's test enable and port budgets. Detailed routing was not started on this run.
+
+=====================  ================  ================
+figure                  top_groute_4      top_groute_5
+=====================  ================  ================
+overflow                4,757             280
+setup WNS, SS           -75.5 ps          -154.2 ps
+hold, FF                +0.9 ps           -7.7 ps
+register skew, SS       45.8 ps (cts)     244.3 ps
+=====================  ================  ================

@@ -12,6 +12,8 @@ The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), 
 
 The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`, verdict OPEN). It misses one check, hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The cause of the miss is known: the flow's `read_mode` keeps the mbist mode's case value on `mbist_mode` when it reads shift mode, so no stage timed those paths (runs/slice_route.rst). The fix needs both levels built again and is not made yet, and the back-end stamps do not yet hash flow/modes.tcl, so a change there would not rerun the stages that read it.
 
+The slice's whole run was repeated on the current RTL (runs/reports/bsu_slice_signoff.txt): OPEN, 26 checks pass and only the shift-mode hold rows stay open. The top's configuration now lists the scan it inserts, the inputs that the interface leaves unread and the three asynchronous inputs' synchronisers, and a run of structure, crossings, equiv and rtl alone on the routed top of `top_route_1` passed each of them apart from their stale pending rows, which are removed. The project's own checks ran to their end on the final databases of `top_route_1` and `slice_route_2` (runs/reports/own_checks_final.txt): seven pass, and flat timing (setup -77.3 ps at SS, hold -11.4 ps at FF) and core_clk skew (101.4 ps at SS) fail. The top's floorplan now leaves a 5.4 um strip above the north row, with the die widened to 330.48 by 264.33 um to stay 5:4; on it the global route's overflow fell from 4,757 to 280 (run `top_groute_5`), but its clock tree came out with 205.9 ps of skew and setup -154.2 ps at SS, not yet analysed, and it was not routed further. So the top's routed figures below still come from `top_route_1`, built on the earlier floorplan (commit 657cb31), and `make` on this commit rebuilds the top on the new floorplan.
+
 The slice's database predates commit d4524d6. The flow changes since touch only the top's stages; `make` rebuilt nothing of the slice but its synthesis, whose netlist came out byte for byte the same.
 
 The top was placed again on the changed RTL (run `top_place_8`) and its tree built with each clock gate brought to the balancing centre less its own branch (run `top_cts_4`): setup -27.7 ps at SS, only on the port budget of `reg_clk_en`, hold +5.8 ps at FF and register skew 45.8 ps at SS, with parasitics estimated from placement (runs/top_clock_tree.rst). The cause of the global route's overflow over the slices was found: with M7 as its top layer, FastRoute gave M7 no capacity over the slices. With M8 in its range at no capacity (flow/bsu_groute.tcl), the overflow fell from 57,156 to 4,757 (run `top_groute_4`); the stage's congestion report puts 4,940 of its 5,053 units sideways over the north slices, in routing cells without capacity, where NoC nets turn along a slice towards their pins, and the global route keeps them. The detailed route ran five iterations on it (run `top_route_1`) and left 1,645 violations, every one over the north slices, most of them NoC nets shorted on M6 against the slices' blockage and M6 supply pins where the global route's guides cross them; setup misses by 60.6 ps at SS (the port budget of `reg_clk_en`) and by up to 43.2 ps on clock-gate enables and ingress registers fed from `req_ready`, and hold by 11.4 ps at FF, with the router's extraction (runs/reports/top_route.txt). Its GDS is streamed. The top's first whole sign-off run (runs/reports/bsu_signoff.txt) passes 16 checks, among them design, bench, coverage, placement, grid, macros, power and mutants, and fails 13, each listed in signoff/pending: the router's violations over the north slices (routing, drc, lvs), slack, electrical, clocks and ir, gate-level simulation, and gaps in the top's sign-off configuration that this first run found (structure, equiv, rtl, crossings). The project's own checks were started on the final databases and stopped unfinished at the end of the session, so they have not run on final databases (on the clock-tree databases of `top_cts_2` and `slice_cts_2` flat timing and skew failed; runs/reports/own_checks_cts.txt).
@@ -32,8 +34,8 @@ Design review S6 is fixed: a slice's `purge_busy` now stays high until the respo
 | SLVT share | at most 25% | 6.0% slice routed; 7.0% of both levels together at their clock trees | run `slice_route_2`; own check on runs `top_cts_2` and `slice_cts_2` (runs/reports/own_checks_cts.txt) |
 | slice utilisation | 52% | 51.9% (72.144 by 97.74 um) | run `slice_place_5` |
 | top outline | 5:4, channels at most 12 um | 323.568 by 258.93 um, 11.664 um | run `top_place_5`; own check on run `top_cts_2` |
-| flat timing across both levels, SS and FF | setup and hold not negative | setup -94.9 ps at SS, hold -87.9 ps at FF (fails) | own check on runs `top_cts_2` and `slice_cts_2`, parasitics estimated (runs/reports/own_checks_cts.txt) |
-| core_clk skew, slice against top registers | at most 100 ps | 150.6 ps at SS, 170.3 ps at FF (fails) | the same own check run |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -77.3 ps at SS, hold -11.4 ps at FF (fails) | own check on the final databases of runs `top_route_1` and `slice_route_2` (runs/reports/own_checks_final.txt) |
+| core_clk skew, slice against top registers | at most 100 ps | 101.4 ps at SS, 81.8 ps at FF (fails) | the same own check run |
 | scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 784 | the same own check run |
 | MBIST on the netlists of both levels | completes | 5,413 cycles | the same own check run |
 | idle against full-load standard-cell power | at most 15% | 10.0% (4.409 of 44.297 mW) | the same own check run |
