@@ -30,7 +30,7 @@ bsu_DROUTE_ENV := SETTINGS=flow/bsu_droute.tcl
 
 # back-end stages of one level: LEVEL, views of its blocks, streams of its blocks
 define backend
-$(1)_BACKEND = flow/stage_reports.tcl flow/reports.tcl flow/checks.tcl $(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $(2)
+$(1)_BACKEND = flow/stage_reports.tcl flow/reports.tcl flow/checks.tcl flow/modes.tcl $(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $(2)
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(2) FORCE
 	@$(STAMP) $$@ flow/cts.tcl $$($(1)_BACKEND) $(BUILD)/$(1)/place.odb

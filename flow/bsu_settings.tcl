@@ -62,6 +62,8 @@ set macro_clock_buffer BUFx8
 # the reg_clk gate's registers are brought level with the others by a chain of buffers, about 22 ps each
 set delay_step 22
 set delay_chain_limit 40
+# part of that chain stands ahead of the gate, in ps, for the setup of its enable (flow/clock_balance.tcl)
+set root_gate_delay 150
 # clock-pin slew at typical, in ps
 set clock_slew_limit 60
 # hold repair may add buffers up to this share of the cells

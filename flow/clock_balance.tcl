@@ -44,11 +44,15 @@ proc leaf_means {clock} {
   return $means
 }
 
-proc driver_location {net} {
+# clock input of a leaf net's driver, a buffer or a gate, and the driver's location
+proc leaf_driver_input {net} {
   foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      return [list [get_pins [$inst getName]/$input] \
+        [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
     }
   }
   fail "clock net $net has no driver"
@@ -173,6 +177,7 @@ set means [leaf_means $clock_name]
 
 set inserted 0
 set slice_nets {}
+set leaf_nets {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set count 0
   dict for {name pin} $slice_pins {
@@ -186,12 +191,16 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     dict set slice_nets $name 1
     incr count
   }
+  # A buffer on a leaf net itself drove the whole leaf, and on a long one added far more than a step: on
+  # top_cts_5 a leaf went from early to 1,016 ps with 165 ps of slew. The delay goes ahead of the leaf's
+  # driver instead, where each buffer drives only the next.
   dict for {net mean} $means {
     if {$mean >= $centre - $balance_window / 2.0} {
       continue
     }
-    insert_buffer -buffer_cell $balance_buffer -net $net -location [driver_location $net] \
-      -buffer_name clock_delay_${round}_$count -net_name clock_delay_${round}_$count
+    lassign [leaf_driver_input $net] input location
+    delay_pin $input $location ${net}_leaf_delay $round [expr {![dict exists $leaf_nets $net]}]
+    dict set leaf_nets $net 1
     incr count
   }
   incr inserted $count
@@ -209,3 +218,23 @@ dict for {name pin} $slice_pins {
 }
 puts [format "balance: %d buffers in %d rounds, leaves %.1f to %.1f ps, slice pins %.1f to %.1f ps" $inserted $round \
   [lindex $sorted 0] [lindex $sorted end] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# The reg_clk gate stands at the clock pin and sees the edge about 800 ps before the registers, while
+# reg_clk_en's budget counts from their mean arrival, so its enable missed setup by 60 ps at SS on
+# top_cts_5. Part of the gate's delay chain goes ahead of its clock pin, and the chain below it then
+# comes out that much shorter.
+foreach name $root_gates {
+  set pin [get_pins $name/CLK]
+  set start [slow_arrival $pin $clock_name]
+  set box [[$block findInst $name] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set count 0
+  while {[slow_arrival $pin $clock_name] < $start + $root_gate_delay && $count < $delay_chain_limit} {
+    delay_pin $pin $location ${name}_root_delay $count [expr {$count == 0}]
+    incr count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  puts [format "balance: %s clock pin from %.1f to %.1f ps with %d buffers" $name $start \
+    [slow_arrival $pin $clock_name] $count]
+}

@@ -372,6 +372,10 @@ estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
   -max_buffer_percent $hold_buffer_percent
 report_stage $out/cts_mbist $clock_port
+# scan shift opens every clock gate, so its hold paths differ from the functional mode's
+read_mode shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 read_mode func
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \

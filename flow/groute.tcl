@@ -30,6 +30,10 @@ read_mode mbist
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 report_stage $out/groute_mbist $clock_port
+# scan shift opens every clock gate, so its hold paths differ from the functional mode's
+read_mode shift
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
 read_mode func
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100

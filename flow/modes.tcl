@@ -11,9 +11,20 @@ proc join_enables {} {
   set held_enables {}
 }
 
+# A mode's SDC sets case values only on the mode ports that it holds (shift leaves mbist_mode free), and
+# read_sdc adds to what is loaded, so the values of the mode read before are cleared first: otherwise the
+# shift mode was timed with mbist_mode still at 1 from the mbist mode, unlike sign-off's shift mode.
+proc clear_mode_ports {} {
+  set ports [get_ports -quiet {test_mode scan_en mbist_mode}]
+  if {[llength $ports]} {
+    unset_case_analysis $ports
+  }
+}
+
 proc read_mode {mode} {
   global top held_enables rc_script
   join_enables
+  clear_mode_ports
   set sdc constraints/$top.$mode.sdc
   utl::teeStringBegin
   read_sdc $sdc
