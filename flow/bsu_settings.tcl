@@ -64,8 +64,10 @@ set delay_step 22
 set delay_chain_limit 40
 # part of that chain stands ahead of the gate, in ps, for the setup of its enable (flow/clock_balance.tcl)
 set root_gate_delay 150
-# clock-pin slew at typical, in ps
-set clock_slew_limit 60
+# Clock-pin slew at typical, in ps, to which the clock-tree stage sizes its leaves on placement estimates.
+# The routed wires add to it: on a trial tree the worst pin went from 59.6 to 91.9 ps at the first global
+# route, against sign-off's 60, so the stage sizes to 40.
+set clock_slew_limit 40
 # hold repair may add buffers up to this share of the cells
 set hold_buffer_percent 45
 # The kit's delay cells, which the flow's dont-use list bars with every xp cell, give hold repair the same

@@ -43,3 +43,9 @@ top_route_1,bsu,routed (five iterations) and ECO report,35814,5415.1,74.4,-60.6,
 top_place_9,bsu,placement,26838,4430.7,70.2,0.0,0.0,23.2,,12.9,,,top_route.rst
 top_cts_5,bsu,clock tree,34948,5370.4,71.3,-112.1,-277.3,2.3,,11.0,,,top_route.rst
 top_groute_5,bsu,global route,36426,5481.7,71.4,-154.2,-482.7,-7.7,,11.1,280,,top_route.rst
+slice_cts_3,bsu_slice,clock tree,22314,3134,58.3,0.0,0.0,8.8,145.4,5.9,,,slice_route.rst
+slice_groute_3,bsu_slice,global route,22445,3143,58.5,0.0,0.0,10.0,104.7,5.9,0,,slice_route.rst
+slice_route_3,bsu_slice,routed and ECO,22445,3143,58.5,0.0,0.0,7.6,118.1,6.0,0,0,slice_route.rst
+top_place_10,bsu,placement,26822,4428.5,70.2,0.0,0.0,24.0,,12.9,,,top_route.rst
+top_cts_6,bsu,clock tree,33804,5255.2,71.2,0.0,0.0,7.0,,11.0,,,top_route.rst
+top_groute_6,bsu,global route,35195,5359.0,71.3,0.0,0.0,-18.8,,10.7,156,,top_route.rst

@@ -98,3 +98,33 @@ The clock-tree stage was run again three times on the same placement after the t
     > [INFO DPL-0020] Mirrored 8027 instances
 
 So ``optimize_mirroring`` does not always repeat, even with the thread count fixed. The database from the matching runs was put back before global routing started again, since it is an output of the same script on the same input and the routed slice was built from it. The global-route stage had already started on the third run's database and rewritten its stamp; it was stopped, and its stamp was put back by hand to the earlier content and date, which name the matching database. Its database and the later stages were not changed, but two of its report files (groute_first_stage.txt and groute_mbist_stage.txt) are from the stopped run.
+
+Shift mode timed with the mode ports cleared (slice_route_3)
+------------------------------------------------------------
+
+``read_mode`` now clears the case values of ``test_mode``, ``scan_en`` and ``mbist_mode`` before it reads a mode, the clock-tree and global-route stages repair hold in shift mode after the mbist mode, and the back-end stamps hash flow/modes.tcl. The slice was built again from synthesis on this machine by ``make bsu_slice-routed-views bsu_slice-gds`` (nine threads). The clock-tree stage found the paths that no stage had seen before::
+
+    mode shift: 173 held gate enables cut
+    [INFO RSZ-0046] Found 57 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -18.527 | -258.795 | u_waiter_mem.u_macro/wdata_in[34]
+        final |       0 |       5 |            0 |    +0.0% |  10.009 |   0.000 | u_waiters.link_q[31][2]$_DFF_P_/SI
+
+Global route left no overflow and no hold violation in any mode, the detailed route ended clean after 29 minutes, and the ECO found nothing to repair::
+
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
+
+The slice's whole run (``make signoff-slice RECORD=--record``, runs/reports/bsu_slice_signoff.txt) passes every check. It ran with the bench change of the same commit, which holds assertions off for the first eight clock edges (runs/top_route.rst, gate-level simulation), and with the two shift-hold pending rows removed::
+
+    PASS  slack        54 of 54 items passed, 470 s
+    SIGNOFF PASS bsu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ==================  ==================
+figure                  slice_route_2       slice_route_3
+=====================  ==================  ==================
+setup slack, SS         +21.0 ps            +24.8 ps
+hold slack, all modes   -14.8 ps (shift)    +7.6 ps
+cell area               3,146.6 um2         3,143.3 um2
+wire length             120,407 um          120,149 um
+workload power          22.48 mW            22.48 mW
+verdict                 OPEN                PASS
+=====================  ==================  ==================

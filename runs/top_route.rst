@@ -209,3 +209,35 @@ setup WNS, SS           -75.5 ps          -154.2 ps
 hold, FF                +0.9 ps           -7.7 ps
 register skew, SS       45.8 ps (cts)     244.3 ps
 =====================  ================  ================
+
+Leaf delay ahead of the driver, and the reg_clk gate (top_place_10 to top_groute_6)
+-----------------------------------------------------------------------------------
+
+Leaf balancing put its delay buffers on a leaf net itself, at the driver, so each new buffer drove the whole leaf. On a long leaf one step added far more than the 22 ps intended and a weak edge with it, which is how a ``g_port[6].u_ingress`` leaf reached 1,016 ps with 165 ps of slew on top_cts_5. flow/clock_balance.tcl now puts the delay ahead of the leaf's driver (a buffer's input or a gate's clock pin), where each buffer drives only the next. A trial tree on this floorplan, built from the placed slice's views with a tree (so not a recorded run), came out with leaves of 809.2 to 842.8 ps, skew 50.5 ps at SS and slew 59.6 ps at typical, and its only large miss was ``reg_clk_en``'s port budget at the ``reg_clk`` gate (-60.8 ps at SS).
+
+That gate stands at the clock pin and sees the edge about 800 ps before the registers, while the port budget counts from their mean arrival. Part of the gate's delay chain now stands ahead of its clock pin (``root_gate_delay`` of 150 ps in flow/bsu_settings.tcl), and the chain below it comes out that much shorter. A probe on the trial tree read the gate's enable at -34.6 ps before and +92.9 ps after, and its test enable at +130.1 ps. At the trial's first global route the worst clock pin's slew went from 59.6 to 91.9 ps at typical, so the stage now sizes the top's leaves to 40 ps (``clock_slew_limit``).
+
+The top was then built on the routed slice of ``slice_route_3`` by ``make bsu-gds THREADS_bsu=10``::
+
+    balance: leaves 696.7 to 852.7 ps, slice registers 274.6 to 359.1 ps behind their pins, centre 813.9 ps
+    balance: 120 gates, 403 buffers ahead of them in 5 rounds, 0 still early
+    balance: 258 buffers in 9 rounds, leaves 789.1 to 831.8 ps, slice pins 495.1 to 512.9 ps
+    balance: u_clock_reset.u_reg_clk_gate.u_icg clock pin from 58.4 to 225.4 ps with 6 buffers
+    reg_clk: 22 delay buffers, mean latency 802.7 ps against 802.6 ps
+
+=====================  ================  ================  ================  ================
+figure, estimated       top_cts_5         top_cts_6         top_groute_5      top_groute_6
+=====================  ================  ================  ================  ================
+setup WNS, SS           -112.1 ps         0 (worst +2.2)    -154.2 ps         0 (worst +9.5)
+hold, worst corner      +2.3 ps           +7.0 ps           -7.7 ps           -18.8 ps
+register skew, SS       205.9 ps          47.5 ps           244.3 ps          88.8 ps
+clock-pin slew, TT      165.4 ps          54.8 ps           n/a               58.5 ps
+overflow                                                    280               156
+=====================  ================  ================  ================  ================
+
+Skew grows by about 40 ps from the clock-tree stage to global route. A probe on the trial tree compared each register's latency with placement and with global-route parasitics: the earliest leaves gained 29 ps and the gated leaves of ``u_request_xbar`` 93 ps, so the tree is balanced on estimates that understate the wire of the gated branches. This was not fixed. The hold miss left after global route is a scan path from ``u_event_log.err_info[6]`` to ``u_return_xbar.port_data[55]``, whose clocks arrive 110 ps apart at FF; the stage's hold repair reported it could not repair it within margin, and the reason was not analysed.
+
+Gate-level simulation
+---------------------
+
+Every test of signoff's ``gatesim`` stopped on the slice's ``pool_in_range`` assertion at the first clock edge from a random start. At the top the slices are simulated as RTL with their assertions, and a random start reaches their registers too. ``core_rst`` takes four edges to reach a slice (two synchroniser stages, the top's ``slice_rst`` register and the slice's own ``rst_q``), and until then ``rst`` and ``pool_sum`` hold random values, so ``disable iff (rst)`` does not hold the assertion off. Every register that feeds ``pool_sum`` is reset, so this is no design fault, and no RTL term can guard it, since every RTL signal is random before the reset arrives. The bench now holds assertions off for the first eight clock edges of ``core_clk``. A side run of the top's synthesised netlist with the slice RTL under Verilator, with signoff's random-start options, passed 48 of 48 runs (twelve tests from three seeds and from all ones) with the change, and failed without it.

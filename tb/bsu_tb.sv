@@ -3337,6 +3337,14 @@ module bsu_tb;
     check(sb.received_total > 4000, "random: too little traffic");
   endtask
 
+  // The slices see core_rst four edges after core_rst_n falls, through the top's synchroniser and their
+  // own reset register, so their assertions would judge a random power-up state until then.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge core_clk);
+    $asserton;
+  end
+
   initial begin
     sb = new();
     cycle = 0;
