@@ -72,9 +72,9 @@ Floorplan
 
 The slice is sized at 52% utilisation, counted as the standard cells and macros of the synthesised netlist with scan over the core area. With the 24-entry wakeup FIFO and the purge drain it is 72.144 by 97.74 um at 51.9% (run ``slice_place_5``). The height stays near the plan's 98 um and a larger slice grows wider, because in the 5:4 top the spine is 0.8 (4w + 36) - 2h um high for a slice of w by h with 12 um channels. The two semaphore banks are stacked against the west edge and the waiter memory stands against the east edge, each with its pins facing inward, and the pipeline lies between them. Every signal pin is on the south edge, which faces the spine, on M4 and M5, and the supply pins are on M6. The slice routes on M1 to M6.
 
-The top is 323.568 by 258.93 um around that slice (run ``top_place_5``). Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 63.45 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
+The top is 330.48 by 264.33 um around that slice (run ``top_place_10``), with a strip of 5.4 um and no rows between the north row and the north edge, where NoC nets turn along the slices to their pins, and an edge margin of 3.456 um at the west and east edges that keeps the outline 5:4. Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 63.45 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
 
-RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um and the top at 323.568 by 258.93 um are fixed. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. One change was made after freeze: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst); it is inside the top and leaves the slice as it was.
+RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. One change was made after freeze: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst); it is inside the top and leaves the slice as it was.
 
 
 Slice interface

@@ -49,3 +49,4 @@ slice_route_3,bsu_slice,routed and ECO,22445,3143,58.5,0.0,0.0,7.6,118.1,6.0,0,0
 top_place_10,bsu,placement,26822,4428.5,70.2,0.0,0.0,24.0,,12.9,,,top_route.rst
 top_cts_6,bsu,clock tree,33804,5255.2,71.2,0.0,0.0,7.0,,11.0,,,top_route.rst
 top_groute_6,bsu,global route,35195,5359.0,71.3,0.0,0.0,-18.8,,10.7,156,,top_route.rst
+top_route_2,bsu,routed and ECO report,35195,5359.0,71.3,-34.0,-159.2,-18.3,,10.7,,0,top_route.rst

@@ -4,19 +4,19 @@ bsu,bench_ops_per_cycle,8
 bsu,bench_random_ops_per_cycle,4.946
 bsu,bench_same_semaphore_ops_per_cycle,1
 bsu,bench_wakeup_latency_cycles,10
-bsu,cell_area_um2,5415.14
-bsu,core_area_um2,83153.5
-bsu,die_area_um2,83781.5
+bsu,cell_area_um2,5359
+bsu,core_area_um2,86714.6
+bsu,die_area_um2,87355.8
 bsu,excepted_endpoints,18
 bsu,exceptions,12
-bsu,hold_slack_ns,-0.01142
+bsu,hold_slack_ns,-0.017656
 bsu,max_delays_ns,33.75
 bsu,period_ns,1.25
-bsu,power_mw,192.328
-bsu,setup_slack_ns,-0.0629
+bsu,power_mw,192.221
+bsu,setup_slack_ns,-0.033962
 bsu,synth_cells,25030
 bsu,timed_endpoints,43990
-bsu,wire_length_um,588616
+bsu,wire_length_um,593958
 bsu_slice,bench_mbist_cycles,5413
 bsu_slice,bench_ops_per_cycle,8
 bsu_slice,bench_random_ops_per_cycle,4.946

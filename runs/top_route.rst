@@ -241,3 +241,56 @@ Gate-level simulation
 ---------------------
 
 Every test of signoff's ``gatesim`` stopped on the slice's ``pool_in_range`` assertion at the first clock edge from a random start. At the top the slices are simulated as RTL with their assertions, and a random start reaches their registers too. ``core_rst`` takes four edges to reach a slice (two synchroniser stages, the top's ``slice_rst`` register and the slice's own ``rst_q``), and until then ``rst`` and ``pool_sum`` hold random values, so ``disable iff (rst)`` does not hold the assertion off. Every register that feeds ``pool_sum`` is reset, so this is no design fault, and no RTL term can guard it, since every RTL signal is random before the reset arrives. The bench now holds assertions off for the first eight clock edges of ``core_clk``. A side run of the top's synthesised netlist with the slice RTL under Verilator, with signoff's random-start options, passed 48 of 48 runs (twelve tests from three seeds and from all ones) with the change, and failed without it.
+
+Static drop
+-----------
+
+The top's first whole run read a static drop of 3.73% on VDD at u_slice_2 and 3.00% on VSS at u_slice_6, against 1.5%. A side model was built the way sign-off's ``ir`` check builds its own (PSM with sign-off's sheet and via resistances, 0.7 V, each slice drawing its workload power of 22.48 mW through its M6 pins and the top's cells sharing the rest evenly, fed at the bump points), and it read 3.68% and 3.00% at the same points on the earlier floorplan and 2.73% and 2.81% on the floorplan with the north strip. With one layer at a time made ideal, most of the drop on the worst slice lies in the upper grid and in the M6 between the slice's pins and the nearest M7 strap (mV, earlier floorplan, VDD at u_slice_2):
+
+=====================  =======
+part                    drop
+=====================  =======
+M9 and V8               7.1
+M8 and V7               8.4
+M7                      4.6
+V6                      0.2
+M6 of the slice's pins  5.2
+total                   25.5
+=====================  =======
+
+The core's M7 pitch of 21.6 um falls anywhere on a slice, since slices repeat every 83.808 um, which is why the worst slice moves between floorplans. The model read 0.56% and 0.51% on the slices (0.84% and 0.87% on the spine's cells, with an even share of power a cell) for three changes together: M8 2.0 um wide every 12.5 um, M9 8 um wide, and M7 over each slice laid out from the slice's origin with a VDD and VSS pair on each side edge, over the macros, and one on its centre line, which takes 250 M7 tracks over the north row against 315 today. Neither the M8 and M9 change alone (1.36%) nor the slice's own M7 alone was enough. M8 at 2.0 um is the layer's maximum width and above the 1.805 um at which its vias need two cuts, and neither DRC nor routing was run on the changed grid. This change was found after the top's placement had started on this machine and is not in the flow yet, so the routed top keeps the old grid and its drop stays listed.
+
+Route and whole sign-off on the new tree (top_route_2)
+------------------------------------------------------
+
+The detailed route on ``top_groute_6`` converged where ``top_route_1`` had not. After the overlay's five passes (20 minutes at eleven threads) it left 11 violations at one corner of u_slice_1, so the overlay now allows twenty, and the route ended with none after nine passes (21 minutes at twelve threads)::
+
+    [INFO DRT-0199]   Number of violations = 12512.
+    [INFO DRT-0199]   Number of violations = 1433.
+    [INFO DRT-0199]   Number of violations = 879.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage reported and repaired nothing, by the top's settings (runs/reports/top_route.txt). The top's whole run (``make signoff-top``, runs/reports/bsu_signoff.txt) passed 22 checks, among them routing, drc, lvs, gatesim, levels, structure, equiv, rtl and crossings. Routing, drc and lvs counted as failed only because their pending rows from ``top_route_1`` found nothing to hold; those rows are removed. Four checks stay open:
+
+- slack: setup -34.0 ps at SS on 14 endpoints of the return arbitration fed from u_slice_3's ``rsp_valid``, and hold -17.7 ps at FF on 72 NoC request inputs into the ingress ``in_entry`` registers, in every mode;
+- clocks: 66.5 ps of slew at TT on two register pins;
+- electrical: 127 pins over the slew limit at SS, the worst 1.277 ns on the loads of ``mbist_mode_buffered``; ``mbist_mode`` is held by case analysis in both modes in which the flow repairs nets, so ``repair_design`` never buffered it;
+- ir: 2.74% on VDD and 2.81% on VSS, as the side model predicted for this grid (see Static drop).
+
+=====================  ==================  ==================
+figure                  top_route_1         top_route_2
+=====================  ==================  ==================
+router violations       1,645               0
+setup WNS, SS           -62.9 ps            -34.0 ps
+hold WNS, FF            -11.4 ps            -17.7 ps
+clock-pin slew, TT      88.4 ps (51 pins)   66.5 ps (2 pins)
+slew violations, SS     185                 127
+static drop             3.73%               2.81%
+checks passed           16                  22
+=====================  ==================  ==================
+

@@ -4,51 +4,60 @@ Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet.
 
 ![top](doc/images/bsu.png)
 
-The routed top (run `top_route_1`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices hold no rows. The routed slice (run `slice_route_2`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The routed top (run `top_route_2`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices and the strip above the north row hold no rows. The routed slice (run `slice_route_3`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um and the top at 323.568 by 258.93 um. One RTL change was made after freeze, for the top's clock-tree report: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for `head_taken` (commit d4524d6). Bench, coverage and mutants pass on it (`signoff --only design,bench` and `--only lock,coverage,mutants` on that commit).
+The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um; the top, 323.568 by 258.93 um at freeze, is now 330.48 by 264.33 um with the strip above its north row. One RTL change was made after freeze, for the top's clock-tree report: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for `head_taken` (commit d4524d6).
 
-The slice is routed, has its GDS and hand-off views, and has had a whole `signoff run` (run `slice_route_2`, verdict OPEN). It misses one check, hold in shift mode at TT and FF, where `mbist_mode` reaches the waiter memory's data pins up to 14.8 ps short of the macro's 50 ps hold at FF. The other 26 checks pass, among them LVS, DRC, routing, IR drop (0.65%), power, gate-level simulation, equivalence, crossings, clocks and mutants. The cause of the miss is known: the flow's `read_mode` keeps the mbist mode's case value on `mbist_mode` when it reads shift mode, so no stage timed those paths (runs/slice_route.rst). The fix needs both levels built again and is not made yet, and the back-end stamps do not yet hash flow/modes.tcl, so a change there would not rerun the stages that read it.
+Both levels were built from synthesis to GDS on this machine by `make` on the flow of this commit, the slice first (runs `slice_cts_3` to `slice_route_3`) and then the top on the routed slice's views (runs `top_place_10` to `top_route_2`).
 
-The slice's whole run was repeated on the current RTL (runs/reports/bsu_slice_signoff.txt): OPEN, 26 checks pass and only the shift-mode hold rows stay open. The top's configuration now lists the scan it inserts, the inputs that the interface leaves unread and the three asynchronous inputs' synchronisers, and a run of structure, crossings, equiv and rtl alone on the routed top of `top_route_1` passed each of them apart from their stale pending rows, which are removed. The project's own checks ran to their end on the final databases of `top_route_1` and `slice_route_2` (runs/reports/own_checks_final.txt): seven pass, and flat timing (setup -77.3 ps at SS, hold -11.4 ps at FF) and core_clk skew (101.4 ps at SS) fail. The top's floorplan now leaves a 5.4 um strip above the north row, with the die widened to 330.48 by 264.33 um to stay 5:4; on it the global route's overflow fell from 4,757 to 280 (run `top_groute_5`), but its clock tree came out with 205.9 ps of skew and setup -154.2 ps at SS, not yet analysed, and it was not routed further. So the top's routed figures below still come from `top_route_1`, built on the earlier floorplan (commit 657cb31), and `make` on this commit rebuilds the top on the new floorplan.
+The slice is signed off: its whole run (`make signoff-slice`, runs/reports/bsu_slice_signoff.txt) says SIGNOFF PASS with all 27 checks passed. The shift-mode hold miss of the earlier slice is closed, because the flow now clears the mode ports' case values before it reads a mode and repairs hold in shift mode at the clock-tree and global-route stages (runs/slice_route.rst).
 
-The slice's database predates commit d4524d6. The flow changes since touch only the top's stages; `make` rebuilt nothing of the slice but its synthesis, whose netlist came out byte for byte the same.
+The top is routed with no router violation and streamed to GDS. Its whole run (`make signoff-top`, runs/reports/bsu_signoff.txt) passes 22 checks, among them routing, drc, lvs, gatesim, levels, structure, equiv, rtl, crossings, coverage and mutants, and leaves four open, each in signoff/pending with its figure and cause:
 
-The top was placed again on the changed RTL (run `top_place_8`) and its tree built with each clock gate brought to the balancing centre less its own branch (run `top_cts_4`): setup -27.7 ps at SS, only on the port budget of `reg_clk_en`, hold +5.8 ps at FF and register skew 45.8 ps at SS, with parasitics estimated from placement (runs/top_clock_tree.rst). The cause of the global route's overflow over the slices was found: with M7 as its top layer, FastRoute gave M7 no capacity over the slices. With M8 in its range at no capacity (flow/bsu_groute.tcl), the overflow fell from 57,156 to 4,757 (run `top_groute_4`); the stage's congestion report puts 4,940 of its 5,053 units sideways over the north slices, in routing cells without capacity, where NoC nets turn along a slice towards their pins, and the global route keeps them. The detailed route ran five iterations on it (run `top_route_1`) and left 1,645 violations, every one over the north slices, most of them NoC nets shorted on M6 against the slices' blockage and M6 supply pins where the global route's guides cross them; setup misses by 60.6 ps at SS (the port budget of `reg_clk_en`) and by up to 43.2 ps on clock-gate enables and ingress registers fed from `req_ready`, and hold by 11.4 ps at FF, with the router's extraction (runs/reports/top_route.txt). Its GDS is streamed. The top's first whole sign-off run (runs/reports/bsu_signoff.txt) passes 16 checks, among them design, bench, coverage, placement, grid, macros, power and mutants, and fails 13, each listed in signoff/pending: the router's violations over the north slices (routing, drc, lvs), slack, electrical, clocks and ir, gate-level simulation, and gaps in the top's sign-off configuration that this first run found (structure, equiv, rtl, crossings). The project's own checks were started on the final databases and stopped unfinished at the end of the session, so they have not run on final databases (on the clock-tree databases of `top_cts_2` and `slice_cts_2` flat timing and skew failed; runs/reports/own_checks_cts.txt).
+- slack: setup -34.0 ps at SS on 14 endpoints of the return arbitration fed from u_slice_3's `rsp_valid`, and hold -17.7 ps at FF on 72 NoC request inputs into the ingress registers;
+- clocks: 66.5 ps of clock-pin slew at TT on two register pins, against 60;
+- electrical: 127 pins over the slew limit at SS, the worst 1.277 ns on the unbuffered `mbist_mode` net, which the flow never repairs because `mbist_mode` is held by case analysis in both modes in which it repairs nets;
+- ir: static drop 2.74% on VDD and 2.81% on VSS against 1.5%. A side model found the drop in the M8 and M9 mesh and in the slices' M6 between their pins and the nearest M7 strap, and a grid change that brings it to 0.56% on the slices; it is not yet in the flow (runs/top_route.rst, Static drop).
 
-Design review S6 is fixed: a slice's `purge_busy` now stays high until the responses it held at the end of its purge have left, and the bench's review run covers it with the test plan's cases. The open items are listed in signoff/pending.
+That run was made with pending rows from the earlier top, so its verdict reads SIGNOFF FAIL: routing, drc and lvs failed only on their stale rows, which are now removed, and the rows of the four open checks were written again from its results.
+
+The project's own checks ran on the final databases of `top_route_2` and `slice_route_3` (runs/reports/own_checks_final.txt): eight of nine pass, among them core_clk skew (86.1 ps at SS, limit 100), macro slack (118.1 ps), SLVT share (6.7%), scan shift of all 56 chains, MBIST on the netlists (5,413 cycles) and idle power (11.8%), and flat timing fails with setup -53.3 ps at SS and hold -18.6 ps at FF, on the same paths as the top's own slack misses. Every own check rejected its bad input (`make own-checks-bad`, same file).
+
+The top's tree now takes its leaf delay ahead of each leaf's driver and 150 ps ahead of the `reg_clk` gate, which took the setup miss after global route from -154.2 ps to none and the skew from 244.3 to 88.8 ps (runs/top_route.rst). Design review S6 is fixed, and the open items are listed in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload` (slice whole run) |
+| operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload` (both whole runs) |
 | same-semaphore operations per cycle | at least 1.0 | 1.0 | bench `+test=same_semaphore` |
 | release to wakeup | at most 14 cycles | 10 | bench `+test=latency`, which requires exactly 10 on every port pair |
 | MBIST run | under 20,000 cycles | 5,413 at the pins (5,411 in `MBIST_CYCLES`) | bench `+test=mbist` |
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
-| slice setup slack, routed | not negative | +21 ps at SS (func and mbist), +3.5 ns in shift | slice whole run, `slack` |
-| slice hold slack, routed | not negative | +7.4 ps func at FF; -14.8 ps shift at FF (fails) | slice whole run, `slack`; runs/reports/bsu_slice_shift_hold_ff.txt |
-| slice clock skew and clock-pin slew | 100 ps target; slew at most 60 ps at TT | 57.6 ps at SS; 28.1 ps | slice whole run, `clocks` |
-| slack on macro paths, SS | at least 60 ps | 124.8 ps out of, 184.3 ps into a macro | run `slice_route_2` (the flow's extracted timing; the own check was not run on it) |
-| SLVT share | at most 25% | 6.0% slice routed; 7.0% of both levels together at their clock trees | run `slice_route_2`; own check on runs `top_cts_2` and `slice_cts_2` (runs/reports/own_checks_cts.txt) |
-| slice utilisation | 52% | 51.9% (72.144 by 97.74 um) | run `slice_place_5` |
-| top outline | 5:4, channels at most 12 um | 323.568 by 258.93 um, 11.664 um | run `top_place_5`; own check on run `top_cts_2` |
-| flat timing across both levels, SS and FF | setup and hold not negative | setup -77.3 ps at SS, hold -11.4 ps at FF (fails) | own check on the final databases of runs `top_route_1` and `slice_route_2` (runs/reports/own_checks_final.txt) |
-| core_clk skew, slice against top registers | at most 100 ps | 101.4 ps at SS, 81.8 ps at FF (fails) | the same own check run |
-| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 784 | the same own check run |
-| MBIST on the netlists of both levels | completes | 5,413 cycles | the same own check run |
-| idle against full-load standard-cell power | at most 15% | 10.0% (4.409 of 44.297 mW) | the same own check run |
-| slice IR drop | at most 1.0% | 0.65% | slice whole run, `ir` |
-| slice power, workload | reported | 22.5 mW, 18.7 mW of it in the three macros | slice whole run, `power` |
-| slice DRC, LVS, router checker | clean | clean | slice whole run, `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | `signoff --only lock,coverage,mutants` on the top at commit d4524d6 |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 20 | slice whole run; the same run on the top at commit d4524d6; survivors in tb/mutant_survivors.txt |
-| top clock tree | built, setup and hold met | built; setup -27.7 ps at SS on the port budget of `reg_clk_en` alone, hold +5.8 ps at FF, register skew 45.8 ps at SS, clock-pin slew up to 78.5 ps at TT on seven pins (estimated) | run `top_cts_4` (runs/top_clock_tree.rst) |
-| top global route | no overflow | 4,757, over the north slices; setup -75.5 ps at SS on the `reg_clk` gate's port budgets, -25.0 ps on slice-to-slice return paths, hold +0.9 ps at FF (estimated) | run `top_groute_4` (runs/top_route.rst) |
-| top route, GDS, sign-off | routed clean and passing | routed with 1,645 router violations, all over the north slices (1,225 on M6); setup -60.6 ps at SS, hold -11.4 ps at FF, skew 93.2 ps at SS, clock-pin slew up to 88.4 ps at TT (router's extraction); GDS streamed; first whole sign-off run: structure, equiv, rtl, crossings, gatesim, electrical, slack, lvs, ir, routing and clocks fail (signoff/pending), and so do drc (8 rule items, all over the north slices) and levels; verdict SIGNOFF FAIL | run `top_route_1` (runs/top_route.rst) |
+| slice setup slack, routed | not negative | +24.8 ps at SS, worst of the three modes | slice whole run, `slack` |
+| slice hold slack, routed | not negative | +7.6 ps, worst of the three modes, at FF | slice whole run, `slack` |
+| slice clock port skew and clock-pin slew | skew within half the port budget; slew at most 60 ps at TT | 26.1 ps at SS; 27.3 ps | slice whole run, `clocks` |
+| slack on macro paths, SS | at least 60 ps | 118.1 ps out of a macro (own check); 184.4 ps into one (the flow's extracted timing) | own check on `slice_route_3`; run `slice_route_3` |
+| SLVT share | at most 25% | 6.7% of both levels together | own check |
+| slice utilisation | 52% | 51.8% (72.144 by 97.74 um) | own check |
+| top outline | 5:4, channels at most 12 um | 330.48 by 264.33 um (aspect 0.7998), channels 11.664 um | own check |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -53.3 ps at SS (func and mbist), hold -18.6 ps at FF (func and shift) (fails) | own check |
+| core_clk skew, slice against top registers | at most 100 ps | 86.1 ps at SS | own check |
+| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 784, 35,053 flip-flops on chains | own check |
+| MBIST on the netlists of both levels | completes | 5,413 cycles | own check |
+| idle against full-load standard-cell power | at most 15% | 11.8% (5.501 of 46.712 mW) | own check |
+| slice IR drop | at most 1.0% | 0.62% VDD, 0.65% VSS | slice whole run, `ir` |
+| top IR drop | at most 1.5% | 2.74% VDD, 2.81% VSS (fails) | top whole run, `ir` |
+| power, workload | reported | slice 22.48 mW; top 192.2 mW with its eight slices | both whole runs, `power` |
+| DRC, LVS, router checker | clean | clean at both levels | both whole runs, `drc`, `lvs`, `routing` |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches; slice 99.6% and 99.2% | both whole runs |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
+| top clock tree | built, setup and hold met | setup met (worst +2.2 ps at SS), hold +7.0 ps, register skew 47.5 ps at SS, clock-pin slew 54.8 ps at TT (estimated) | run `top_cts_6` (runs/top_route.rst) |
+| top global route | no overflow | 156; setup met (worst +9.5 ps), hold -18.8 ps at FF on one scan path, skew 88.8 ps (estimated) | run `top_groute_6` |
+| top route and GDS | routed clean | no router violation; setup -34.0 ps at SS, hold -18.3 ps at FF (router's extraction); GDS streamed | run `top_route_2` (runs/reports/top_route.txt) |
+| top sign-off | SIGNOFF PASS | 22 checks pass; slack, clocks, electrical and ir open (signoff/pending) | top whole run |
 
-The slice's figures come from its whole sign-off run (`make signoff-slice`, run `slice_route_2`, with its verdict and failed items in runs/reports/bsu_slice_signoff.txt and its figures in runs/signoff.csv), last run on the tree of commit e6f2580. The top's come from the runs named in the table, built by `make` at commits d4524d6 to 81032f7 (runs/runs.csv), and from its first whole sign-off run on the routed top (`make signoff-top`, runs/reports/bsu_signoff.txt, figures in runs/signoff.csv). Coverage and the top's mutants come from `signoff` runs on commit d4524d6, and a clean clone of commit 81032f7 passed `.ci/run` with an empty HOME (5 passed, 0 failed). Each run that decided something has a record in runs/.
+The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=5 RECORD=--record`) on run `slice_route_3`, and the top's from its whole run (`make signoff-top SIGNOFF_CORES=10 RECORD=--record`) on run `top_route_2`, both on the tree of commit 9819a6e with the changes that the next commit records (the top's detailed-route overlay and the pending rows); their figures are in runs/signoff.csv. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on those runs' outputs. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 9819a6e passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
