@@ -282,6 +282,8 @@ The ECO stage reported and repaired nothing, by the top's settings (runs/reports
 - electrical: 127 pins over the slew limit at SS, the worst 1.277 ns on the loads of ``mbist_mode_buffered``; ``mbist_mode`` is held by case analysis in both modes in which the flow repairs nets, so ``repair_design`` never buffered it;
 - ir: 2.74% on VDD and 2.81% on VSS, as the side model predicted for this grid (see Static drop).
 
+The run was repeated with the pending rows written again (commit 8c79444, seven cores) and said SIGNOFF OPEN, with 25 checks passed and these four open.
+
 =====================  ==================  ==================
 figure                  top_route_1         top_route_2
 =====================  ==================  ==================

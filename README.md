@@ -14,14 +14,12 @@ Both levels were built from synthesis to GDS on this machine by `make` on the fl
 
 The slice is signed off: its whole run (`make signoff-slice`, runs/reports/bsu_slice_signoff.txt) says SIGNOFF PASS with all 27 checks passed. The shift-mode hold miss of the earlier slice is closed, because the flow now clears the mode ports' case values before it reads a mode and repairs hold in shift mode at the clock-tree and global-route stages (runs/slice_route.rst).
 
-The top is routed with no router violation and streamed to GDS. Its whole run (`make signoff-top`, runs/reports/bsu_signoff.txt) passes 22 checks, among them routing, drc, lvs, gatesim, levels, structure, equiv, rtl, crossings, coverage and mutants, and leaves four open, each in signoff/pending with its figure and cause:
+The top is routed with no router violation and streamed to GDS. Its whole run (`make signoff-top`, runs/reports/bsu_signoff.txt) says SIGNOFF OPEN: 25 checks pass, among them routing, drc, lvs, gatesim, levels, structure, equiv, rtl, crossings, coverage and mutants, and four stay open, each in signoff/pending with its figure and cause:
 
 - slack: setup -34.0 ps at SS on 14 endpoints of the return arbitration fed from u_slice_3's `rsp_valid`, and hold -17.7 ps at FF on 72 NoC request inputs into the ingress registers;
 - clocks: 66.5 ps of clock-pin slew at TT on two register pins, against 60;
 - electrical: 127 pins over the slew limit at SS, the worst 1.277 ns on the unbuffered `mbist_mode` net, which the flow never repairs because `mbist_mode` is held by case analysis in both modes in which it repairs nets;
 - ir: static drop 2.74% on VDD and 2.81% on VSS against 1.5%. A side model found the drop in the M8 and M9 mesh and in the slices' M6 between their pins and the nearest M7 strap, and a grid change that brings it to 0.56% on the slices; it is not yet in the flow (runs/top_route.rst, Static drop).
-
-That run was made with pending rows from the earlier top, so its verdict reads SIGNOFF FAIL: routing, drc and lvs failed only on their stale rows, which are now removed, and the rows of the four open checks were written again from its results.
 
 The project's own checks ran on the final databases of `top_route_2` and `slice_route_3` (runs/reports/own_checks_final.txt): eight of nine pass, among them core_clk skew (86.1 ps at SS, limit 100), macro slack (118.1 ps), SLVT share (6.7%), scan shift of all 56 chains, MBIST on the netlists (5,413 cycles) and idle power (11.8%), and flat timing fails with setup -53.3 ps at SS and hold -18.6 ps at FF, on the same paths as the top's own slack misses. Every own check rejected its bad input (`make own-checks-bad`, same file).
 
@@ -55,9 +53,9 @@ The top's tree now takes its leaf delay ahead of each leaf's driver and 150 ps a
 | top clock tree | built, setup and hold met | setup met (worst +2.2 ps at SS), hold +7.0 ps, register skew 47.5 ps at SS, clock-pin slew 54.8 ps at TT (estimated) | run `top_cts_6` (runs/top_route.rst) |
 | top global route | no overflow | 156; setup met (worst +9.5 ps), hold -18.8 ps at FF on one scan path, skew 88.8 ps (estimated) | run `top_groute_6` |
 | top route and GDS | routed clean | no router violation; setup -34.0 ps at SS, hold -18.3 ps at FF (router's extraction); GDS streamed | run `top_route_2` (runs/reports/top_route.txt) |
-| top sign-off | SIGNOFF PASS | 22 checks pass; slack, clocks, electrical and ir open (signoff/pending) | top whole run |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical and ir open (signoff/pending) | top whole run |
 
-The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=5 RECORD=--record`) on run `slice_route_3`, and the top's from its whole run (`make signoff-top SIGNOFF_CORES=10 RECORD=--record`) on run `top_route_2`, both on the tree of commit 9819a6e with the changes that the next commit records (the top's detailed-route overlay and the pending rows); their figures are in runs/signoff.csv. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on those runs' outputs. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 9819a6e passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=5 RECORD=--record`) on run `slice_route_3`, on the tree of commit 9819a6e with the changes that commit 8c79444 records, and the top's from its whole run (`make signoff-top SIGNOFF_CORES=7 RECORD=--record`) on run `top_route_2` at commit 8c79444; their figures are in runs/signoff.csv. An earlier whole run of the same top, made before its pending rows were written again, passed the same checks and failed routing, drc and lvs only on their stale rows. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on those runs' outputs. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 8c79444 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
