@@ -14,6 +14,11 @@ RTL_DIR ?= rtl
 RTL := $(RTL_DIR)/bsu_pkg.sv \
   $(filter-out $(RTL_DIR)/bsu_pkg.sv,$(wildcard $(RTL_DIR)/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+# each level's synthesis reads the files of its own hierarchy, so a change to the top's RTL leaves the
+# hardened slice as it is
+RTL_bsu_slice := $(RTL_DIR)/bsu_pkg.sv $(RTL_DIR)/bsu_slice_pkg.sv \
+  $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/bsu_slice*.sv)) $(RTL_DIR)/bsu_clock_gate.sv $(RTL_DIR)/bsu_sram_2p.sv
+RTL_bsu := $(RTL)
 
 OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
@@ -45,11 +50,11 @@ $(1)_SDC := $(wildcard constraints/$(1).*sdc) /opt/signoff/sdc.tcl
 $(1)_SETTINGS := flow/$(1)_settings.tcl
 
 $(BUILD)/$(1)/synth.stamp: FORCE
-	@$(STAMP) $$@ flow/synth.tcl flow/platform.tcl $$($(1)_SETTINGS) $(RTL)
+	@$(STAMP) $$@ flow/synth.tcl flow/platform.tcl $$($(1)_SETTINGS) $(RTL_$(1))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$$$(date +%s); \
-	SETTINGS=$$($(1)_SETTINGS) OUT=$(BUILD)/$(1) RTL="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	SETTINGS=$$($(1)_SETTINGS) OUT=$(BUILD)/$(1) RTL="$(RTL_$(1))" yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
 	echo "$(1): synth $$$$(( $$$$(date +%s) - start )) s"
 
@@ -152,8 +157,14 @@ ci:
 # the project's own checks of the targets that signoff does not measure
 include flow/checks.mk
 
+# the bench's memory test on the routed netlists of both levels
+include flow/test_runs.mk
+
 # both levels to GDS, signoff's whole run of each, and the own checks
 include flow/signoff.mk
+
+# hand-off views of both levels from their final databases
+include flow/handoff.mk
 
 # Murphi models of the port protocol and the slice pipeline, outside CI
 .PHONY: model

@@ -98,3 +98,53 @@ Second review
      - major
      - Fixed. When a slice has removed the purged ports' entries, its ``purge_busy`` stays high until every response and wakeup that it held at that moment has left, and the return crossbar drops those for a port whose link is down. Requests from other ports are served meanwhile.
      - message model, ``+test=review`` (``stale_ack_after_link_fall``)
+
+Review of the return buffer
+---------------------------
+
+The return buffer (doc/plan.rst, Return path) changed the slice-to-top response interface after RTL freeze, because the routed top's timing showed a same-cycle path from one slice's ``rsp_valid`` through the return arbitration into another slice's ``rsp_accept`` (setup -34.0 ps at SS in the top's own run, -53.3 ps in the flat check). The change was reviewed from the requirements, the plan, the interface specification and the change alone, with a directed and random simulation of the two changed modules against the earlier ones, a k-induction proof of the entry and credit invariants (SymbiYosys, depth 10, seen to fail on two broken versions) and gate-level depth counts of a generic mapping. That simulation and proof were made for the review and are not kept in the repository, so rows that cite them (review simulation) rest on the review's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The egress first offered the arbiter the credit state of the next edge, ``credits + _rsp_credit - taken``. A credit arriving on ``d2d1`` (680 ps input budget) then had to pass the adder, the port's arbiter and the accept logic into ``accept_q`` of a slice at the far end of the spine in about 520 ps, 45 gate levels of the generic mapping against 8 before.
+     - major
+     - Fixed. The arbiter is told of a credit for the next cycle from the count alone (``credits > 1``, or one credit not used in this cycle), so the port's inputs end at the egress's registers. A credit is first granted a cycle later, and a port needs an allowance of five in place of four to send a response every cycle.
+     - ``+test=latency``, ``+test=workload`` (8.0 operations a cycle), review simulation
+   * - B2
+     - The path from one slice through the arbitration now ends at the accept register of another slice's entry, which stands beside that slice, so the distance it crosses is the same as before. In the generic mapping it has 41 gate levels, against 38 for the earlier path to ``rsp_accept``, which then went on into the slice.
+     - medium
+     - Open until the top is rebuilt: the path no longer enters a slice, so the flat check and the top's own run are judged on the same top register. Its slack is read on the rebuilt top (runs/top_route.rst).
+     - top whole run, own flat-timing check
+   * - B3
+     - A grant made in the cycle before a one- or two-cycle link outage leaves after the link is back. The earlier design does the same.
+     - low
+     - None needed. A fall of the link starts the purge, which keeps ``_link_up`` low for several cycles, so an outage of one or two cycles is not seen at the crossbar.
+     - ``+test=review`` (``stale_ack_after_link_fall``), message model
+   * - B4
+     - With an allowance of one credit a port sends one response every four cycles, as before the change. No deadlock was found.
+     - none
+     - The credit loop is stated in the interface specification (Request and response channels).
+     - review simulation
+   * - B5
+     - The two concurrent assertions of the crossbar do not parse in Yosys's own reader or in Icarus.
+     - low
+     - None. The flow reads the RTL through slang and the bench runs in Verilator, both of which take them, in the same style as the slice's.
+     - flow synthesis, ``make ci``
+   * - B6
+     - About 1,120 flip-flops are added to the top, 14% of its scan capacity, with about 1,000 short paths from the slices that need hold.
+     - low
+     - The top's chains stay under 1,000 (scan check), and hold is repaired by the flow and the ECO.
+     - own scan check, top whole run
+   * - B7
+     - No overwrite of an entry, no response without a credit or two for one credit, no loss, duplicate or stale response across a link fall of three cycles or more, fair shares between slices (1,247 to 1,248 of 10,000 each at a saturated port), one response a cycle for each slice (0.996 to 0.999), correct partial grants of a multicast, and no unknown control output after a reset in mid-traffic.
+     - none
+     - None needed.
+     - review simulation and proof, message model

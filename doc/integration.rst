@@ -1,24 +1,42 @@
 Integration notes
 =================
 
-Brixham-BSU is delivered as the top ``bsu`` with eight copies of the hardened slice ``bsu_slice`` inside it. This note gives what chip integration needs beyond the interface specification: clocks, resets, port timing, test access and the hand-off views.
+Brixham-BSU is delivered as the top ``bsu``, a hard block of 330.48 by 264.33 um with eight copies of the hardened slice ``bsu_slice`` inside it. It routes signals on M1 to M7 and carries its power mesh on M8 and M9. What is seen at its ports and registers is given in the interface specification, and the derivation of every port budget in the port budget document.
+
+Pins
+----
+
+Every signal pin lies on the north, east or west edge. The east and west pins lie within the height of the spine, between 98.82 and 160.11 um from the south edge, so that their nets reach the spine without crossing a slice.
+
+=====  ==============================================================  =====  ================================================================
+edge   ports                                                           layer  order
+=====  ==============================================================  =====  ================================================================
+north  ``noc0_*`` to ``noc5_*``                                        M7     each port in its own sixth of the edge, west to east in port order, and its pins spread evenly over that sixth in name order
+east   ``d2d0_*``, ``d2d1_*``                                          M4     ``d2d0`` in the upper half of the range above and ``d2d1`` in the lower half
+west   ``core_clk``, ``reg_clk_en``, resets, ``axi_*``, ``scan_*``,    M4     set by the pin placer within the range above
+       ``test_mode``, ``mbist_*``
+=====  ==============================================================  =====  ================================================================
+
+The supply pins are the M9 straps of the power mesh, which run under the bump columns (see Supply). The exact pin positions are those of the block's GDS and final DEF.
 
 Clocks
 ------
 
-``core_clk`` runs at 800 MHz. ``reg_clk_en`` must be driven high in every other ``core_clk`` cycle by a register at the chip's clock root, so that ``reg_clk`` keeps the phase of the chip's register clock. The block times ``reg_clk`` as a generated clock of ``core_clk`` with edges 1, 2 and 5, so the enable must never change phase while the block runs. In scan shift ``test_mode`` opens every clock gate, and both clocks are ``core_clk`` at 100 MHz.
+``core_clk`` runs at 800 MHz. ``reg_clk_en`` must be driven by a register at the chip's clock root, high in the ``core_clk`` cycle that ends at each rising edge of the chip's 400 MHz register clock and low in the cycle between, so that ``reg_clk`` keeps the phase of the chip's register clock. It enters the ``reg_clk`` gate beside the clock pin directly. The block times ``reg_clk`` as a generated clock of ``core_clk`` with edges 1, 2 and 5, so the enable must never change phase while the block runs. In scan shift ``test_mode`` opens every clock gate, and both clocks are ``core_clk`` at 100 MHz.
 
-The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for.
+The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
-Resets
-------
+Resets and link state
+---------------------
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronised in two stages inside the block. They may be asserted and released independently. After ``core_rst_n`` rises the slices clear their memories for 128 cycles before ``_link_up`` rises. A core reset is also needed after MBIST, with ``mbist_mode`` low, before the ports open again. ``_link_up`` falls within three cycles of ``core_rst_n`` falling, and a request taken in those cycles is dropped by the reset.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronised in two stages inside the block. They may be asserted and released independently. After ``core_rst_n`` rises the slices clear their memories for 128 cycles before ``_link_up`` rises. A core reset is also needed after MBIST, with ``mbist_mode`` low, before the ports open again. ``_link_up`` falls within three cycles of ``core_rst_n`` falling, and a request taken in those cycles is dropped by the reset. A register reset alone holds the AXI4-Lite ready outputs low and leaves the ports running.
+
+Each neighbour drives ``_peer_up`` low while its side of a port is in reset. At every edge at which it sees the link down (``_link_up`` or ``_peer_up`` low) it must zero its request credits and forget its outstanding requests, and once the link is up again it returns its full allowance of response credits. The block drops the port's buffered requests and responses at every fall of the link and then removes the port's parked waiters and arrivals from every slice (the purge). ``_link_up`` of that port stays low until the purge has ended and every response that a slice held at its end has left, which takes at most 1,532 cycles once the slices' pipelines have emptied, plus that drain. The drain can wait for other ports: a response for a port without response credits holds back the responses behind it in its slice, so a neighbour that withholds its credits can keep another port's link down. Requests from every other port are served meanwhile.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` as driver and outputs with a 4 fF load, which stands for a short wire to a neighbouring register.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` as driver and outputs with a 4 fF load, which stands for a short wire to a neighbouring register. Minimum delays are zero.
 
 ==========================================  =========  ======================  =========================================
 ports                                       direction  budget                  reason
@@ -34,16 +52,37 @@ ports                                       direction  budget                  r
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
 
-The slice's own budgets are derived in the port budget document.
+With no other traffic, a wakeup is on its port's response channel 11 cycles after the release that pays it was on the releasing port's request channel, and the response to a request that wakes nobody follows its request by the same 11 cycles, against a limit of 14. The plan derives the figure under Latency and throughput.
+
+Supply
+------
+
+The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns, VDD and VSS straps half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
+
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad.
 
 Test
 ----
 
-MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan.
+MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan. ``mbist_mode`` must be low in functional use, and the ports stay closed while it is high.
 
-Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. Every chain inverts, because the kit's scan flip-flop has only an inverted output. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz.
+Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops. Every chain inverts, because the kit's scan flip-flop has only an inverted output. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
 
 Hand-off views
 --------------
 
-The back-end stages write the views of both levels under build/flow/: the slice's LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF and GDS, and the top's GDS, netlist, SPEF and SDC. The slice's Liberty views are each written in a session with one corner loaded and from constraints without driving cells, because the timing model would otherwise count the clock port's driver into every arc.
+``make gds`` builds both levels to GDS and writes the slice's views from its final database. The views lie under ``build/flow/bsu_slice/`` and ``build/flow/bsu/``, and the constraints under ``constraints/``.
+
+=========================  ==============================================  ===========================================
+view                       slice                                           top
+=========================  ==============================================  ===========================================
+layout                     ``final.gds``                                   ``final.gds``, with the slice's GDS merged
+abstract                   ``routed_views/bsu_slice.lef``
+timing model               ``routed_views/bsu_slice_slow.lib``,
+                           ``_typical.lib``, ``_fast.lib``
+netlist                    ``final.v``                                     ``final.v``
+parasitics                 ``final.spef``                                  ``final.spef``
+constraints                ``bsu_slice.sdc`` and ``bsu_slice.MODE.sdc``    ``bsu.sdc`` and ``bsu.MODE.sdc``
+=========================  ==============================================  ===========================================
+
+The constraints come as a common file and one file for each mode (``func``, ``shift``, ``mbist``), with the drivers of the inputs in a separate file (``LEVEL.drivers.sdc``). The slice's Liberty views are each written in a session with one corner loaded and from constraints without driving cells, because the timing model would otherwise count the clock port's driver into every arc.

@@ -55,7 +55,7 @@ Request and response channels
 
 A request is transferred at a rising edge of ``core_clk`` at which ``_req_valid`` is high and the link is up (see below). Each transfer uses one request credit. The sender starts with no credits and must hold one for every request that it sends. The block returns a credit by driving ``_req_credit`` high for one cycle, once for each request that leaves its request buffer. A credit that is seen at an edge may be used for a request in the next cycle. The allowance is eight credits for every port, and the request buffer holds eight requests, which covers the credit loop (one cycle to return a credit, one for the sender to use it, one for the input register and one for the buffer), so that a port can send a request every cycle.
 
-A response is transferred in a cycle in which ``_rsp_valid`` is high. The block sends a response only while it holds a response credit, and each ``_rsp_credit`` pulse returns one. The neighbour's allowance must be between 1 and 31.
+A response is transferred in a cycle in which ``_rsp_valid`` is high. The block sends a response only while it holds a response credit, and each ``_rsp_credit`` pulse returns one. The neighbour's allowance must be between 1 and 31. A credit that is seen at an edge is used for a response that leaves the block three cycles later at the earliest, so with a neighbour that returns each credit in the cycle after the response, an allowance of five lets a port send a response every cycle.
 
 Requests from one port are applied in the order in which the port sent them. Responses carry the engine and tag of the request that they answer, and their order on a port is free between requests, except that the responses of one semaphore leave in the order in which the block produced them (see Ordering).
 

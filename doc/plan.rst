@@ -13,7 +13,7 @@ unit                           function
 =============================  ===========================================================================================
 ingress (eight)                input register, request buffer of eight, request credits and the port's link state
 request crossbar               round-robin arbitration for each slice, combining of same-cycle releases with an adder tree, arbitration register and crossbar register
-return crossbar and egress     round-robin delivery of slice responses to ports, multi-port acknowledgements, response credits, egress register
+return crossbar and egress     a return buffer entry for each slice, round-robin delivery to ports from a registered grant, multi-port acknowledgements, response credits, egress register
 link control                   ``link_up`` of each port, the lock after MBIST and the purge of a port whose link fell
 register block                 AXI4-Lite slave on ``reg_clk``
 event log                      request, wakeup and error counters and the first error, in the core domain
@@ -27,9 +27,34 @@ Every slice is the same number of registers from the arbitration, so requests ap
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A request takes three cycles from the edge that samples it at the port to the slice's pins (input register, buffer head, arbitration register, crossbar register), four in the slice (S0, S1, S2, output register, with the wakeup FIFO passing a wakeup through in the cycle that it is written when empty) and two back to the port (return crossbar register, egress register). Release to wakeup with one parked waiter and no other traffic is 10 cycles against the limit of 14, which leaves four cycles for spine registers that the floorplan may still need.
+Release to wakeup is counted with one parked waiter and no other traffic, from the cycle in which the release is on its port's request channel to the cycle in which the wakeup is on the waiter's response channel. Every register on the way adds one cycle.
 
-Each slice applies one operation a cycle and the eight slices eight a cycle, when each cycle's eight requests go to eight different slices (port p to slice (p + t) mod 8 in cycle t). With uniformly random targets, in-order ports give about five a cycle through head-of-line blocking, which is a property of the ports and not a miss.
+=================  ======================================================================  ======
+unit               registers                                                               cycles
+=================  ======================================================================  ======
+ingress            input register, request buffer head                                     2
+request crossbar   arbitration register, crossbar register                                 2
+slice              input register (S0), S1, S2                                             3
+slice output       output register, which a wakeup reaches through the empty wakeup FIFO   1
+return crossbar    return buffer entry, return crossbar register                           2
+egress             egress register                                                         1
+total                                                                                      11
+=================  ======================================================================  ======
+
+The response to a request that wakes nobody, such as the COUNT of a QUERY, takes the same 11 cycles. The limit is 14, so three cycles are left for spine registers that the floorplan may still need.
+
+Each slice applies one operation a cycle and the eight slices eight a cycle, when each cycle's eight requests go to eight different slices (port p to slice (p + t) mod 8 in cycle t). The return path keeps pace, with one response a cycle leaving each slice and one a cycle reaching each port. With uniformly random targets, in-order ports give about five a cycle through head-of-line blocking, which is a property of the ports and not a miss.
+
+Return path
+~~~~~~~~~~~
+
+The top holds one return buffer entry for each slice. An entry holds one response with its code, data and the engine and tag fields of all eight ports, and a bit for each port that still has to take it. A slice's response moves into its entry in a cycle in which the entry's accept register is high. ``rsp_accept`` is that register ANDed with the slice's own ``rsp_valid`` and ``rsp_ports`` in gates beside the slice's pins, so every port of a response is accepted at once and ``rsp_accept`` depends on no other slice.
+
+Each port's round-robin arbiter works one cycle ahead. In cycle t it reads the entries as they will be after the next edge (an entry's remaining bits, or the response that moves in at that edge) and the port's ``credit_ready_next`` from the egress, which is high when the port's credit count, less the credit used in cycle t, leaves a credit for cycle t + 1. It is worked out from registers alone, so a credit that arrives in cycle t is first granted in cycle t + 2 and the port's inputs stay out of the arbitration. The grant is registered, so in cycle t + 1 the granted entry's fields are selected into the return crossbar register from the registered grant, and the port uses up a credit. The accept register of an entry is set for cycle t + 1 when the grants made in cycle t take every bit that the entry will hold, so an entry that empties takes the next response in the same cycle.
+
+A port whose link is down in a cycle loses its bit in every entry at the next edge, and a response that moves in during that cycle arrives without it. A response for such a port therefore never keeps its slice waiting, as the purge requires. Because the accept register is worked out a cycle ahead, an entry that is emptied only by such a drop takes its next response one cycle later. Two assertions check that a response moves only into an entry that is empty or emptied in the same cycle, and that a grant goes only to an entry that holds a bit for the port.
+
+The entries exist for timing. Before them, a path ran in one cycle from one slice's ``rsp_valid`` through the return arbitration into another slice's ``rsp_accept`` and on to that slice's registers, so its slack depended on the top's placement as well as on the signed-off slice. The routed top missed setup on it by 34.0 ps at SS in its own sign-off run, and by 53.3 ps in the flat timing check across both levels (from ``u_slice_3/u_output.rsp_valid`` to ``u_slice_7/u_output.marked_wakes_q``), in run ``top_route_2``. Now every path from a slice's response outputs ends at a register of the top, and ``rsp_accept`` leaves one. The cost is one cycle of latency and about 1,120 flip-flops (eight entries of 131 bits, 64 grant and eight accept flip-flops).
 
 Sizes
 -----
@@ -43,7 +68,7 @@ slice      18,000       18,140       with ``WAKE_FIFO_DEPTH`` at 24, the depth t
 top        17,000       25,172       6,269 flip-flops, of which 3,328 are the eight request buffers
 =========  ===========  ===========  =======================================================================
 
-The top is about 48% over its planned count. Most of the excess is the request buffers, whose depth of eight follows from the credit loop, and the arbitration and crossbar registers of about 1,100 flip-flops. The top's eight scan chains can take about a quarter more flip-flops before one reaches 1,000.
+The top is about 48% over its planned count. Most of the excess is the request buffers, whose depth of eight follows from the credit loop, and the arbitration and crossbar registers of about 1,100 flip-flops. The return buffer, which was added after these counts, brings about 1,120 flip-flops more, so the top holds about 7,390 and its eight scan chains about 924 each against the limit of 1,000.
 
 Clocks, resets and modes
 ------------------------
@@ -74,7 +99,7 @@ The slice is sized at 52% utilisation, counted as the standard cells and macros 
 
 The top is 330.48 by 264.33 um around that slice (run ``top_place_10``), with a strip of 5.4 um and no rows between the north row and the north edge, where NoC nets turn along the slices to their pins, and an edge margin of 3.456 um at the west and east edges that keeps the outline 5:4. Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 63.45 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
 
-RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. One change was made after freeze: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst); it is inside the top and leaves the slice as it was.
+RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. Two changes were made after freeze, both inside the top and leaving the slice as it was. The ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst). The return buffer (Return path) takes the slice-to-slice path out of the return arbitration, for the setup miss of the routed top's timing report.
 
 
 Slice interface
@@ -128,7 +153,7 @@ A single request has one bit set in ``req_ports`` and its engine and tag in that
 Responses
 ~~~~~~~~~
 
-The response outputs are registered. A response addressed to several ports (the ACKs or ERRORs of a combined RELEASE) carries the same code and data for all of them. In each cycle the top raises ``rsp_accept[p]`` only for ports set in ``rsp_ports`` while ``rsp_valid`` is high. At the end of that cycle those ports have taken the response and their bits are cleared. When no bit is left the slice presents its next response, which may be in the following cycle. ``rsp_accept`` is a combinational output of the top's return arbitration.
+The response outputs are registered. A response addressed to several ports (the ACKs or ERRORs of a combined RELEASE) carries the same code and data for all of them. In each cycle the top raises ``rsp_accept[p]`` only for ports set in ``rsp_ports`` while ``rsp_valid`` is high. At the end of that cycle those ports have taken the response and their bits are cleared. When no bit is left the slice presents its next response, which may be in the following cycle. The slice takes any subset of its ports, and the top accepts all of ``rsp_ports`` at once, from a register ANDed with the slice's own ``rsp_valid`` and ``rsp_ports`` (Return path).
 
 Memory test command
 ~~~~~~~~~~~~~~~~~~~
@@ -307,8 +332,9 @@ check-flat-timing   setup and hold slack of the flat top, each slice's netlist a
 check-skew          spread of ``core_clk`` arrival (midway between early and late) over the       100 ps
                     registers on both sides of every slice pin but the clock, ``func`` mode at
                     the slow and fast corners
-check-macro-slack   worst setup slack into and out of every ``fakeregfile_128x64``, slice alone   60 ps
-                    and flat, ``func`` mode at the slow corner, BIST multiplexers in place
+check-macro-slack   worst setup slack into every ``fakeregfile_128x64`` (address, data, mask and     60 ps each way, every
+                    enables, each behind its BIST multiplexer) and out of it, slice alone and     input timed or held
+                    flat, ``func`` mode at the slow corner                                        constant
 check-slvt          SLVT cells over all standard cells of both netlists, the slice's counted      25%
                     eight times
 check-outline       cells and macros of the slice's scan netlist over its core as built,          52%, and at least 51%
@@ -335,7 +361,9 @@ The gate-level simulations take their cells from the kit's Liberty through Yosys
 
 MBIST is run here because signoff's gate simulation of the top takes the slices as RTL, and the slice's own places its netlist in the top's RTL, so neither runs the test through both netlists together.
 
-The full-load activity is the first 500 cycles of the workload run's measurement window (``+test=workload``, every slice busy in every cycle). The idle activity is 400 cycles of the project's own testbench (``scripts/checks/gate_tb.sv``), starting 64 cycles after the links are up, with ``reg_clk_en`` toggling and no request. The testbench writes no files, so a wrapper (``scripts/checks/gate_bench.sv``) dumps the window and ends the run there. The dumps hold every cell pin, and the cells' internal Liberty pins are the only ones without activity. Macro power and glitches are left out.
+The full-load activity is the first 500 cycles of the workload run's measurement window (``+test=workload``, every slice busy in every cycle). The idle activity is 400 cycles of the project's own testbench (``scripts/checks/gate_tb.sv``), starting 64 cycles after the links are up, with ``reg_clk_en`` toggling and no request. The testbench writes no files, so a wrapper (``scripts/checks/gate_bench.sv``) dumps the window and ends the run there. The dumps hold every cell pin, and the cells' internal Liberty pins are the only ones without activity. Macro power and glitches are left out. Each dump's activity is cleared before the next is read, each must run ``core_clk`` within 1% of 1.25 ns, and the check prints its corner, windows and scope.
+
+Signoff's power figure for the block is not comparable with this one. It averages the whole workload run (reset, the memory sweep, ramp-up and drain included), counts one slice eight times, and adds to the standard cells both the macros' Liberty power (the view gives each clock edge 1.345 pJ, about 12.65 mW a slice) and a fixed 2 mW a macro from the configuration. For ``top_route_2`` its 192.2 mW at TT was 48.0 mW of fixed macro power, 101.2 mW of the macros' Liberty power and 43.0 mW of standard cells, against 46.7 mW of standard cells in this check's full-load window.
 
 Each check is also run on a bad input from ``tests/cases``, and ``make own-checks-bad`` passes only when every one of them fails with its own FAIL line.
 
@@ -344,14 +372,16 @@ target                  bad input
 ======================  ==================================================================================
 check-flat-timing-bad   ``checks_flat_timing/bsu.func.sdc``, ``core_clk`` at 900 ps
 check-skew-bad          ``checks_skew/bsu.func.sdc``, a delay of 200 ps in slice 3's root clock gate
-check-macro-slack-bad   ``checks_macro_slack/bsu_slice.func.sdc``, the macro's late derate at 2.2
+check-macro-slack-bad   ``checks_macro_slack/bsu_slice.func.sdc``, the macro's late derate at 2.2, and
+                        ``checks_macro_slack/late_inputs.sdc``, 300 ps left for paths into the macros
 check-slvt-bad          ``checks_slvt``, two small netlists with three SLVT cells of four in the slice
 check-outline-bad       ``checks_outline/wide_channel.tcl``, the east slices moved 6 um east
 check-reset-bad         ``checks_reset_x/lost_reset.patch``, ``core_ready`` without its reset
 check-scan-bad          ``checks_scan/break_chain.py``, the scan input of the slice's hundredth scan flop
                         tied low
 check-mbist-bad         ``checks_mbist/stuck_bit.mk``, bit 41 of macro 22 stuck at one
-check-idle-power-bad    ``checks_idle_power/limits.mk``, a limit of 1%
+check-idle-power-bad    ``checks_idle_power/limits.mk``, a limit of 1%, and
+                        ``checks_idle_power/slow_clock.mk``, the idle window simulated at 2.5 ns
 ======================  ==================================================================================
 
 Model checking
@@ -362,16 +392,16 @@ Two Murphi models check the ordering rules at the ports and the slice pipeline: 
 ================  =========  =============  ====================================================================
 model             states     time           size
 ================  =========  =============  ====================================================================
-``bsu_messages``  3,822,186  165 to 200 s   two ports, two slices with one semaphore each, request allowance and buffer of two, response allowance of one
+``bsu_messages``  4,702,606  160 to 175 s   two ports, two slices with one semaphore each, request allowance and buffer of two, response allowance of one, one return buffer entry for each slice
 ``bsu_pipeline``  2,195,944  120 to 140 s   one slice with two words in one bank, a pool of three entries (eight in one start state), a walk queue of six, a look-ahead of two cycles
 ================  =========  =============  ====================================================================
 
-The times are the wall-clock times of several runs with two threads on the development machine, and they vary with its load. ``make model`` takes about six and a half minutes in all.
+The times are the wall-clock times of several runs with two threads on the development machine, and they vary with its load. ``make model`` takes five to six minutes in all.
 
 Messages model
 ~~~~~~~~~~~~~~
 
-Port 0 stands for an on-die port with one request outstanding and port 1 for a die-to-die port with two, and both issue in order. Each port has its ingress register, a request buffer of two and its credit return, and the neighbour behind it holds the request credits and returns a response credit for every response it takes. Either neighbour can go into reset in any cycle and come out in any later one, and a core reset can come between any two cycles. The request crossbar picks one request a cycle for each slice by round robin and combines the other port's oldest request with it when both are RELEASEs of that slice's semaphore. A request reaches its slice two cycles after it leaves the buffer, and the slice applies it whole to a count from -3 to 1 and a queue of up to three waiters. WAITs ask for one unit, or for two from port 1 to slice 0, and every RELEASE asks for an ACK. A slice output holds three responses, and the return crossbar takes one a cycle for each port by round robin while the port holds a response credit, or takes and drops it while the port's link is down. A slice takes a new request only when its delivery path and its output are empty, which stands in for its flow control.
+Port 0 stands for an on-die port with one request outstanding and port 1 for a die-to-die port with two, and both issue in order. Each port has its ingress register, a request buffer of two and its credit return, and the neighbour behind it holds the request credits and returns a response credit for every response it takes. Either neighbour can go into reset in any cycle and come out in any later one, and a core reset can come between any two cycles. The request crossbar picks one request a cycle for each slice by round robin and combines the other port's oldest request with it when both are RELEASEs of that slice's semaphore. A request reaches its slice two cycles after it leaves the buffer, and the slice applies it whole to a count from -3 to 1 and a queue of up to three waiters. WAITs ask for one unit, or for two from port 1 to slice 0, and every RELEASE asks for an ACK. A slice output holds three responses, and its oldest moves into the slice's return buffer entry at an edge that leaves the entry empty, without the bits of ports whose link is down. An entry emptied at an edge only by such a drop takes its next response one edge later, as the registered accept does. The return crossbar takes one response a cycle for each port from the entries by round robin while the port holds a response credit, and drops an entry's bit for a port whose link is down. A slice takes a new request only when its delivery path and its output are empty, which stands in for its flow control.
 
 At every fall of a link the port drops its ingress register and buffer and zeroes its counts, and the neighbour forgets its requests. The purge starts once no request is left between the buffers and the slices, removes the port's waiters from both slices in one step, and ``link_up`` rises again once no response for the port is left in the slices.
 
@@ -383,7 +413,7 @@ The neighbour takes any response that it does not expect as an error: a code tha
 - A slice's count is minus the sum of its unpaid amounts while its queue is not empty, and zero or above while it is empty.
 - From any state the neighbours may stop sending, and the block must then drain, or the run reports a deadlock.
 
-The model leaves out barriers, INIT and QUERY, RELEASEs without an ACK, more than one semaphore in a slice, the slice pipeline and its walks, the order of a RELEASE's ACK and the WAKEs it paid (the model sends the WAKEs first), the sizes of the response buffer and the wakeup FIFO, the register block, and more than two ports.
+The model leaves out barriers, INIT and QUERY, RELEASEs without an ACK, more than one semaphore in a slice, the slice pipeline and its walks, the order of a RELEASE's ACK and the WAKEs it paid (the model sends the WAKEs first), the sizes of the response buffer and the wakeup FIFO, the look-ahead of the return arbitration (the model grants from an entry with the credits held at the same edge), the register block, and more than two ports.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -445,7 +475,7 @@ Test plan
 
 The counterexamples give the following cases of the testbench run ``+test=review``. The R1 case and the surplus case of that run already cover finding 6 and the case that the surplus exists for.
 
-- ``+test=review`` ``stale_ack_after_link_fall``: park a WAIT(1) of noc0 in slice k and wake it while noc0's response credits are withheld, so that its WAKE waits in the slice output. Then send a RELEASE(1) with ACK to another semaphore of slice k from d2d0 and pull ``d2d0_peer_up`` low for one cycle as it leaves the buffer. ``d2d0_link_up`` must stay low until noc0's credits return and the ACK has been dropped, and d2d0 must receive no response to its earlier tags.
+- ``+test=review`` ``stale_ack_after_link_fall``: park a WAIT(1) of noc0 in slice k and wake it while noc0's response credits are withheld, so that its WAKE waits in slice k's return buffer entry. Then send a RELEASE(1) with ACK to another semaphore of slice k from d2d0 and pull ``d2d0_peer_up`` low for one cycle as it leaves the buffer. ``d2d0_link_up`` must stay low until noc0's credits return and the ACK has been dropped, and d2d0 must receive no response to its earlier tags.
 - ``+test=review`` ``wait_in_flight_at_link_fall``: send a WAIT(1) from d2d0 to a semaphore with a count of zero and pull ``d2d0_peer_up`` low for one cycle while the WAIT is between the request buffer and the slice. Once the link is up again, a RELEASE(1) from noc0 must produce no WAKE on d2d0, and QUERY must read 1.
 - ``+test=review`` ``purge_head_with_waiter_behind``: with a count of zero, park a WAIT(1) of noc1 and then a WAIT(1) of d2d0 on one semaphore and reset noc1's neighbour. d2d0 must not be woken, QUERY must read -1, and a RELEASE(1) must then wake d2d0.
 - ``+test=review`` ``purge_partly_paid_head``: with a count of 1, park a WAIT(2) of d2d0, which is paid one unit, and a WAIT(1) of noc0 behind it, and reset d2d0's neighbour. noc0 must not be woken and QUERY must read -1, because the unit already paid is not returned.

@@ -39,8 +39,19 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
 set strap_m7 {width 0.544 spacing 0.096 pitch 21.6 offset 4.0}
-set strap_m8 {width 1.6 spacing 0.4 pitch 25.0 offset 6.0}
-set strap_m9 {width 1.6 spacing 0.4 pitch 25.0 offset 6.0}
+# The static drop of the earlier grid (2.74% VDD, 2.81% VSS against 1.5%) lay in the M8 and M9 mesh and in
+# the slices' M6 between their pins and the nearest M7 strap (runs/top_route.rst, Static drop). So each slice
+# gets M7 of its own, laid out from its origin: a VDD and VSS pair on each side edge and one on its centre line.
+set strap_m7_slice {width 0.544 spacing 0.096 pitch 35.2 offset 0.3}
+# M8 at 1.8 um stays under the 1.805 um above which its vias need two cuts, twice as dense as before, and
+# apart by the technology's 1.0 um for wide parallel runs
+set strap_m8 {width 1.8 spacing 1.0 pitch 12.5 offset 6.0}
+# M9 runs under the bump columns (pitch and offset from the bumps); its deck's largest width is 2 um, so a
+# column gets a group of straps within the 16 um pad; pdngen left out a group's middle or outer straps when
+# they stood 3.0 um apart on a trial grid, and drew all three at 4.0
+set strap_m9 {width 1.8 spacing 0.4 pitch 25.0 offset 6.0}
+set m9_group 3
+set m9_group_step 4.0
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -90,6 +101,9 @@ set fill_cells {FILLER FILLERxp5}
 
 # eco, in ps
 set eco_hold_margin 5
-# Any ECO reroutes the whole level in detailed routing (runs/slice_route.rst), and the top's misses left after
-# global routing are clock-gate enables that resizing cannot close, so its ECO reports them and repairs nothing.
-set eco_repair 0
+# The ECO repairs hold and then setup on the routed, extracted database in every mode, since hold was last
+# repaired at global route on estimated wires and left the NoC inputs 17.7 ps short at FF.
+set eco_repair 1
+# clock leaves were sized to 40 ps on estimated wires, and the routed ones reached 66.5 ps against sign-off's
+# 60, so the ECO sizes up the drivers of leaves over 50 ps on the extracted wires
+set eco_clock_slew_limit 50

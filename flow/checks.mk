@@ -157,8 +157,13 @@ $(CHECKS)/gates/top/gate_tb: $(GATE_SOURCES) $(NETLISTS)
 $(CHECKS)/gates/bench/gate_bench: $(CELL_MODELS) $(CHECKS)/gates/verilator.txt $(NETLISTS) $(BENCH_FILES) model/fakeregfile_128x64.sv scripts/checks/gate_bench.sv
 	$(call build_gates,$(@D),gate_bench,$(TRACE),$(BENCH_FILES) model/fakeregfile_128x64.sv $(SLICE_NETLIST) $(TOP_NETLIST) scripts/checks/gate_bench.sv)
 
+# a simulation built earlier must not stand in for a netlist that is missing now
+require_netlists = @for file in $(TOP_NETLIST) $(SLICE_NETLIST); do \
+	  test -r $$file || { echo "FAIL $(1): no netlist $$file"; exit 1; }; done
+
 # scan: a random stream through every chain of the slice alone and of the top with its slices
 check-scan: $(CHECKS)/gates/slice/gate_tb $(CHECKS)/gates/top/gate_tb
+	$(call require_netlists,scan)
 	@mkdir -p $(CHECKS)/scan
 	@$(CHECKS)/gates/slice/gate_tb +run=scan > $(CHECKS)/scan/slice.log 2>&1; \
 	  $(CHECKS)/gates/top/gate_tb +run=scan > $(CHECKS)/scan/top.log 2>&1; \
@@ -168,38 +173,45 @@ check-scan: $(CHECKS)/gates/slice/gate_tb $(CHECKS)/gates/top/gate_tb
 # MBIST of the bench on the flat netlist of both levels
 MBIST_DIR ?= $(CHECKS)/mbist
 check-mbist: $(CHECKS)/gates/bench/gate_bench
+	$(call require_netlists,mbist)
 	@mkdir -p $(MBIST_DIR)
 	@$< +test=mbist $(MBIST_ARGUMENTS) +period_ns=1.25 > $(MBIST_DIR)/mbist.log 2>&1; \
 	  scripts/checks/mbist.sh $(MBIST_DIR)/mbist.log $(MBIST_CYCLE_LIMIT)
 
 # idle power: activity of part of the workload's measurement window and of an idle window, then
-# standard-cell power of the flat netlist with the typical corner's parasitics
+# standard-cell power of the flat netlist with its corner's parasitics, typical unless POWER_CORNER
+# names another
 POWER_CYCLES ?= 500
 IDLE_CYCLES ?= 400
-$(CHECKS)/power/workload.vcd: $(CHECKS)/gates/bench/gate_bench
+WORKLOAD_VCD ?= $(CHECKS)/power/workload.vcd
+IDLE_VCD ?= $(CHECKS)/power/idle.vcd
+IDLE_PERIOD_NS ?= 1.25
+POWER_CORNER ?= typical
+$(WORKLOAD_VCD): $(CHECKS)/gates/bench/gate_bench
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$< +test=workload +period_ns=1.25 +dump=$@ +cycles=$(POWER_CYCLES) > $(@:.vcd=.log) 2>&1; \
 	  grep -q "^GATE DONE workload" $(@:.vcd=.log) || { rm -f $@; tail -5 $(@:.vcd=.log); \
 	  echo "FAIL idle power: the workload did not run clean on the netlist"; exit 1; }
 
-$(CHECKS)/power/idle.vcd: $(CHECKS)/gates/top/gate_tb
+$(IDLE_VCD): $(CHECKS)/gates/top/gate_tb
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$< +run=idle +period_ns=1.25 +dump=$@ +cycles=$(IDLE_CYCLES) > $(@:.vcd=.log) 2>&1; \
+	@$< +run=idle +period_ns=$(IDLE_PERIOD_NS) +dump=$@ +cycles=$(IDLE_CYCLES) > $(@:.vcd=.log) 2>&1; \
 	  grep -q "^GATE DONE idle" $(@:.vcd=.log) || { rm -f $@; tail -5 $(@:.vcd=.log); \
 	  echo "FAIL idle power: the idle run did not finish"; exit 1; }
 
 POWER_LOG ?= $(CHECKS)/power/power.log
-check-idle-power: $(CHECKS)/power/workload.vcd $(CHECKS)/power/idle.vcd $(MENDED_LIBERTY)
+check-idle-power: $(WORKLOAD_VCD) $(IDLE_VCD) $(MENDED_LIBERTY)
 	@mkdir -p $(dir $(POWER_LOG))
-	@DESIGN=bsu CORNER=typical TREE=$(CLOCK_TREE) SDC=constraints/bsu.func.sdc LIBERTY=$(CHECKS)/liberty \
+	@DESIGN=bsu CORNER=$(POWER_CORNER) TREE=$(CLOCK_TREE) SDC=constraints/bsu.func.sdc LIBERTY=$(CHECKS)/liberty \
 	  TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) PARASITICS="$(PARASITICS)" \
-	  TOP_SPEF=$(call at_corner,$(TOP_SPEF),typical) SLICE_SPEF=$(call at_corner,$(SLICE_SPEF),typical) \
-	  WORKLOAD_VCD=$(CHECKS)/power/workload.vcd WORKLOAD_SCOPE=gate_bench/bench/dut \
-	  IDLE_VCD=$(CHECKS)/power/idle.vcd IDLE_SCOPE=gate_tb/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) ANNOTATED_PCT=$(ANNOTATED_PCT) \
+	  TOP_SPEF=$(call at_corner,$(TOP_SPEF),$(POWER_CORNER)) SLICE_SPEF=$(call at_corner,$(SLICE_SPEF),$(POWER_CORNER)) \
+	  WORKLOAD_VCD=$(WORKLOAD_VCD) WORKLOAD_LOG=$(WORKLOAD_VCD:.vcd=.log) WORKLOAD_SCOPE=gate_bench/bench/dut \
+	  IDLE_VCD=$(IDLE_VCD) IDLE_LOG=$(IDLE_VCD:.vcd=.log) IDLE_SCOPE=gate_tb/dut \
+	  LIMIT_PCT=$(IDLE_LIMIT_PCT) ANNOTATED_PCT=$(ANNOTATED_PCT) \
 	  $(STA) scripts/checks/power.tcl > $(POWER_LOG) 2>&1; status=$$?; \
-	  grep "^PASS\|^FAIL\|^note\|^full load\|^idle" $(POWER_LOG); exit $$status
+	  grep "^PASS\|^FAIL\|^note\|^corner\|^full load\|^idle" $(POWER_LOG); exit $$status
 
 # every check, each run to its end; the count of failures decides
 OWN_CHECKS := check-flat-timing check-skew check-macro-slack check-slvt check-outline check-reset check-scan \
@@ -225,9 +237,14 @@ check-skew-bad:
 	@$(EXPECT_FAIL) "core_clk skew: [0-9]" $(CASE_MAKE) check-skew TIMING_DIR=$(CASES)/skew CLOCK_TREE=1 \
 	  TIMING_SDC=tests/cases/checks_skew/bsu.func.sdc
 
+# a slow macro view fails the paths out of the macros, and a tight budget from the flip-flops fails
+# those into them alone; earlier reports are removed, because a session does not depend on a case's SDC
 check-macro-slack-bad:
-	@$(EXPECT_FAIL) "macro slack: -*[0-9]" $(CASE_MAKE) check-macro-slack TIMING_DIR=$(CASES)/macro_slack MACRO_DESIGNS=bsu_slice \
-	  TIMING_SDC=tests/cases/checks_macro_slack/bsu_slice.func.sdc
+	@rm -rf $(CASES)/macro_slack $(CASES)/macro_slack_inputs
+	@$(EXPECT_FAIL) "out of a macro -*[0-9.]* ps ([^)]*missed)" $(CASE_MAKE) check-macro-slack \
+	  TIMING_DIR=$(CASES)/macro_slack MACRO_DESIGNS=bsu_slice TIMING_SDC=tests/cases/checks_macro_slack/bsu_slice.func.sdc
+	@$(EXPECT_FAIL) "into a macro -*[0-9.]* ps ([^)]*missed); out of a macro [0-9.]* ps ([^)]*met)" $(CASE_MAKE) check-macro-slack \
+	  TIMING_DIR=$(CASES)/macro_slack_inputs MACRO_DESIGNS=bsu_slice TIMING_SDC=tests/cases/checks_macro_slack/late_inputs.sdc
 
 check-slvt-bad:
 	@$(EXPECT_FAIL) "slvt share: [0-9]" $(CASE_MAKE) check-slvt \
@@ -257,9 +274,12 @@ check-scan-bad: $(CELL_MODELS) $(call inputs,$(SLICE_NETLIST))
 check-mbist-bad:
 	@$(EXPECT_FAIL) "mbist: the bench" $(CASE_MAKE) -f tests/cases/checks_mbist/stuck_bit.mk check-mbist MBIST_DIR=$(CASES)/mbist
 
+# the second case is read ahead of the Makefile, because it names the idle dump that a rule makes
 check-idle-power-bad:
 	@$(EXPECT_FAIL) "idle power: [0-9.]* mW" $(CASE_MAKE) -f tests/cases/checks_idle_power/limits.mk check-idle-power \
 	  POWER_LOG=$(CASES)/power/power.log
+	@$(EXPECT_FAIL) "idle power: the idle dump runs core_clk at [0-9.]* ns, not" $(MAKE) --no-print-directory \
+	  -f tests/cases/checks_idle_power/slow_clock.mk -f Makefile check-idle-power POWER_LOG=$(CASES)/power/slow_clock.log
 
 own-checks-bad:
 	@failed=0; for check in $(addsuffix -bad,$(OWN_CHECKS)); do \

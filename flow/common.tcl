@@ -61,11 +61,13 @@ proc read_constraints {} {
   source $rc_script
 }
 
-# The functional SDC holds scan_en and test_mode by case analysis, and repair then leaves their nets
-# alone: scan_en reached all 3,587 scan inputs of the slice on one unbuffered net. The flow frees them,
-# so that their nets get buffer trees and the shift paths get hold repair; sign-off's modes hold them.
+# The functional SDC holds scan_en, test_mode and mbist_mode by case analysis, and repair then leaves
+# their nets alone: scan_en reached all 3,587 scan inputs of the slice on one unbuffered net, and at the
+# top the buffered mbist_mode net reached the controller and all eight slices unrepaired (1.277 ns of slew
+# at SS in the top's whole run). The flow frees them, so that their nets get buffer trees and the shift
+# paths get hold repair; sign-off's modes hold them.
 proc free_scan_controls {} {
-  set ports [get_ports -quiet {scan_en test_mode}]
+  set ports [get_ports -quiet {scan_en test_mode mbist_mode}]
   if {[llength $ports]} {
     unset_case_analysis $ports
   }

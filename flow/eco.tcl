@@ -54,6 +54,24 @@ if {$changed && [info exists eco_repair] && !$eco_repair} {
   set changed 0
 }
 
+# clock leaves whose sinks see too slow an edge on the routed wires
+set slow_leaves {}
+if {[info exists eco_clock_slew_limit]} {
+  foreach pin [sink_clock_pins] {
+    if {[pin_slew $pin typical] <= $eco_clock_slew_limit} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_.+)$} [[$inst getMaster] getName] -> drive suffix] && $drive < 16} {
+        dict set slow_leaves [$inst getName] BUFx16f$suffix
+      }
+    }
+  }
+  puts "eco: [dict size $slow_leaves] clock leaf drivers to size up for slew over $eco_clock_slew_limit ps at typical"
+  incr changed [dict size $slow_leaves]
+}
+
 if {$changed} {
   remove_fillers
   global_route -start_incremental
@@ -74,6 +92,12 @@ if {$changed} {
     if {![$net isSpecial]} {
       dict set wiring [$net getName] [connections $net]
     }
+  }
+
+  dict for {name master} $slow_leaves {
+    set inst [$block findInst $name]
+    puts "$name: [[$inst getMaster] getName] to $master for the clock slew"
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
 
   repair_design

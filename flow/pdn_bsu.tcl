@@ -32,9 +32,20 @@ dict set strap_m9 starts_with POWER
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} {
-  set extend [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : ""}]
-  add_pdn_stripe -grid core -layer $layer {*}[strap_args [set strap_[string tolower $layer]]] {*}$extend
+foreach layer {M5 M6 M7 M8} {
+  add_pdn_stripe -grid core -layer $layer {*}[strap_args [set strap_[string tolower $layer]]]
+}
+# a group of M9 straps under each bump column, centred on it
+set m9_shifts {}
+for {set i 0} {$i < $m9_group} {incr i} {
+  lappend m9_shifts [expr {($i - ($m9_group - 1) / 2.0) * $m9_group_step}]
+}
+puts "M9 straps at [join $m9_shifts {, }] um from each bump column"
+
+foreach shift $m9_shifts {
+  set strap $strap_m9
+  dict set strap offset [expr {[dict get $strap_m9 offset] + $shift}]
+  add_pdn_stripe -grid core -layer M9 {*}[strap_args $strap] -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,9 +55,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the slices bring their supplies on M6, which the M7 straps cross
+# the slices bring their supplies on M6; M7 straps of their own, laid out from each slice's origin, cross
+# them and join the core's M8
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 {*}[strap_args $strap_m7_slice]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
@@ -56,7 +70,7 @@ check_macro_supply
 check_grid 0
 
 # staggered bumps over the die, each rail's a pitch apart on its own M9 straps; the static drop
-# is fed at three points along the strap under each pad
+# is fed at three points along each strap of the group under each pad
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
@@ -71,8 +85,10 @@ for {set y $bump_offset} {$y < $height} {set y [expr {$y + $bump_pitch / 2.0}]} 
     }
     set net [expr {$column % 2 ? "VSS" : "VDD"}]
     foreach dy [list [expr {-$bump_pad / 2.0 + 1.0}] 0.0 [expr {$bump_pad / 2.0 - 1.0}]] {
-      if {$y + $dy > 0 && $y + $dy < $height} {
-        puts $file [format "%s %s %.3f %.3f" $net $supply_pin_layer $x [expr {$y + $dy}]]
+      foreach dx $m9_shifts {
+        if {$y + $dy > 0 && $y + $dy < $height} {
+          puts $file [format "%s %s %.3f %.3f" $net $supply_pin_layer [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
       }
     }
     incr column

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 set without_drivers 1
 read_constraints
 
-set views $out/routed_views
+set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$out/routed_views"}]
 file mkdir $views
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 if {$corner eq "slow"} {

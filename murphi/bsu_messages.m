@@ -100,6 +100,8 @@ type
     output: array [0..OUTPUT_MAX-1] of response_t;
     outputs: 0..OUTPUT_MAX;
     rr: port_t;
+    -- the slice's return buffer entry at the top, empty while no member is set
+    entry: response_t;
   end;
 
 var
@@ -200,6 +202,29 @@ begin
     o.stale[w.port] := w.stale;
   endalias;
   slice[s].outputs := slice[s].outputs + 1;
+end;
+
+function entry_empty(s: slice_t): boolean;
+begin
+  return forall p: port_t do !slice[s].entry.member[p] endforall;
+end;
+
+procedure clear_entry(s: slice_t);
+begin
+  undefine slice[s].entry;
+  for p: port_t do
+    slice[s].entry.member[p] := false;
+  endfor;
+end;
+
+procedure take_from_entry(s: slice_t; p: port_t);
+begin
+  slice[s].entry.member[p] := false;
+  undefine slice[s].entry.tag[p];
+  undefine slice[s].entry.stale[p];
+  if entry_empty(s) then
+    clear_entry(s);
+  endif;
 end;
 
 procedure pop_output(s: slice_t);
@@ -399,6 +424,9 @@ begin
         endif;
       endif;
     endfor;
+    if slice[s].entry.member[p] then
+      slice[s].entry.stale[p] := true;
+    endif;
   endfor;
   if ingress[p].out.valid then
     ingress[p].out.stale := true;
@@ -443,6 +471,7 @@ var
   up: array [port_t] of boolean;
   winner: port_t;
   found: boolean;
+  accept: array [slice_t] of boolean;
   d: delivery_t;
   q: port_t;
   s: slice_t;
@@ -478,47 +507,62 @@ begin
     neighbour[p].credit_pulse := false;
   endfor;
 
-  -- return crossbar
+  -- return crossbar, from the entries loaded at earlier edges
   for p: port_t do
     if up[p] then
       if ingress[p].rsp_credits > 0 then
         found := false;
         for k := 0 to SLICES - 1 do
           s := (ingress[p].rr + k) % SLICES;
-          if !found & slice[s].outputs > 0 then
-            if slice[s].output[0].member[p] then
-              found := true;
-              ingress[p].out.valid := true;
-              ingress[p].out.code := slice[s].output[0].code;
-              ingress[p].out.tag := slice[s].output[0].tag[p];
-              ingress[p].out.stale := slice[s].output[0].stale[p];
-              slice[s].output[0].member[p] := false;
-              undefine slice[s].output[0].tag[p];
-              undefine slice[s].output[0].stale[p];
-              ingress[p].rsp_credits := ingress[p].rsp_credits - 1;
-              ingress[p].rr := (s + 1) % SLICES;
-            endif;
+          if !found & slice[s].entry.member[p] then
+            found := true;
+            ingress[p].out.valid := true;
+            ingress[p].out.code := slice[s].entry.code;
+            ingress[p].out.tag := slice[s].entry.tag[p];
+            ingress[p].out.stale := slice[s].entry.stale[p];
+            take_from_entry(s, p);
+            ingress[p].rsp_credits := ingress[p].rsp_credits - 1;
+            ingress[p].rr := (s + 1) % SLICES;
           endif;
         endfor;
       endif;
-    else
-      -- a port whose link is down takes every response and drops it
+    endif;
+  endfor;
+
+  -- the entry's accept is registered a cycle ahead from the grants, so a bit dropped for a fallen
+  -- link frees the entry for its slice one edge later
+  for t: slice_t do
+    accept[t] := entry_empty(t);
+  endfor;
+
+  -- a port whose link is down takes every response and drops it
+  for p: port_t do
+    if !up[p] then
       for t: slice_t do
-        if slice[t].outputs > 0 then
-          if slice[t].output[0].member[p] then
-            slice[t].output[0].member[p] := false;
-            undefine slice[t].output[0].tag[p];
-            undefine slice[t].output[0].stale[p];
-          endif;
+        if slice[t].entry.member[p] then
+          take_from_entry(t, p);
         endif;
       endfor;
     endif;
   endfor;
+
+  -- a slice's oldest response moves into its entry, and the bits of ports whose link is down are
+  -- dropped on the way
   for t: slice_t do
-    if slice[t].outputs > 0 then
-      if forall p: port_t do !slice[t].output[0].member[p] endforall then
-        pop_output(t);
-      endif;
+    if slice[t].outputs > 0 & accept[t] then
+      alias o: slice[t].output[0] do
+        for p: port_t do
+          if o.member[p] & up[p] then
+            slice[t].entry.member[p] := true;
+            slice[t].entry.tag[p] := o.tag[p];
+            slice[t].entry.stale[p] := o.stale[p];
+          endif;
+        endfor;
+        if !entry_empty(t) then
+          slice[t].entry.code := o.code;
+        endif;
+      endalias;
+      pop_output(t);
     endif;
   endfor;
 
@@ -726,6 +770,9 @@ begin
       t.ready := false;
       t.outputs := 0;
       t.rr := 0;
+      for p: port_t do
+        t.entry.member[p] := false;
+      endfor;
     endalias;
   endfor;
   core_ready := false;
@@ -740,7 +787,7 @@ begin
            & forall t: tag_t do neighbour[p].pending[t] != RELEASING endforall
          endforall
          & forall s: slice_t do
-           slice[s].outputs = 0
+           slice[s].outputs = 0 & entry_empty(s)
            & forall k: 0..DELIVERY-1 do !slice[s].line[k].valid endforall
          endforall;
 end;
@@ -884,6 +931,13 @@ begin
         endif;
       endif;
     endfor;
+    if slice[s].entry.member[p] then
+      if slice[s].entry.stale[p] then
+        stale := stale + 1;
+      else
+        fresh[slice[s].entry.tag[p]] := fresh[slice[s].entry.tag[p]] + 1;
+      endif;
+    endif;
   endfor;
   if ingress[p].out.valid then
     if ingress[p].out.stale then
@@ -924,4 +978,14 @@ cover "partly paid waiter of a fallen link about to be removed"
 cover "response of a fallen link still in a slice"
   exists s: slice_t do
     slice[s].outputs > 0 & exists p: port_t do slice[s].output[0].member[p] & slice[s].output[0].stale[p] endexists
+  endexists;
+
+cover "entry waiting for a port without credit while its slice holds the next response"
+  exists s: slice_t do
+    slice[s].outputs > 0 & exists p: port_t do slice[s].entry.member[p] & ingress[p].rsp_credits = 0 endexists
+  endexists;
+
+cover "acknowledgements of a combined release in one entry for both ports"
+  exists s: slice_t do
+    !entry_empty(s) & slice[s].entry.code = RSP_ACK & forall p: port_t do slice[s].entry.member[p] endforall
   endexists;

@@ -173,7 +173,7 @@ module bsu (
   logic [7:0][4:0]   word_engine;
   logic [7:0][7:0]   word_tag;
   logic [7:0][15:0]  word_data;
-  logic [7:0]        credit_ready;
+  logic [7:0]        credit_ready_next;
   logic [7:0]        credit_taken;
 
   // slice state
@@ -286,7 +286,7 @@ module bsu (
       .word_engine (word_engine[p]),
       .word_tag    (word_tag[p]),
       .word_data   (word_data[p]),
-      .credit_ready(credit_ready[p]),
+      .credit_ready_next(credit_ready_next[p]),
       .credit_taken(credit_taken[p]),
       .rsp_valid   (port_rsp_valid[p]),
       .rsp_data    (port_rsp_data[p]),
@@ -663,7 +663,7 @@ module bsu (
     .slice_tag   (slice_rsp_tag),
     .slice_accept(slice_rsp_accept),
     .link_state  (link_state),
-    .credit_ready(credit_ready),
+    .credit_ready_next(credit_ready_next),
     .credit_taken(credit_taken),
     .port_valid  (word_valid),
     .port_code   (word_code),

@@ -10,7 +10,7 @@ module bsu_egress (
   input  logic [4:0]  word_engine,
   input  logic [7:0]  word_tag,
   input  logic [15:0] word_data,
-  output logic        credit_ready,
+  output logic        credit_ready_next,
   input  logic        credit_taken,
 
   // response channel
@@ -25,13 +25,17 @@ module bsu_egress (
   // response credits, ignored and zeroed while the link is down
   assign credits_next = credits + 5'(rsp_credit) - 5'(credit_taken);
 
+  // The return crossbar grants a cycle ahead and is told of a credit for the next cycle from the count alone,
+  // without a credit arriving in this cycle, which keeps the port's inputs out of the arbitration. The count is
+  // zero after any cycle with the link down, and a grant in the cycle after the link falls is dropped at the
+  // egress register, as any response is while the link is down.
+  assign credit_ready_next = (credits > 5'd1) | ((credits == 5'd1) & !credit_taken);
+
   always_ff @(posedge core_clk) begin
     if (core_rst || !link_now) begin
       credits <= 5'd0;
-      credit_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      credit_ready <= credits_next != 5'd0;
     end
   end
 

@@ -67,3 +67,7 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+[[goal]]
+figure = "die_area_um2"
+max = 87356

@@ -9,6 +9,7 @@ module bsu_tb;
   localparam int TRAFFIC_DIAGONAL = 1;
   localparam int TRAFFIC_RANDOM_SLICE = 2;
   localparam int TRAFFIC_MIXED = 3;
+  localparam int TRAFFIC_ANSWERED = 4;
 
   localparam int PORT_D2D0 = 6;
   localparam int PORT_D2D1 = 7;
@@ -26,7 +27,23 @@ module bsu_tb;
   localparam bit [11:0] REG_WAKE_COUNT = 12'h040;
   localparam bit [31:0] ID_VALUE = 32'h4253_0100;
   localparam int MBIST_RUN_CYCLES = 5411;
-  localparam int WAKEUP_CYCLES = 10;
+
+  // release to wakeup, one cycle for every register on the way
+  localparam int INGRESS_CYCLES = 2;
+  localparam int REQUEST_CROSSBAR_CYCLES = 2;
+  localparam int SLICE_CYCLES = 3;
+  localparam int SLICE_OUTPUT_CYCLES = 1;
+  localparam int RETURN_CROSSBAR_CYCLES = 2;
+  localparam int EGRESS_CYCLES = 1;
+  localparam int WAKEUP_CYCLES = INGRESS_CYCLES + REQUEST_CROSSBAR_CYCLES + SLICE_CYCLES + SLICE_OUTPUT_CYCLES +
+                                 RETURN_CROSSBAR_CYCLES + EGRESS_CYCLES;
+
+  // Requests that make no wakeup are admitted every cycle while the wakeup FIFO holds at most its depth
+  // less four (the request at the pins, the two already admitted and the one being admitted). Wakeups
+  // for a port without credit also fill the slice's output register and its return buffer entry.
+  localparam int WAKE_FIFO_DEPTH = 24;
+  localparam int HELD_AHEAD_OF_FIFO = 2;
+  localparam int FULL_RATE_HELD = WAKE_FIFO_DEPTH - 4 + HELD_AHEAD_OF_FIFO;
   localparam bit [31:0] ERR_INFO_MASK = 32'h800F_77FF;
   localparam bit [31:0] STATUS_MASK = 32'h0000_FF1F;
 
@@ -216,6 +233,7 @@ module bsu_tb;
   bit     first_credit_due [PORTS];
   longint first_credit_at [PORTS];
   int     falls [PORTS];
+  longint last_fall [PORTS];
   bit [63:0] send_queue [PORTS][$];
   longint accepted [PORTS];
   longint last_sent [PORTS];
@@ -238,6 +256,10 @@ module bsu_tb;
   longint window_start;
   longint window_end;
   longint window_ops;
+  longint window_responses;
+  longint window_port_responses [PORTS];
+  longint window_slice_responses [SLICES];
+  int     answered_step [PORTS][SLICES];
 
   // register master
   typedef struct {
@@ -494,6 +516,30 @@ module bsu_tb;
     return word;
   endfunction
 
+  // every request of this pattern answers exactly once
+  function automatic bit [63:0] answered_request(int p, int slice);
+    int sem;
+    bit [63:0] word;
+    sem = sem_id(slice, 32 * p + 20);
+    case (answered_step[p][slice])
+      0: word = make_request(p, OP_RELEASE, sem, 1, 0, 1);
+      1: word = make_request(p, OP_WAIT, sem, 1);
+      default: word = make_request(p, OP_QUERY, sem);
+    endcase
+    answered_step[p][slice] = (answered_step[p][slice] + 1) % 3;
+    return word;
+  endfunction
+
+  // the slice of the request that a response answers, read before the scoreboard retires it
+  function automatic void count_window_response(int port, bit [31:0] word);
+    int key;
+    key = sb.key_of(port, word[28:24], word[23:16]);
+    window_responses++;
+    window_port_responses[port]++;
+    if (sb.records.exists(key))
+      window_slice_responses[sb.records[key].sem % SLICES]++;
+  endfunction
+
   function automatic int slice_load(int slice);
     return sb.model.parked_waits[slice] + sb.model.reserved[slice];
   endfunction
@@ -595,6 +641,11 @@ module bsu_tb;
         word = workload_request(p, rand_below(SLICES));
         return 1;
       end
+      TRAFFIC_ANSWERED: begin
+        slice = int'((p + cycle) % SLICES);
+        word = answered_request(p, slice);
+        return 1;
+      end
       TRAFFIC_MIXED:
         return mixed_request(p, word);
       default:
@@ -664,6 +715,8 @@ module bsu_tb;
         else
           block_credits[p]--;
         check(!$isunknown(rsp_data[p]), $sformatf("port %0d: unknown bits in response data", p));
+        if (cycle >= window_start && cycle < window_end)
+          count_window_response(p, rsp_data[p]);
         sb.received(p, rsp_data[p], cycle);
         if (logging)
           response_log.push_back('{p, rsp_data[p], 64'd0, cycle});
@@ -676,6 +729,7 @@ module bsu_tb;
       // link edges
       if (was_up[p] && !up) begin
         falls[p]++;
+        last_fall[p] = cycle;
         credits[p] = 0;
         block_credits[p] = 0;
         initial_to_return[p] = 0;
@@ -1163,7 +1217,87 @@ module bsu_tb;
       if (latency > worst)
         worst = latency;
     end
+    case_last_credit();
+    case_admission_near_full_fifo();
     $display("FIGURE wakeup_latency_cycles %0d", worst);
+  endtask
+
+  // one response credit is enough for an answer at the full speed of the return path
+  task automatic case_last_credit();
+    begin_case("QUERY answered with one response credit left, on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      int sem;
+      longint sent_at;
+      int latency;
+      sem = sem_id(p, 192);
+      withhold[p] = 1;
+      repeat (block_credits[p] - 1)
+        push(p, OP_QUERY, sem);
+      cycles(40);
+      check(block_credits[p] == 1, $sformatf("bench: port %0d holds %0d response credits, expected one", p, block_credits[p]));
+      logging = 1;
+      response_log.delete();
+      push(p, OP_QUERY, sem);
+      wait_sent(p);
+      sent_at = last_sent[p];
+      cycles(WAKEUP_CYCLES + 10);
+      logging = 0;
+      latency = response_log.size() == 1 ? int'(response_log[0].cycle - sent_at) : -1;
+      check(latency == WAKEUP_CYCLES, $sformatf("port %0d with its last response credit: QUERY answered after %0d cycles, expected %0d",
+                                                p, latency, WAKEUP_CYCLES));
+      withhold[p] = 0;
+      wait_idle(20);
+    end
+  endtask
+
+  // noc2 has no response credit, so `held` wakeups for it wait in the slice, and noc0 then streams
+  // WAITs that park, which the slice must admit one a cycle exactly up to the FIFO level of the test
+  task automatic case_admission_near_full_fifo();
+    localparam int STREAM = 32;
+    int fewer_span;
+    begin_case("admission of parking WAITs with the wakeup FIFO near its limit, in every slice");
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int held = FULL_RATE_HELD - 1; held <= FULL_RATE_HELD + 1; held++) begin
+        int woken;
+        int parked;
+        longint first;
+        int span;
+        woken = sem_id(slice, 190);
+        parked = sem_id(slice, 191);
+        sb.clear_tallies();
+        for (int i = 0; i < held; i++)
+          push(2, OP_WAIT, woken, 1);
+        wait_idle(20);
+        use_up_response_credits(2, sem_id((slice + 1) % SLICES, 252));
+        push(3, OP_RELEASE, woken, held);
+        cycles(4 * held + 40);
+
+        for (int i = 0; i < STREAM; i++)
+          push(0, OP_WAIT, parked, 1);
+        first = -1;
+        while (send_queue[0].size() > 0) begin
+          @(posedge core_clk);
+          if (first < 0 && send_queue[0].size() < STREAM)
+            first = last_sent[0];
+        end
+        span = int'(last_sent[0] - first + 1);
+        $display("slice %0d, %0d wakeups held: %0d parking WAITs sent in %0d cycles", slice, held, STREAM, span);
+        if (held <= FULL_RATE_HELD)
+          check(span == STREAM, $sformatf("admission: slice %0d with %0d wakeups held took %0d cycles for %0d WAITs, expected one a cycle",
+                                          slice, held, span, STREAM));
+        else
+          check(span > fewer_span, $sformatf("admission: slice %0d with %0d wakeups held sent %0d WAITs in %0d cycles, as fast as with one fewer",
+                                             slice, held, STREAM, span));
+        fewer_span = span;
+
+        withhold[2] = 0;
+        wait_idle(20);
+        push(3, OP_RELEASE, parked, STREAM);
+        wait_idle(20);
+        check(sb.by_code[woken][RSP_WAKE] == held && sb.by_code[parked][RSP_WAKE] == STREAM,
+              $sformatf("admission: slice %0d woke %0d of %0d and %0d of %0d", slice, sb.by_code[woken][RSP_WAKE], held,
+                        sb.by_code[parked][RSP_WAKE], STREAM));
+      end
   endtask
 
   task automatic check_traffic_after_mbist();
@@ -2728,6 +2862,341 @@ module bsu_tb;
     case_purge_after_sparse_traffic();
   endtask
 
+  // return buffer
+
+  // how often the port received an answer with this code to this request
+  function automatic int answers(int port, bit [63:0] request, bit [2:0] code);
+    int total;
+    total = 0;
+    foreach (response_log[i])
+      if (response_log[i].port == port && response_log[i].word[28:16] == request[44:32] &&
+          response_log[i].word[31:29] == code)
+        total++;
+    return total;
+  endfunction
+
+  // each request answered exactly once with its code, and the answers from one slice in the listed order
+  function automatic void check_slice_order(string name, int port, bit [63:0] requests [$], bit [2:0] codes [$]);
+    int last [SLICES];
+    int seen [$];
+    foreach (last[s])
+      last[s] = -1;
+    foreach (requests[k])
+      seen.push_back(0);
+    foreach (response_log[i])
+      if (response_log[i].port == port)
+        foreach (requests[k])
+          if (response_log[i].word[28:16] == requests[k][44:32]) begin
+            int slice;
+            slice = int'(requests[k][47:45]);
+            seen[k]++;
+            check(response_log[i].word[31:29] == codes[k],
+                  $sformatf("%s: port %0d got %s for %s, expected %s", name, port, response_text(response_log[i].word),
+                            request_text(decode(requests[k])), code_name(codes[k])));
+            check(k > last[slice], $sformatf("%s: port %0d got %s for %s at cycle %0d, after the answer to a later request to slice %0d",
+                                             name, port, response_text(response_log[i].word), request_text(decode(requests[k])),
+                                             response_log[i].cycle, slice));
+            last[slice] = k;
+          end
+    foreach (seen[k])
+      check(seen[k] == 1, $sformatf("%s: port %0d answered %s %0d times", name, port, request_text(decode(requests[k])), seen[k]));
+  endfunction
+
+  task automatic case_return_rate();
+    int span;
+    real rate;
+    begin_case("every slice returning one response a cycle");
+    window_start = cycle + 200;
+    window_end = cycle + 2200;
+    window_responses = 0;
+    foreach (window_port_responses[p])
+      window_port_responses[p] = 0;
+    foreach (window_slice_responses[s])
+      window_slice_responses[s] = 0;
+    start_traffic(TRAFFIC_ANSWERED);
+    while (cycle < window_end)
+      @(posedge core_clk);
+    stop_traffic();
+    wait_idle(20);
+    span = int'(window_end - window_start);
+    rate = real'(window_responses) / real'(span);
+    $display("responses per cycle %0.3f over %0d cycles", rate, span);
+    check(rate >= 7.9995, $sformatf("return rate: %0.3f responses a cycle, expected 8.0", rate));
+    foreach (window_slice_responses[s])
+      check(window_slice_responses[s] >= span - 1, $sformatf("return rate: slice %0d returned %0d responses in %0d cycles",
+                                                              s, window_slice_responses[s], span));
+    foreach (window_port_responses[p])
+      check(window_port_responses[p] >= span - 1, $sformatf("return rate: port %0d took %0d responses in %0d cycles",
+                                                             p, window_port_responses[p], span));
+    window_end = 0;
+  endtask
+
+  // The ACKs of one combined RELEASE share a slice's return buffer entry. Ports with credits must take
+  // theirs at once, because a neighbour may hold its credits back for as long as it likes.
+  task automatic case_multicast_in_parts();
+    int held [3] = '{2, 5, PORT_D2D1};
+    int taking [2] = '{0, 3};
+    int streams [3] = '{1, 4, PORT_D2D0};
+    int trial_slices [2] = '{3, 6};
+    begin_case("combined RELEASE acknowledged in parts while three of its ports have no response credit");
+    foreach (trial_slices[t]) begin
+      int slice;
+      int sem;
+      bit [63:0] acks [PORTS];
+      bit [63:0] queries [PORTS];
+      bit [63:0] others [$];
+      int other_ports [$];
+      int delivered;
+      slice = trial_slices[t];
+      sem = sem_id(slice, 40);
+      fresh(sem);
+      foreach (held[i])
+        use_up_response_credits(held[i], sem_id((slice + 1) % SLICES, 252));
+      logging = 1;
+      response_log.delete();
+
+      // the combined RELEASE, a QUERY behind each held ACK, and traffic to the other slices
+      foreach (held[i])
+        acks[held[i]] = send(held[i], OP_RELEASE, sem, 1, 0, 1);
+      foreach (taking[i])
+        acks[taking[i]] = send(taking[i], OP_RELEASE, sem, 1, 0, 1);
+      foreach (held[i])
+        queries[held[i]] = send(held[i], OP_QUERY, sem);
+      foreach (taking[i])
+        for (int j = 0; j < 8; j++) begin
+          others.push_back(send(taking[i], OP_QUERY, sem_id((slice + 1 + j % 7) % SLICES, 41)));
+          other_ports.push_back(taking[i]);
+        end
+      foreach (streams[i])
+        for (int j = 0; j < 40; j++) begin
+          others.push_back(send(streams[i], OP_QUERY, sem_id((slice + 1 + i) % SLICES, 42 + j % 4)));
+          other_ports.push_back(streams[i]);
+        end
+      cycles(70);
+
+      foreach (taking[i])
+        check(answers(taking[i], acks[taking[i]], RSP_ACK) == 1,
+              $sformatf("multicast in parts: port %0d did not get its ACK while ports without credit waited for theirs", taking[i]));
+      delivered = 0;
+      foreach (others[j])
+        delivered += answers(other_ports[j], others[j], RSP_COUNT);
+      check(delivered == others.size(), $sformatf("multicast in parts: the other slices answered %0d of %0d QUERYs meanwhile",
+                                                  delivered, others.size()));
+
+      // credits come back one port at a time, and each QUERY answers after its port's ACK
+      foreach (held[i]) begin
+        check(answers(held[i], acks[held[i]], RSP_ACK) == 0, $sformatf("bench: port %0d got its ACK without a credit", held[i]));
+        withhold[held[i]] = 0;
+        cycles(30);
+        check(answers(held[i], acks[held[i]], RSP_ACK) == 1,
+              $sformatf("multicast in parts: port %0d did not get its ACK once its credits came back", held[i]));
+      end
+      wait_idle(20);
+      logging = 0;
+      foreach (held[i])
+        check(answers(held[i], queries[held[i]], RSP_COUNT) == 1, $sformatf("multicast in parts: port %0d's QUERY answered %0d times",
+                                                                             held[i], answers(held[i], queries[held[i]], RSP_COUNT)));
+      query(0, sem, 5);
+    end
+  endtask
+
+  // every answer from a slice to a port with one credit waits for that credit in the slice's entry
+  task automatic case_single_credit();
+    localparam int ROUNDS = 4;
+    int p;
+    bit [63:0] waits [SLICES];
+    bit [63:0] requests [$];
+    bit [2:0] codes [$];
+    bit [63:0] shared [$];
+    p = 4;
+    begin_case("a neighbour with one response credit taking answers from every slice");
+    allowance[p] = 1;
+    random_delay[p] = 1;
+    link_cycle(p);
+    for (int s = 0; s < SLICES; s++) begin
+      fresh(sem_id(s, 50));
+      fresh(sem_id(s, 51));
+      fresh(sem_id(s, 52), 1000);
+      fresh(sem_id(s, 53));
+    end
+    logging = 1;
+    response_log.delete();
+
+    // for each slice in turn: a WAIT that parks, QUERY, RELEASE with ACK, QUERY and a granted WAIT
+    for (int round = 0; round < ROUNDS; round++)
+      for (int step = 0; step < 5; step++)
+        for (int s = 0; s < SLICES; s++)
+          case (step)
+            0: waits[s] = send(p, OP_WAIT, sem_id(s, 50), 1);
+            1: begin
+              requests.push_back(send(p, OP_QUERY, sem_id(s, 51)));
+              codes.push_back(RSP_COUNT);
+            end
+            2: begin
+              requests.push_back(send(p, OP_RELEASE, sem_id(s, 50), 1, 0, 1));
+              codes.push_back(RSP_ACK);
+              requests.push_back(waits[s]);
+              codes.push_back(RSP_WAKE);
+            end
+            3: begin
+              requests.push_back(send(p, OP_QUERY, sem_id(s, 50)));
+              codes.push_back(RSP_COUNT);
+            end
+            default: begin
+              requests.push_back(send(p, OP_WAIT, sem_id(s, 52), 1));
+              codes.push_back(RSP_GRANT);
+            end
+          endcase
+    for (int q = 0; q < PORTS; q++)
+      if (q != p)
+        for (int j = 0; j < 40; j++)
+          push(q, OP_QUERY, sem_id((q + j) % SLICES, 54));
+    wait_idle(40);
+    check_slice_order("single credit", p, requests, codes);
+
+    // combined RELEASEs with ACK from this port and two ports with credits, to every slice at once
+    response_log.delete();
+    sb.clear_tallies();
+    for (int s = 0; s < SLICES; s++) begin
+      shared.push_back(send(p, OP_RELEASE, sem_id(s, 53), 1, 0, 1));
+      push(0, OP_RELEASE, sem_id(s, 53), 1, 0, 1);
+      push(1, OP_RELEASE, sem_id(s, 53), 1, 0, 1);
+    end
+    wait_idle(40);
+    logging = 0;
+    codes.delete();
+    foreach (shared[k])
+      codes.push_back(RSP_ACK);
+    check_slice_order("single credit, combined RELEASEs", p, shared, codes);
+    for (int s = 0; s < SLICES; s++) begin
+      check(sb.by_code[sem_id(s, 53)][RSP_ACK] == 3, $sformatf("single credit: %0d of 3 ACKs for the combined RELEASE of slice %0d",
+                                                            sb.by_code[sem_id(s, 53)][RSP_ACK], s));
+      query(0, sem_id(s, 50), 0);
+      query(0, sem_id(s, 52), 1000 - ROUNDS);
+      query(0, sem_id(s, 53), 3);
+    end
+
+    allowance[p] = 8;
+    random_delay[p] = 0;
+    link_cycle(p);
+  endtask
+
+  // d2d1's link falls while a WAKE and a combined ACK for it leave slice 5, wait in its return buffer
+  // entry for a credit, are granted as a credit comes back, or sit in the egress register
+  task automatic case_link_fall_around_response();
+    int first [3] = '{1, 8, 1};
+    int last [3] = '{16, 40, 6};
+    begin_case("d2d1's link falling around a response to it");
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = first[variant]; offset <= last[variant]; offset += variant == 1 ? 4 : 1)
+        link_fall_trial(variant, offset);
+  endtask
+
+  // variant 0: d2d1 has credits, 1: it has none, 2: its credits come back `offset` cycles before the fall
+  task automatic link_fall_trial(int variant, int offset);
+    int p;
+    int slice;
+    int parked;
+    int shared;
+    bit [63:0] wait_word;
+    bit [63:0] own_release;
+    bit [63:0] partner;
+    longint fell;
+    int falls_before;
+    int counts [2];
+    bit woken;
+    bit acked;
+    p = PORT_D2D1;
+    slice = 5;
+    parked = sem_id(slice, 60);
+    shared = sem_id(slice, 61);
+    fresh(parked);
+    fresh(shared);
+    sb.loose[parked] = 1;
+    sb.loose[shared] = 1;
+    sb.loose_seen.delete();
+    wait_word = send(p, OP_WAIT, parked, 1);
+    push(p, OP_QUERY, parked);
+    wait_loose(1);
+    wait_idle(20);
+    check(sb.loose_seen.size() == 1 && sb.loose_seen[0].word[31:29] == RSP_COUNT && sb.loose_seen[0].word[15:0] == 16'hFFFF,
+          $sformatf("link fall trial: d2d1's WAIT did not park (%s)", loose_text()));
+    if (variant > 0)
+      use_up_response_credits(p, sem_id((slice + 1) % SLICES, 252));
+    logging = 1;
+    response_log.delete();
+    sb.loose_seen.delete();
+
+    partner = send(0, OP_RELEASE, shared, 1, 0, 1);
+    own_release = send(p, OP_RELEASE, shared, 1, 0, 1);
+    push(1, OP_RELEASE, parked, 1);
+    for (int i = 0; i < 4; i++) begin
+      push(0, OP_QUERY, sem_id(slice, 62 + i));
+      push(1, OP_QUERY, sem_id((slice + 1 + i) % SLICES, 62));
+    end
+    wait_sent(p);
+    falls_before = falls[p];
+    if (variant == 2) begin
+      cycles(30);
+      withhold[p] = 0;
+      peer_pulse(p, cycle + offset);
+    end else
+      peer_pulse(p, last_sent[p] + offset);
+    withhold[p] = 0;
+    cycles(2);
+    check(falls[p] == falls_before + 1, "bench: d2d1's link did not fall once");
+    fell = last_fall[p];
+    while (!was_up[p] && cycle - fell < 4000)
+      @(posedge core_clk);
+    check(was_up[p], "link fall trial: d2d1's link did not come back");
+    cycles(40);
+    wait_idle(20);
+    logging = 0;
+
+    // nothing sent before the fall reaches d2d1 afterwards, and noc0 takes its part of the shared ACK
+    woken = 0;
+    acked = 0;
+    foreach (response_log[i])
+      if (response_log[i].port == p) begin
+        check(response_log[i].cycle <= fell, $sformatf("link fall trial %0d/%0d: d2d1 got %s at cycle %0d, after its link fell at cycle %0d",
+                                                        variant, offset, response_text(response_log[i].word),
+                                                        response_log[i].cycle, fell));
+        if (response_log[i].word[28:16] == wait_word[44:32])
+          woken = 1;
+        if (response_log[i].word[28:16] == own_release[44:32])
+          acked = 1;
+      end
+    check(answers(0, partner, RSP_ACK) == 1, $sformatf("link fall trial %0d/%0d: noc0 got its ACK of the shared RELEASE %0d times",
+                                                       variant, offset, answers(0, partner, RSP_ACK)));
+
+    // the counts show which of d2d1's requests applied
+    sb.loose_seen.delete();
+    push(2, OP_QUERY, parked);
+    push(2, OP_QUERY, shared);
+    wait_loose(2);
+    wait_idle(10);
+    counts = '{-100, -100};
+    foreach (sb.loose_seen[i])
+      if (sb.loose_seen[i].word[31:29] == RSP_COUNT)
+        counts[sb.loose_seen[i].request[55:45] == 11'(parked) ? 0 : 1] = int'($signed(sb.loose_seen[i].word[15:0]));
+    $display("link fall trial %0d/%0d: fell at cycle %0d, WAKE %0s, ACK %0s, counts %0d and %0d", variant, offset, fell,
+             woken ? "delivered" : "not delivered", acked ? "delivered" : "not delivered", counts[0], counts[1]);
+    check(counts[0] == 0 || (counts[0] == 1 && !woken), $sformatf("link fall trial %0d/%0d: parked semaphore reads %0d",
+                                                                   variant, offset, counts[0]));
+    check(counts[1] == 2 || (counts[1] == 1 && !acked), $sformatf("link fall trial %0d/%0d: shared semaphore reads %0d",
+                                                                   variant, offset, counts[1]));
+    unloose(parked);
+    unloose(shared);
+  endtask
+
+  task automatic run_return_buffer();
+    power_on(0);
+    case_return_rate();
+    case_multicast_in_parts();
+    case_single_credit();
+    case_link_fall_around_response();
+  endtask
+
   // resets and links
 
   task automatic run_resets();
@@ -3438,6 +3907,7 @@ module bsu_tb;
       first_credit_due[p] = 0;
       first_credit_at[p] = -1;
       falls[p] = 0;
+      last_fall[p] = -1;
       accepted[p] = 0;
       last_sent[p] = -1;
       first_sent_after_rise[p] = -1;
@@ -3449,6 +3919,7 @@ module bsu_tb;
       for (int s = 0; s < SLICES; s++) begin
         workload_step[p][s] = 0;
         workload_slot[p][s] = 0;
+        answered_step[p][s] = 0;
       end
     end
     for (int s = 0; s < SEMAPHORES; s++) begin
@@ -3477,9 +3948,19 @@ module bsu_tb;
         run_review();
       end
       "resets": run_resets();
-      "link": run_link();
+      "link": begin
+        cycle_limit = 210000;
+        run_link();
+        for (int p = 0; p < PORTS; p++)
+          allowance[p] = 8;
+        run_return_buffer();
+      end
       "errors": run_errors();
       "random": run_random();
+      "return_buffer": begin
+        cycle_limit = 150000;
+        run_return_buffer();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -36,21 +36,78 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 
 # functional mode only: macro paths and the skew between the levels
 if {$mode eq "func"} {
-  set worst {}
   set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+  figure macros [llength $macros]
+
+  # macro inputs behind the test multiplexers; case analysis holds mbist_mode in this mode, so the
+  # trace follows disabled arcs too
+  set behind_bist {}
+  foreach pin [get_fanout -from [get_ports mbist_mode] -flat -endpoints_only -trace_arcs all] {
+    dict set behind_bist [get_full_name $pin] 1
+  }
+
+  # setup slack at each macro pin, that of the paths into an input or out through an output; a pin
+  # that case analysis or a tie cell holds carries no functional path
+  array set count {in,pins 0 in,constant 0 in,timed 0 in,bist 0 out,pins 0 out,constant 0 out,timed 0}
+  set bus_slack {}
+  set worst {}
   foreach macro $macros {
-    foreach {direction option} {in -to out -from} {
-      foreach path [find_timing_paths -path_delay max $option $macro -group_path_count 1 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if {![dict exists $worst $direction] || $slack < [dict get $worst $direction]} {
-          dict set worst $direction $slack
+    foreach pin [get_pins [get_full_name $macro]/*] {
+      set bus [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
+      if {[string match *clk $bus]} {
+        continue
+      }
+      set direction [expr {[get_property $pin direction] eq "output" ? "out" : "in"}]
+      incr count($direction,pins)
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr count($direction,constant)
+        if {![dict exists $bus_slack $bus]} {
+          dict set bus_slack $bus constant
         }
+        continue
+      }
+      if {$direction eq "in" && [dict exists $behind_bist [get_full_name $pin]]} {
+        incr count(in,bist)
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || abs($slack) > 1e29} {
+        continue
+      }
+      incr count($direction,timed)
+      if {![dict exists $bus_slack $bus] || ![string is double [dict get $bus_slack $bus]] \
+        || $slack < [dict get $bus_slack $bus]} {
+        dict set bus_slack $bus $slack
+      }
+      if {![dict exists $worst $direction] || $slack < [lindex [dict get $worst $direction] 1]} {
+        dict set worst $direction [list $pin $slack]
       }
     }
   }
-  figure macros [llength $macros]
+
+  foreach key [lsort [array names count]] {
+    figure macro_[string map {, _} $key] $count($key)
+  }
+  dict for {bus slack} $bus_slack {
+    figure macro_bus_${bus}_ps [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}]
+  }
+
+  # the worst path each way, named and reported
   foreach direction {in out} {
-    figure macro_${direction}_slack_ps [expr {[dict exists $worst $direction] ? [format %.1f [dict get $worst $direction]] : "none"}]
+    if {![dict exists $worst $direction]} {
+      figure macro_${direction}_slack_ps none
+      continue
+    }
+    lassign [dict get $worst $direction] pin slack
+    figure macro_${direction}_slack_ps [format %.1f $slack]
+    if {$direction eq "in"} {
+      set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+      figure macro_in_path "[get_full_name [get_property $path startpoint]] to [get_full_name $pin]"
+      report_checks -path_delay max -to $pin -fields {fanout capacitance slew} -digits 1 >> $paths
+    } else {
+      set path [lindex [find_timing_paths -path_delay max -through $pin] 0]
+      figure macro_out_path "[get_full_name $pin] to [get_full_name [get_property $path endpoint]]"
+      report_checks -path_delay max -through $pin -fields {fanout capacitance slew} -digits 1 >> $paths
+    }
   }
 }
 if {$mode eq "func" && $design eq "bsu"} {

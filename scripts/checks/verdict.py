@@ -93,23 +93,50 @@ if arguments.check == "skew":
           f"at the {worst[1]} corner (limit {arguments.limit_ps:g} ps)")
     sys.exit(0 if verdict == "PASS" else 1)
 
-worst = None
+buses = {"raddr_in": "read address", "waddr_in": "write address", "wdata_in": "write data", "wmask_in": "write mask",
+         "ren_in": "read enable", "wen_in": "write enable", "rdata_out": "read data"}
+directions = {"in": "into", "out": "out of"}
+worst = {}
+problems = []
 for design in arguments.designs.split():
     label = {"bsu_slice": "slice alone", "bsu": "flat"}[design]
     for corner in corners:
-        where = f"{label} at {corner}"
+        where = f"{label} at {({'slow': 'SS', 'fast': 'FF'}).get(corner, corner)}"
         found = figures(design, "func", corner)
         expected = 3 if design == "bsu_slice" else 24
         if number(found, "macros", where) != expected:
             fail(f"{found['macros']} macros in the {label} timing, expected {expected}")
-        for direction, words in (("in", "into"), ("out", "out of")):
+
+        # every input that is not held constant in this mode must be timed and behind a test multiplexer
+        pins, constant, timed, bist = (number(found, f"macro_in_{count}", where)
+                                       for count in ("pins", "constant", "timed", "bist"))
+        print(f"{where}: {timed:.0f} of {pins:.0f} macro inputs timed, {constant:.0f} held constant, "
+              f"{bist:.0f} behind the BIST multiplexers")
+        if timed < pins - constant:
+            problems.append(f"{pins - constant - timed:.0f} macro inputs untimed ({where})")
+        if bist < pins - constant:
+            problems.append(f"{pins - constant - bist:.0f} macro inputs without a BIST multiplexer ({where})")
+        by_bus = [f"{name} {found[f'macro_bus_{bus}_ps']}" for bus, name in buses.items() if f"macro_bus_{bus}_ps" in found]
+        print(f"{where}: worst slack in ps by pin, {', '.join(by_bus)}")
+
+        for direction, words in directions.items():
             slack = number(found, f"macro_{direction}_slack_ps", where)
-            print(f"{where}: worst path {words} a macro {slack:.1f} ps")
-            if worst is None or slack < worst[0]:
-                worst = (slack, f"{words} a macro, {where}")
+            print(f"{where}: worst path {words} a macro {slack:.1f} ps, {found.get(f'macro_{direction}_path', '?')}")
+            if direction not in worst or slack < worst[direction][0]:
+                worst[direction] = (slack, where)
         notes.add(f"parasitics {found.get('parasitics', '?')}, clocks {found.get('clocks', '?')}")
+notes.add("fakeregfile_128x64 has a typical timing view only, which every corner takes with a 10% derate, "
+          "so figures on its pins are estimates")
 for note in sorted(notes):
     print(f"note: {note}")
-verdict = "PASS" if worst[0] >= arguments.limit_ps else "FAIL"
-print(f"{verdict} macro slack: {worst[0]:.1f} ps on the worst path {worst[1]}, func mode (limit {arguments.limit_ps:g} ps)")
+
+results = []
+missed = False
+for direction, words in directions.items():
+    slack, where = worst[direction]
+    met = slack >= arguments.limit_ps
+    missed = missed or not met
+    results.append(f"{words} a macro {slack:.1f} ps ({where}, {'met' if met else 'missed'})")
+verdict = "FAIL" if missed or problems else "PASS"
+print(f"{verdict} macro slack: {'; '.join(results + problems)}; func mode, limit {arguments.limit_ps:g} ps")
 sys.exit(0 if verdict == "PASS" else 1)
