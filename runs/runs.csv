@@ -50,3 +50,9 @@ top_place_10,bsu,placement,26822,4428.5,70.2,0.0,0.0,24.0,,12.9,,,top_route.rst
 top_cts_6,bsu,clock tree,33804,5255.2,71.2,0.0,0.0,7.0,,11.0,,,top_route.rst
 top_groute_6,bsu,global route,35195,5359.0,71.3,0.0,0.0,-18.8,,10.7,156,,top_route.rst
 top_route_2,bsu,routed and ECO report,35195,5359.0,71.3,-34.0,-159.2,-18.3,,10.7,,0,top_route.rst
+slice_groute_4,bsu_slice,global route,22427,3141.3,58.4,0.0,0.0,10.0,108.0,5.9,0,,slice_route.rst
+slice_route_4,bsu_slice,routed and ECO,22427,3141.3,58.4,0.0,0.0,6.6,106.5,6.0,0,0,slice_route.rst
+top_place_11,bsu,placement,28467,4890.7,70.8,0.0,0.0,36.2,,10.6,,,top_route.rst
+top_cts_7,bsu,clock tree,36627,5860.1,71.9,-8.4,-9.3,4.3,,8.6,,,top_route.rst
+top_groute_7,bsu,global route,38735,6017.3,72.1,0.0,0.0,-3.7,,8.2,89,,top_route.rst
+top_route_3,bsu,routed and ECO,38881,6029.5,,-42.2,-171.7,-36.4,,,,6,top_route.rst

@@ -128,3 +128,31 @@ wire length             120,407 um          120,149 um
 workload power          22.48 mW            22.48 mW
 verdict                 OPEN                PASS
 =====================  ==================  ==================
+
+Rebuilt with the test controls free in repair (slice_route_4)
+-------------------------------------------------------------
+
+The machine was new, so the slice was built again from synthesis by ``make bsu_slice-views bsu_slice-routed-views bsu_slice-gds THREADS_bsu_slice=8``. Two flow changes reach it: the flow frees ``mbist_mode`` along with ``scan_en`` and ``test_mode`` before repair (flow/common.tcl), and the slice's synthesis now reads only the files of its own hierarchy, so a change to the top's RTL no longer rebuilds it. Its RTL is unchanged. Global route left no overflow, the detailed route ended clean after 35 minutes at eight threads (load from other work was high), and the ECO found nothing to repair::
+
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
+
+The whole run (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``, runs/reports/bsu_slice_signoff.txt) passes every check, the locked outline goal among them::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS bsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first whole run of this database was started while the bench was being changed for the return buffer, and failed its bench, coverage, mutants and gatesim checks on a bench case that was then still being written. Its figures were taken out of runs/signoff.csv, and the run was repeated on the finished bench.
+
+=====================  ==================  ==================
+figure                  slice_route_3       slice_route_4
+=====================  ==================  ==================
+setup slack, SS         +24.8 ps            +18.7 ps
+hold slack, all modes   +7.6 ps             +6.6 ps
+cell area               3,143.3 um2         3,141.3 um2
+wire length             120,149 um          120,430 um
+workload power          22.48 mW            22.46 mW
+release to wakeup       10 cycles           11 cycles (top's return buffer)
+verdict                 PASS (27 checks)    PASS (28 checks)
+=====================  ==================  ==================

@@ -296,3 +296,44 @@ static drop             3.73%               2.81%
 checks passed           16                  22
 =====================  ==================  ==================
 
+
+Return buffer, new grid and a repairing ECO (top_place_11 to top_route_3)
+-------------------------------------------------------------------------
+
+The top was rebuilt from synthesis on the routed slice of ``slice_route_4`` by ``make bsu-gds THREADS_bsu=10``, with every change that the last whole run justified:
+
+- the return buffer (doc/plan.rst, Return path), so that no path runs from one slice through the return arbitration into another; the top has 7,381 flip-flops (923 a chain at most) against 6,269;
+- ``mbist_mode`` free with ``scan_en`` and ``test_mode`` whenever the flow repairs nets;
+- the grid of the side model (Static drop above), built so that DRC can pass: M7 pairs laid out from each slice's origin on its side edges and centre line (``strap_m7_slice``), M8 1.8 um wide every 12.5 um (under the 1.805 um above which its vias need two cuts, and 1.0 um apart as the technology's wide-run spacing asks), and M9 as a group of three 1.8 um straps under each bump column, since the deck's largest M9 width is 2 um. pdngen drew all three straps of a group only at 4.0 um apart (at 3.0 um it left out the middle or the outer ones), and the bump list feeds every strap of the group under its pad;
+- an ECO that repairs hold, setup and slew on the routed, extracted database in every mode, and sizes up the drivers of clock leaves over 50 ps at TT.
+
+Placement met setup (worst +20.5 ps, estimated). The clock tree read 49.0 ps of register skew at SS. Global route left 89 of overflow (156 before), one of it on M7, and met setup after repair (worst +8.0 ps), with hold -3.7 ps at FF and skew 99.9 ps at SS::
+
+    M4              840460        328950           39.14%             1 /  0 / 38
+    M6              702584        215358           30.65%             3 /  0 / 38
+    M7             1178691        107108            9.09%             0 /  1 /  1
+    Total          4180468       1045693           25.01%             5 /  5 / 89
+
+The skew grew by 50.9 ps from the tree to global route, as in ``top_cts_6`` (47.5 to 88.8 ps). The late registers are the gated branches of the ingress rings (1,392 of the 1,739 registers later than 865 ps at SS on the routed database are in ``g_port[*]``), so the tree's wire estimate for those branches is short; calibrating it was not done in this run.
+
+The detailed route stopped at 21 violations after twenty passes, on three nets that the router ran on M6 over the south edge of ``u_slice_1`` and ``u_slice_2`` beside the channel between them (``noc2_req_data[44]``, ``noc3_req_data[36]`` and a repair net), shorting with the slices' blockage and the supply. The ECO then found, on the router's extraction::
+
+    before the ECO: setup 4 hold 35 slew 308 capacitance 1 mbist {setup 4 hold 14 slew 308 capacitance 1} shift {setup 0 hold 14 slew 308 capacitance 1}
+    eco: 3 clock leaf drivers to size up for slew over 50 ps at typical
+    eco: 185 cells edited, 377 nets rerouted
+    after the ECO: setup 10 hold 7 slew 137 capacitance 0 mbist {setup 5 hold 7 slew 137 capacitance 0} shift {setup 0 hold 7 slew 137 capacitance 0}
+
+Its detailed route worked over the whole top again (4,012 violations after the first pass) and ended after 55 passes with six, on the same three nets. Because the route changed everywhere, the ECO's repairs, made on the earlier extraction, did not hold: the flow's own figures on the final extraction are setup -42.2 ps at SS (on ``test_mode`` into slice pins, which sign-off's modes hold by case analysis, and -28.9 ps on the return path), hold -36.4 ps at FF, and a clock-pin slew of 182.1 ps at TT on ``g_port[4].u_ingress.ring[255]``, a register placed 60 um from the rest of its leaf. The ECO took 43 minutes at ten threads.
+
+The return path now ends at a register of the top, as the review expected (doc/design_review.rst, B2), but it still misses at SS. Its breakdown on the final database with the flow's extraction (final_timing.rpt)::
+
+    567.8  clock network delay to u_slice_1/core_clk
+    594.4  u_slice_1 core_clk to rsp_valid (the slice's view)
+     30.7  NAND2x1 beside the slice's pins
+     70.6  BUFx5 and a BUFx3 wire buffer driving 33.5 fF at 142.4 ps slew
+    202.4  AND3x1 at that slew
+    523.1  twelve levels of the arbitration into accept_q[6]
+    756.1  clock network delay to accept_q[6], 30.0 uncertainty, 25.8 setup
+    -28.9  slack
+
+So about a quarter of the top's 827 ps lies in one weak wire buffer and the gate that it drives, which the repair made on the earlier extraction did not see.
