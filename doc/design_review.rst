@@ -121,7 +121,7 @@ The return buffer (doc/plan.rst, Return path) changed the slice-to-top response 
    * - B2
      - The path from one slice through the arbitration now ends at the accept register of another slice's entry, which stands beside that slice, so the distance it crosses is the same as before. In the generic mapping it has 41 gate levels, against 38 for the earlier path to ``rsp_accept``, which then went on into the slice.
      - medium
-     - Open until the top is rebuilt: the path no longer enters a slice, so the flat check and the top's own run are judged on the same top register. Its slack is read on the rebuilt top (runs/top_route.rst).
+     - Open. The path no longer enters a slice, so the flat check and the top's own run judge it at the same top register, and on the rebuilt top they read -28.0 and -28.9 ps at SS (-53.3 and -34.0 ps before). A quarter of the top's part lies in one weak wire buffer and the gate it drives (runs/top_route.rst).
      - top whole run, own flat-timing check
    * - B3
      - A grant made in the cycle before a one- or two-cycle link outage leaves after the link is back. The earlier design does the same.
@@ -148,3 +148,8 @@ The return buffer (doc/plan.rst, Return path) changed the slice-to-top response 
      - none
      - None needed.
      - review simulation and proof, message model
+   * - B8
+     - Not from this change: a WAIT that is removed by a purge after its semaphore has paid it in part keeps those units. A local waiter parked behind it can then wait for ever, because the semaphore's count never gets them back.
+     - major
+     - Open. Returning them means opening the slice's RTL, which this change leaves as it is. The interface specification (Purge) states the behaviour.
+     - none yet

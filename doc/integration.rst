@@ -57,32 +57,34 @@ With no other traffic, a wakeup is on its port's response channel 11 cycles afte
 Supply
 ------
 
-The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns, VDD and VSS straps half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
+The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_4``) and the top 1.47% and 1.23% (``top_route_3``), 2.10% in all against 2.5%; the top's figure leaves 0.03% of its share.
 
 Test
 ----
 
 MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan. ``mbist_mode`` must be low in functional use, and the ports stay closed while it is high.
 
-Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops. Every chain inverts, because the kit's scan flip-flop has only an inverted output. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
+Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of ``top_route_3``). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
 
 Hand-off views
 --------------
 
-``make gds`` builds both levels to GDS and writes the slice's views from its final database. The views lie under ``build/flow/bsu_slice/`` and ``build/flow/bsu/``, and the constraints under ``constraints/``.
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/bsu_slice/`` and ``build/handoff/bsu/``, with a manifest (``build/handoff/manifest.txt``) of the commit, the databases' hashes and each file's size and SHA-256. Each view is read back once by a tool that uses it (the LEF and Liberty into OpenROAD with a timing report through a small wrapper, the netlists linked with their SPEF, the SDCs read on the netlists, the GDS into KLayout with its cells counted), and the target fails on any view that does not read back. ``make handoff-bad`` shows each read-back failing on a damaged view.
 
 =========================  ==============================================  ===========================================
-view                       slice                                           top
+view                       slice (``build/handoff/bsu_slice/``)            top (``build/handoff/bsu/``)
 =========================  ==============================================  ===========================================
-layout                     ``final.gds``                                   ``final.gds``, with the slice's GDS merged
-abstract                   ``routed_views/bsu_slice.lef``
-timing model               ``routed_views/bsu_slice_slow.lib``,
-                           ``_typical.lib``, ``_fast.lib``
-netlist                    ``final.v``                                     ``final.v``
-parasitics                 ``final.spef``                                  ``final.spef``
-constraints                ``bsu_slice.sdc`` and ``bsu_slice.MODE.sdc``    ``bsu.sdc`` and ``bsu.MODE.sdc``
+layout                     ``bsu_slice.gds``                               ``bsu.gds``, with the eight slices merged
+abstract                   ``bsu_slice.lef``                               ``bsu.lef``
+timing model               ``bsu_slice_slow.lib``, ``_typical.lib``,       ``bsu_slow.lib``, ``_typical.lib``,
+                           ``_fast.lib``                                   ``_fast.lib``
+netlist                    ``bsu_slice.v``                                 ``bsu.v``, hierarchical, slices as blocks
+parasitics                 ``bsu_slice.spef``                              ``bsu.spef`` and ``bsu_slice.spef``
+constraints                ``bsu_slice.MODE.sdc``                          ``bsu.MODE.sdc``
+scan chains                ``bsu_slice.scan_chains.tsv``                   ``bsu.scan_chains.tsv``, every flip-flop of
+                                                                           the 56 chains in shift order
 =========================  ==============================================  ===========================================
 
-The constraints come as a common file and one file for each mode (``func``, ``shift``, ``mbist``), with the drivers of the inputs in a separate file (``LEVEL.drivers.sdc``). The slice's Liberty views are each written in a session with one corner loaded and from constraints without driving cells, because the timing model would otherwise count the clock port's driver into every arc.
+The constraints are written for each mode (``func``, ``shift``, ``mbist``) from the sources in ``constraints/``, which hold a common file, one file for each mode and the drivers of the inputs (``LEVEL.drivers.sdc``). Each level's Liberty views are written in a session with one corner loaded and from constraints without driving cells, because the timing model would otherwise count the clock port's driver into every arc.

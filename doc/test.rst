@@ -36,14 +36,14 @@ Bits 7 to 0 of ``scan_in`` and ``scan_out`` carry the top's own chains. Bit 8 + 
 ===  =============  =============  =====  ======  ============  =========
 bit  level          instance       chain  length  clock         inversion
 ===  =============  =============  =====  ======  ============  =========
-0    ``bsu``        top level      0      783     ``core_clk``  inverted
-1    ``bsu``        top level      1      784     ``core_clk``  none
-2    ``bsu``        top level      2      783     ``core_clk``  inverted
-3    ``bsu``        top level      3      784     ``core_clk``  none
-4    ``bsu``        top level      4      784     ``core_clk``  none
-5    ``bsu``        top level      5      783     ``core_clk``  inverted
-6    ``bsu``        top level      6      784     ``core_clk``  none
-7    ``bsu``        top level      7      784     ``core_clk``  none
+0    ``bsu``        top level      0      922     ``core_clk``  none
+1    ``bsu``        top level      1      923     ``core_clk``  inverted
+2    ``bsu``        top level      2      922     ``core_clk``  none
+3    ``bsu``        top level      3      923     ``core_clk``  inverted
+4    ``bsu``        top level      4      923     ``core_clk``  inverted
+5    ``bsu``        top level      5      922     ``core_clk``  none
+6    ``bsu``        top level      6      923     ``core_clk``  inverted
+7    ``bsu``        top level      7      923     ``core_clk``  inverted
 8    ``bsu_slice``  ``u_slice_0``  0      599     ``core_clk``  inverted
 9    ``bsu_slice``  ``u_slice_0``  1      600     ``core_clk``  none
 10   ``bsu_slice``  ``u_slice_0``  2      600     ``core_clk``  none
@@ -94,9 +94,9 @@ bit  level          instance       chain  length  clock         inversion
 55   ``bsu_slice``  ``u_slice_7``  5      600     ``core_clk``  none
 ===  =============  =============  =====  ======  ============  =========
 
-The lengths are those of the final databases of runs ``top_route_2`` and ``slice_route_3``, in which the top held 6,269 flip-flops and each slice 3,598. They follow from those counts by the rule above, and the shift simulation of the same netlists found 56 working chains, the longest of 784, holding all 35,053 flip-flops. The return buffer of the present RTL adds about 1,120 flip-flops to the top, which brings each of the top's chains to about 924. The top's lengths and inversions in the table are therefore those of ``top_route_2`` and are replaced by the figures of the next routed top. The slice's chains do not change.
+The lengths are those of the final databases of runs ``top_route_3`` and ``slice_route_4``, in which the top holds 7,381 flip-flops (its return buffer included) and each slice 3,598, 36,165 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
 
-``make handoff`` writes the order of every chain to ``build/handoff/scan_chains.txt``, with every flip-flop by instance name. Because the chains follow placement, the list must come from the same build as the netlist that the patterns are generated for.
+``make handoff`` writes the order of every chain to ``build/handoff/bsu/bsu.scan_chains.tsv`` (and the slice's own to ``build/handoff/bsu_slice/bsu_slice.scan_chains.tsv``), with every flip-flop by instance name. Because the chains follow placement, the list must come from the same build as the netlist that the patterns are generated for.
 
 Shift
 ~~~~~
@@ -235,16 +235,16 @@ The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` af
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411
    * - ``+test=mbist``, ``+test=mbist_fault``
      - each level's final netlist with the other level's RTL, no delays
-     - pass at both levels (signoff's gate simulation of ``slice_route_3`` and ``top_route_2``)
+     - pass at both levels (signoff's gate simulation of ``slice_route_4`` and ``top_route_3``)
    * - ``+test=mbist``
-     - final netlists of ``top_route_2`` and ``slice_route_3`` together, no delays
+     - final netlists of ``top_route_3`` and ``slice_route_4`` together, no delays
      - pass, 5,413 cycles at the pins (own check ``check-mbist``)
    * - ``make mbist-routed``
-     - routed netlists of both levels together, no delays
-     - not yet run on the netlists of a recorded whole run
+     - routed netlists of both levels together (signoff's layout netlists of ``top_route_3`` and ``slice_route_4``), no delays
+     - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411; each of three stuck bits fails with only its own macro's bit of ``MBIST_FAIL`` (17, 1 and 21)
    * - mbist mode, static timing
-     - ``slice_route_3`` and ``top_route_2`` with extracted parasitics
-     - slice met in every corner. Top setup -34.0 ps at SS (-53.3 ps flat across both levels) on the return arbitration fed from ``u_slice_3``'s ``rsp_valid``, which carries no response during the test, and hold -17.7 ps at FF on NoC request inputs, which the closed ports ignore.
+     - ``slice_route_4`` and ``top_route_3`` with extracted parasitics
+     - slice met in every corner. Top setup -28.9 ps at SS (-28.0 ps flat across both levels) on the return arbitration fed from ``u_slice_1``'s ``rsp_valid``, which carries no response during the test, and hold -36.4 ps at FF on ingress ring registers, which the closed ports leave idle.
    * - shift through every chain
-     - final netlists of ``top_route_2`` and ``slice_route_3``, no delays
-     - 56 of 56 chains, longest 784, 35,053 of 35,053 flip-flops on chains (own check ``check-scan``)
+     - final netlists of ``top_route_3`` and ``slice_route_4``, no delays
+     - 56 of 56 chains, longest 923, 36,165 of 36,165 flip-flops on chains (own check ``check-scan``)

@@ -337,3 +337,42 @@ The return path now ends at a register of the top, as the review expected (doc/d
     -28.9  slack
 
 So about a quarter of the top's 827 ps lies in one weak wire buffer and the gate that it drives, which the repair made on the earlier extraction did not see.
+
+The top's whole run (``make signoff-top SIGNOFF_CORES=12 RECORD=--record``, runs/reports/bsu_signoff.txt) read the pending rows of ``top_route_2`` and said SIGNOFF FAIL, with 22 checks passed::
+
+    OPEN  electrical   10 of 19 items passed, 249 s
+    OPEN  slack        34 of 45 items passed, 251 s
+    FAIL  lvs          6 of 7 items passed, 411 s
+            fail shorts: 1 shorts: VDD to noc2_req_data[44] to noc3_req_data[36]
+    OPEN  clocks       21 of 24 items passed, 633 s
+    FAIL  ir           2 of 3 items passed, 736 s
+            fail pending/*: nothing fails under the pending row bsu:ir: remove the row
+    FAIL  routing      4 of 7 items passed, 751 s
+    FAIL  drc          3 of 4 items passed, 1148 s
+            fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (151.60, 164.82) in bsu
+    SIGNOFF FAIL bsu (not signed off): 22 passed; failed: routing, ir, drc, lvs; open: slack, clocks, electrical
+
+The run was repeated after its rows were written into signoff/pending (runs/reports/bsu_signoff_pending.txt)::
+
+    SIGNOFF OPEN bsu (not signed off): 24 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The new grid meets the static drop: 1.47% on VDD and 1.23% on VSS against 1.5% (sign-off's ``ir`` logs), against the side model's 0.56% for straps wider than the deck allows, so the narrower M8 and the M9 groups leave 0.03% of the top's share. The one DRC marker is the router's via of ``net5993`` over ``u_slice_1`` (the same place as the routing check's V6 violation); the deck ran on 184 of the die's 918 windows and found nothing in the new grid's vias there. The NoC nets over the north row kept their tracks: global-route overflow fell to 89, with one on M7. The 1.277 ns ``mbist_mode`` net is gone from the electrical list, whose worst is now 0.507 ns and not analysed. The hold misses on the NoC inputs are closed, and the SS hold miss of -1.6 ps and the FF ones lie on ingress ``in_entry`` and ``head_entry`` into ``ring`` registers, whose gated clock branches come late (the skew growth above), so the flat check's hold at SS has the same cause as its skew.
+
+The own checks (``make own-checks CHECKED_STAGE=final``, runs/reports/own_checks_final.txt) pass on macro slack (193.5 ps into a macro and 106.5 ps out of one, both now measured), SLVT (6.3%), outline, reset, scan (56 chains, longest 923, 36,165 flip-flops), MBIST on the routed netlists (5,413 cycles) and idle power (11.5%, 5.571 of 48.635 mW at TT), and fail on flat timing (setup -28.0 ps at SS on the return path into ``accept_q``, hold -36.4 ps at FF and -1.6 ps at SS) and skew (102.9 ps at FF, 98.7 ps at SS). ``make mbist-routed`` ran the bench's MBIST pass and its forced-fault case on sign-off's routed netlists of both levels, without cell delays: 5,413 cycles, and each of three stuck bits failed with only its own macro's bit of ``MBIST_FAIL``.
+
+=====================  ==================  ==================
+figure                  top_route_2         top_route_3
+=====================  ==================  ==================
+router violations       0                   6 (three nets)
+setup WNS, SS           -34.0 ps            -28.9 ps
+hold WNS, FF            -17.7 ps            -36.4 ps
+clock-pin slew, TT      66.5 ps (2 pins)    182.1 ps (7 pins)
+slew violations, SS     127                 137
+static drop             2.81%               1.47%
+flat setup, SS          -53.3 ps            -28.0 ps
+skew at SS (own)        86.1 ps             98.7 ps (102.9 at FF)
+flip-flops at the top   6,269               7,381
+checks passed           25 (OPEN)           22 (FAIL)
+=====================  ==================  ==================
+
+What the next build must fix, from these runs: the ECO must not reroute the whole top, since repairs made on one extraction do not survive a new route (an incremental route of the edited nets alone, or repairs judged again on the new extraction); the three nets over the slices' south edges need their M6 turn kept off the slices (a blockage or halo along the slice edges in the global route); the weak wire buffer on the return path should be sized on the routed extraction; and the tree stage's wire estimate for gated branches should be calibrated against the routed clock nets, which would also close the skew and the ingress hold misses.

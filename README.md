@@ -4,60 +4,57 @@ Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet.
 
 ![top](doc/images/bsu.png)
 
-The routed top (run `top_route_2`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices and the strip above the north row hold no rows. The routed slice (run `slice_route_3`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The routed top (run `top_route_3`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices and the strip above the north row hold no rows. The routed slice (run `slice_route_4`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
-This commit changes the top's return crossbar after RTL freeze (doc/design_review.rst, Review of the return buffer): each slice's response now moves into a return-buffer entry at the top, and the ports are granted from the entries by a registered grant, so no path runs from one slice through the top into another in one cycle. Release to wakeup becomes 11 cycles (limit 14). It also changes the top's power grid, ECO and test-control repair. Both levels are being rebuilt on this flow; until their runs are recorded, the figures below come from the earlier runs named with them, made on the RTL and flow before this change.
+The design is not signed off. The slice is: its whole run on run `slice_route_4` says SIGNOFF PASS with all 28 checks passed, the locked outline goal among them. The top's whole run on run `top_route_3` says SIGNOFF FAIL. 22 checks pass (ir, power, gatesim, equiv, rtl, crossings, structure, bench, coverage, mutants, levels and goals among them), slack, clocks and electrical are open on their pending rows, and routing, drc and lvs fail on three nets that the detailed router left on M6 over the south edges of `u_slice_1` and `u_slice_2`, beside the channel between them. The run read the pending rows of the earlier top: ir failed only because its old row found nothing left to hold, and routing, drc and lvs had no row. With this run's rows written into signoff/pending, the same database says SIGNOFF OPEN, with 24 checks passed and routing, drc, lvs, slack, clocks and electrical open (runs/reports/bsu_signoff_pending.txt). The project's own checks pass on seven of nine targets, and flat timing and core_clk skew fail. Every own check rejected its bad input (`make own-checks-bad`; check-mbist-bad was run again alone, because its first run built the same simulation as `make own-checks` at the same time and stopped).
 
-The design is not signed off. RTL freeze is declared (doc/plan.rst, Floorplan), with the slice at 72.144 by 97.74 um; the top, 323.568 by 258.93 um at freeze, is now 330.48 by 264.33 um with the strip above its north row. One RTL change was made after freeze, for the top's clock-tree report: the ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for `head_taken` (commit d4524d6).
+After RTL freeze the top's return crossbar was changed, for the timing of the earlier routed top (doc/design_review.rst, Review of the return buffer). Each slice's response now moves into a return-buffer entry at the top, and the ports are granted from the entries by a grant registered a cycle ahead, so no path runs from one slice through the top into another in one cycle. Release to wakeup became 11 cycles (limit 14), the throughput figures are unchanged, and the slice's RTL is unchanged. The top also got a new power grid (M7 over each slice from its origin, M8 1.8 um every 12.5 um, groups of three M9 straps under each bump column), an ECO that repairs hold, setup and slew on the routed database and sizes up slow clock leaves, and repair with `mbist_mode` free along with `scan_en` and `test_mode`. Both levels were built again from synthesis on this machine (runs/slice_route.rst, runs/top_route.rst).
 
-Both levels were built from synthesis to GDS on this machine by `make` on the flow of this commit, the slice first (runs `slice_cts_3` to `slice_route_3`) and then the top on the routed slice's views (runs `top_place_10` to `top_route_2`).
+Closed by this rebuild: the top's static drop (2.74% and 2.81% before, now 1.47% on VDD and 1.23% on VSS against 1.5%), the unbuffered `mbist_mode` net (1.277 ns of slew before), the slice-to-slice return path (the flat check's -53.3 ps) and the NoC input hold misses (-17.7 ps). Open, each in signoff/pending with its figure and cause:
 
-The slice is signed off: its whole run (`make signoff-slice`, runs/reports/bsu_slice_signoff.txt) says SIGNOFF PASS with all 27 checks passed. The shift-mode hold miss of the earlier slice is closed, because the flow now clears the mode ports' case values before it reads a mode and repairs hold in shift mode at the clock-tree and global-route stages (runs/slice_route.rst).
+- slack: setup -28.9 ps at SS on four endpoints from `u_slice_1`'s `rsp_valid` into `u_return_xbar.accept_q`, where a weak wire buffer at 142 ps of slew and the gate it drives take 238 ps; hold -36.4 ps at FF on seven ingress registers whose gated clock branches come late;
+- clocks: 182.1 ps of clock-pin slew at TT on seven pins, after the ECO's detailed route reworked the whole top and left one register 60 um from the rest of its leaf;
+- electrical: 137 pins over the slew limit at SS, worst 0.507 ns, not analysed;
+- routing, drc and lvs: the three nets above (six router violations, one V6 spacing marker, one short);
+- flat timing: setup -28.0 ps at SS on the same return path, hold -36.4 ps at FF and -1.6 ps at SS on the same ingress paths;
+- core_clk skew: 102.9 ps at FF and 98.7 ps at SS against 100. The tree read 49.0 ps, and the gated branches of the ingress rings and the return buffer come late once routed, because the tree stage underestimates their wire.
 
-The top is routed with no router violation and streamed to GDS. Its whole run (`make signoff-top`, runs/reports/bsu_signoff.txt) says SIGNOFF OPEN: 25 checks pass, among them routing, drc, lvs, gatesim, levels, structure, equiv, rtl, crossings, coverage and mutants, and four stay open, each in signoff/pending with its figure and cause:
-
-- slack: setup -34.0 ps at SS on 14 endpoints of the return arbitration fed from u_slice_3's `rsp_valid`, and hold -17.7 ps at FF on 72 NoC request inputs into the ingress registers;
-- clocks: 66.5 ps of clock-pin slew at TT on two register pins, against 60;
-- electrical: 127 pins over the slew limit at SS, the worst 1.277 ns on the unbuffered `mbist_mode` net, which the flow never repairs because `mbist_mode` is held by case analysis in both modes in which it repairs nets;
-- ir: static drop 2.74% on VDD and 2.81% on VSS against 1.5%. A side model found the drop in the M8 and M9 mesh and in the slices' M6 between their pins and the nearest M7 strap, and a grid change that brings it to 0.56% on the slices; it is not yet in the flow (runs/top_route.rst, Static drop).
-
-The project's own checks ran on the final databases of `top_route_2` and `slice_route_3` (runs/reports/own_checks_final.txt): eight of nine pass, among them core_clk skew (86.1 ps at SS, limit 100), macro slack (118.1 ps), SLVT share (6.7%), scan shift of all 56 chains, MBIST on the netlists (5,413 cycles) and idle power (11.8%), and flat timing fails with setup -53.3 ps at SS and hold -18.6 ps at FF, on the same paths as the top's own slack misses. Every own check rejected its bad input (`make own-checks-bad`, same file).
-
-The top's tree now takes its leaf delay ahead of each leaf's driver and 150 ps ahead of the `reg_clk` gate, which took the setup miss after global route from -154.2 ps to none and the skew from 244.3 to 88.8 ps (runs/top_route.rst). Design review S6 is fixed, and the open items are listed in signoff/pending.
+The top's ECO reroutes the whole top in detailed routing, so its repairs, made on the router's extraction, did not hold (setup -6.6 ps at SS before it, -42.2 ps after on the flow's own extraction, mostly on `test_mode` paths that sign-off holds by case analysis). A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload` (both whole runs) |
 | same-semaphore operations per cycle | at least 1.0 | 1.0 | bench `+test=same_semaphore` |
-| release to wakeup | at most 14 cycles | 11 | bench `+test=latency`, which requires exactly the plan's 11 on every port pair (this commit's bench) |
+| release to wakeup | at most 14 cycles | 11 | bench `+test=latency`, which requires exactly the plan's 11 on every port pair |
 | MBIST run | under 20,000 cycles | 5,413 at the pins (5,411 in `MBIST_CYCLES`) | bench `+test=mbist` |
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
-| slice setup slack, routed | not negative | +24.8 ps at SS, worst of the three modes | slice whole run, `slack` |
-| slice hold slack, routed | not negative | +7.6 ps, worst of the three modes, at FF | slice whole run, `slack` |
-| slice clock port skew and clock-pin slew | skew within half the port budget; slew at most 60 ps at TT | 26.1 ps at SS; 27.3 ps | slice whole run, `clocks` |
-| slack on macro paths, SS | at least 60 ps | 118.1 ps out of a macro (own check); 184.4 ps into one (the flow's extracted timing) | own check on `slice_route_3`; run `slice_route_3` |
-| SLVT share | at most 25% | 6.7% of both levels together | own check |
+| slice setup slack, routed | not negative | +18.7 ps at SS, worst of the three modes | slice whole run, `slack` |
+| slice hold slack, routed | not negative | +6.6 ps, worst of the three modes | slice whole run, `slack` |
+| slack on macro paths, SS | at least 60 ps | 193.5 ps into a macro, 106.5 ps out of one (slice alone and flat) | own check |
+| SLVT share | at most 25% | 6.3% of both levels together | own check |
 | slice utilisation | 52% | 51.8% (72.144 by 97.74 um) | own check |
+| outline (locked goals) | slice at most 7,052 um2, top at most 87,356 um2 | 7,051.4 and 87,355.8 um2 | both whole runs, `goals` |
 | top outline | 5:4, channels at most 12 um | 330.48 by 264.33 um (aspect 0.7998), channels 11.664 um | own check |
-| flat timing across both levels, SS and FF | setup and hold not negative | setup -53.3 ps at SS (func and mbist), hold -18.6 ps at FF (func and shift) (fails) | own check |
-| core_clk skew, slice against top registers | at most 100 ps | 86.1 ps at SS | own check |
-| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 784, 35,053 flip-flops on chains | own check |
-| MBIST on the netlists of both levels | completes | 5,413 cycles | own check |
-| idle against full-load standard-cell power | at most 15% | 11.8% (5.501 of 46.712 mW) | own check |
-| slice IR drop | at most 1.0% | 0.62% VDD, 0.65% VSS | slice whole run, `ir` |
-| top IR drop | at most 1.5% | 2.74% VDD, 2.81% VSS (fails) | top whole run, `ir` |
-| power, workload | reported | slice 22.48 mW; top 192.2 mW with its eight slices | both whole runs, `power` |
-| DRC, LVS, router checker | clean | clean at both levels | both whole runs, `drc`, `lvs`, `routing` |
-| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches; slice 99.6% and 99.2% | both whole runs |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
-| top clock tree | built, setup and hold met | setup met (worst +2.2 ps at SS), hold +7.0 ps, register skew 47.5 ps at SS, clock-pin slew 54.8 ps at TT (estimated) | run `top_cts_6` (runs/top_route.rst) |
-| top global route | no overflow | 156; setup met (worst +9.5 ps), hold -18.8 ps at FF on one scan path, skew 88.8 ps (estimated) | run `top_groute_6` |
-| top route and GDS | routed clean | no router violation; setup -34.0 ps at SS, hold -18.3 ps at FF (router's extraction); GDS streamed | run `top_route_2` (runs/reports/top_route.txt) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks, electrical and ir open (signoff/pending) | top whole run |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -28.0 ps at SS, hold -36.4 ps at FF and -1.6 ps at SS (fails) | own check |
+| core_clk skew, slice against top registers | at most 100 ps | 102.9 ps at FF, 98.7 ps at SS (fails) | own check |
+| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 923, 36,165 flip-flops on chains | own check |
+| MBIST on the routed netlists of both levels | completes | 5,413 cycles; each of three stuck bits fails with only its macro's bit; no cell delays (Verilator reads no SDF) | own check and `make mbist-routed` |
+| idle against full-load standard-cell power | at most 15% | 11.5% (5.571 of 48.635 mW of standard cells at TT, 400 idle and 500 full-load cycles at 1.25 ns, whole block; macros outside) | own check |
+| slice IR drop | at most 1.0% | 0.63% VDD, 0.65% VSS | slice whole run, `ir` |
+| top IR drop | at most 1.5% | 1.47% VDD, 1.23% VSS | top whole run, `ir` |
+| power, workload | reported | slice 22.46 mW; top 194 mW with its eight slices (signoff's figure, which adds the macros' Liberty power and 2 mW a macro; doc/plan.rst, own checks) | both whole runs, `power` |
+| DRC, LVS, router checker | clean | slice clean; top one V6 marker, one short, six router violations (fails) | both whole runs |
+| top setup and hold, routed | not negative | setup -28.9 ps at SS, hold -36.4 ps at FF (open) | top whole run, `slack` |
+| top clock-pin slew | at most 60 ps at TT | 182.1 ps (open) | top whole run, `clocks` |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches | top whole run |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
+| top global route | no overflow | 89; setup met, hold -3.7 ps at FF, skew 99.9 ps at SS (estimated) | run `top_groute_7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 pass; routing, drc, lvs fail; slack, clocks, electrical open. Repeated with this run's pending rows: SIGNOFF OPEN, 24 pass | top whole run; runs/reports/bsu_signoff_pending.txt |
+| hand-off views | built and read back | 23 files, 12 read-backs pass | `make handoff` |
 
-The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=5 RECORD=--record`) on run `slice_route_3`, on the tree of commit 9819a6e with the changes that commit 8c79444 records, and the top's from its whole run (`make signoff-top SIGNOFF_CORES=7 RECORD=--record`) on run `top_route_2` at commit 8c79444; their figures are in runs/signoff.csv. An earlier whole run of the same top, made before its pending rows were written again, passed the same checks and failed routing, drc and lvs only on their stale rows. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on those runs' outputs. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 8c79444 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=4 RECORD=--record`, runs/reports/bsu_slice_signoff.txt) on run `slice_route_4`, and the top's from its whole run (`make signoff-top SIGNOFF_CORES=12 RECORD=--record`, runs/reports/bsu_signoff.txt) on run `top_route_3`, both on the tree of commit 7948a02; their figures are in runs/signoff.csv. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on those runs' outputs (runs/reports/own_checks_final.txt), and `make handoff` and `make mbist-routed` on the same databases and netlists. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 0d57bd7 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
@@ -71,7 +68,7 @@ The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=5
 | flow/ | Yosys and OpenROAD scripts, one per stage, the settings of each level, and the make fragments of the back end, the own checks and the sign-off |
 | signoff/ | sign-off configurations, the locked limits and the top's supply feed points (generated) |
 | scripts/ | CI, the project's own checks and small generators |
-| doc/ | plan, interface, port budgets, integration notes and design review |
+| doc/ | plan, interface, port budgets, integration notes, test document and design review |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | inputs that the project's checks must reject |
 
@@ -88,4 +85,6 @@ The project needs the `signoff` command, which is its sign-off, and OpenROAD, Yo
 | `make gds` | both levels through clock tree, routing, ECO and GDS, with the slice's hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` of the slice and then of the top, and the project's own checks with their bad inputs (`RECORD=--record` writes runs/signoff.csv) |
 | `make own-checks` | the project's own checks of the targets that `signoff` does not measure (flow/checks.mk) |
+| `make handoff` | the hand-off views of both levels from their final databases into build/handoff/, each read back by a tool that uses it, with a manifest; `make handoff-bad` shows each read-back rejecting a damaged view |
+| `make mbist-routed` | the bench's MBIST pass and forced-fault case on signoff's routed netlists of both levels, without cell delays (Verilator reads no SDF) |
 | `make model` | the Murphi models |
