@@ -375,4 +375,14 @@ flip-flops at the top   6,269               7,381
 checks passed           25 (OPEN)           22 (FAIL)
 =====================  ==================  ==================
 
+A trial outside the flow, on this final database, took the wires off the three nets alone and routed again (``global_route -start_incremental`` and ``-end_incremental`` around ``odb::dbWire_destroy``, then ``detailed_route`` for twenty passes at six threads). Its first pass ran over the whole top for nine minutes and ended at 50 violations, and it then stood at 13 to 22 after seventeen passes and was stopped::
+
+    [INFO DRT-0199]   Number of violations = 50.
+    [INFO DRT-0199]   Number of violations = 35.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 19.
+
+So a new route of the three nets through the same guides does not clear them, and the cause lies in their global route over the slices' edges.
+
 What the next build must fix, from these runs: the ECO must not reroute the whole top, since repairs made on one extraction do not survive a new route (an incremental route of the edited nets alone, or repairs judged again on the new extraction); the three nets over the slices' south edges need their M6 turn kept off the slices (a blockage or halo along the slice edges in the global route); the weak wire buffer on the return path should be sized on the routed extraction; and the tree stage's wire estimate for gated branches should be calibrated against the routed clock nets, which would also close the skew and the ingress hold misses.
