@@ -28,6 +28,10 @@ bsu_GROUTE_ENV := SETTINGS=flow/bsu_groute.tcl
 $(BUILD)/bsu/route.stamp: private bsu_SETTINGS += flow/bsu_droute.tcl
 bsu_DROUTE_ENV := SETTINGS=flow/bsu_droute.tcl
 
+# the top's ECO takes further rounds and a shorter legalising reach (flow/bsu_eco.tcl says why)
+$(BUILD)/bsu/final.stamp: private bsu_SETTINGS += flow/bsu_eco.tcl
+bsu_ECO_ENV := SETTINGS=flow/bsu_eco.tcl
+
 # back-end stages of one level: LEVEL, views of its blocks, streams of its blocks
 define backend
 $(1)_BACKEND = flow/stage_reports.tcl flow/reports.tcl flow/checks.tcl flow/modes.tcl $(COMMON) $$($(1)_SETTINGS) $$($(1)_SDC) $(2)
@@ -50,7 +54,7 @@ $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef &: $(BUILD)/$(1)/route.stamp
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef FORCE
 	@$(STAMP) $$@ flow/eco.tcl $$($(1)_BACKEND) $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.stamp
-	$$(call run,$(1),eco)
+	$$(call run,$(1),eco,$$($(1)_ECO_ENV))
 
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(3) FORCE
 	@$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/final.def $(CELL_LEFS) $(CELL_STREAMS) $(2) $(3)

@@ -209,3 +209,24 @@ handoff-bad: $(bsu_slice_HANDOFF) $(HANDOFF_CHECKS)/bsu_slice/wrapper.v $(HANDOF
 	run "the slice's target on a truncated fast Liberty" "cannot read" \
 	  $(MAKE) --no-print-directory handoff-slice HANDOFF=$(HANDOFF_CASES)/tree; \
 	echo "bad views: $$failed of 8 passed a read-back that should have failed"; test $$failed -eq 0
+
+# worst setup and hold slack at the top's port groups on the final database and its parasitics, one
+# session a corner; not part of make handoff
+PORT_SLACK_CORNERS := slow fast
+PORT_SLACK_REPORTS := $(foreach corner,$(PORT_SLACK_CORNERS),$(HANDOFF_CHECKS)/port_slack_$(corner).txt)
+.PHONY: port-slack
+.NOTPARALLEL: port-slack
+port-slack: $(PORT_SLACK_REPORTS)
+
+$(HANDOFF_CHECKS)/port_slack_%.txt: scripts/handoff/port_slack.tcl scripts/handoff/port_slack.py FORCE
+	$(call need_inputs,$(bsu_FINAL) $(ROUTED_VIEW_FILES))
+	@mkdir -p $(@D) $(HANDOFF_LOGS)/bsu
+	@rm -f $(HANDOFF_LOGS)/bsu/port_slack_$*.tsv
+	@SETTINGS=flow/bsu_settings.tcl OUT=$(BUILD)/bsu THREADS=$(THREADS) VIEWS_bsu_slice=$(ROUTED_VIEWS) CORNER=$* \
+	  RECORDS=$(HANDOFF_LOGS)/bsu/port_slack_$*.tsv $(OPENROAD) scripts/handoff/port_slack.tcl \
+	  > $(HANDOFF_LOGS)/bsu/port_slack_$*.log 2>&1 \
+	  || { grep -h "^FAIL" $(HANDOFF_LOGS)/bsu/port_slack_$*.log \
+	    || { grep -v STA-1212 $(HANDOFF_LOGS)/bsu/port_slack_$*.log | tail -20; \
+	      echo "FAIL handoff: port slack at $* stopped, see $(HANDOFF_LOGS)/bsu/port_slack_$*.log"; }; exit 1; }
+	@python3 scripts/handoff/port_slack.py --corner $* $(HANDOFF_LOGS)/bsu/port_slack_$*.tsv > $@ || { cat $@; exit 1; }
+	@cat $@
