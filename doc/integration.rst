@@ -52,6 +52,28 @@ ports                                       direction  budget                  r
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
 
+On the final database of run ``top_route_4`` with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+
+=================================  ===========  ============  ==========  ===========
+ports                              setup in     setup out     hold in     hold out
+=================================  ===========  ============  ==========  ===========
+``noc0_*``                         48.4 ps      170.3 ps      14.4 ps     135.9 ps
+``noc1_*``                         28.8 ps      239.2 ps      14.9 ps     87.8 ps
+``noc2_*``                         69.7 ps      327.1 ps      19.1 ps     70.0 ps
+``noc3_*``                         118.8 ps     378.3 ps      11.1 ps     40.4 ps
+``noc4_*``                         83.2 ps      325.7 ps      8.6 ps      56.1 ps
+``noc5_*``                         62.5 ps      179.2 ps      6.0 ps      80.3 ps
+``d2d0_*``                         49.0 ps      195.3 ps      5.9 ps      49.2 ps
+``d2d1_*``                         19.7 ps      257.5 ps      5.3 ps      48.2 ps
+``axi_*``                          988.5 ps     964.3 ps      10.3 ps     78.4 ps
+``reg_clk_en``                     39.9 ps                    401.4 ps
+``scan_in``, ``scan_out``          382.9 ps     445.9 ps      10.1 ps     61.9 ps
+``mbist_done``, ``mbist_pass``                  276.7 ps                  115.8 ps
+asynchronous inputs (max delay)    1046.1 ps
+=================================  ===========  ============  ==========  ===========
+
+The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 5 to 19 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
+
 With no other traffic, a wakeup is on its port's response channel 11 cycles after the release that pays it was on the releasing port's request channel, and the response to a request that wakes nobody follows its request by the same 11 cycles, against a limit of 14. The plan derives the figure under Latency and throughput.
 
 Supply

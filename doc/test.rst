@@ -243,8 +243,8 @@ The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` af
      - routed netlists of both levels together (signoff's layout netlists of ``top_route_3`` and ``slice_route_4``), no delays
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411; each of three stuck bits fails with only its own macro's bit of ``MBIST_FAIL`` (17, 1 and 21)
    * - mbist mode, static timing
-     - ``slice_route_4`` and ``top_route_3`` with extracted parasitics
-     - slice met in every corner. Top setup -28.9 ps at SS (-28.0 ps flat across both levels) on the return arbitration fed from ``u_slice_1``'s ``rsp_valid``, which carries no response during the test, and hold -36.4 ps at FF on ingress ring registers, which the closed ports leave idle.
+     - ``slice_route_4``, ``top_route_3`` and ``top_route_4`` with extracted parasitics
+     - slice met in every corner. On ``top_route_3`` the top missed setup by 28.9 ps at SS (28.0 ps flat across both levels) on the return arbitration fed from ``u_slice_1``'s ``rsp_valid``, which carries no response during the test, and hold by 36.4 ps at FF on ingress ring registers, which the closed ports leave idle. On ``top_route_4`` the top meets both in mbist mode (setup +3.9 ps at SS, hold +5.0 ps at FF); the flat check was not run on it.
    * - shift through every chain
      - final netlists of ``top_route_3`` and ``slice_route_4``, no delays
      - 56 of 56 chains, longest 923, 36,165 of 36,165 flip-flops on chains (own check ``check-scan``)

@@ -56,3 +56,5 @@ top_place_11,bsu,placement,28467,4890.7,70.8,0.0,0.0,36.2,,10.6,,,top_route.rst
 top_cts_7,bsu,clock tree,36627,5860.1,71.9,-8.4,-9.3,4.3,,8.6,,,top_route.rst
 top_groute_7,bsu,global route,38735,6017.3,72.1,0.0,0.0,-3.7,,8.2,89,,top_route.rst
 top_route_3,bsu,routed and ECO,38881,6029.5,,-42.2,-171.7,-36.4,,,,6,top_route.rst
+top_groute_8,bsu,global route (first route; stopped in repair),,,,-115.4,-32592.2,-54.0,,,0,,top_route.rst
+top_route_4,bsu,ECO in two rounds on top_route_3's route,,6034.5,,0.0,0.0,3.5,,,,10,top_route.rst

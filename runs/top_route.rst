@@ -386,3 +386,66 @@ A trial outside the flow, on this final database, took the wires off the three n
 So a new route of the three nets through the same guides does not clear them, and the cause lies in their global route over the slices' edges.
 
 What the next build must fix, from these runs: the ECO must not reroute the whole top, since repairs made on one extraction do not survive a new route (an incremental route of the edited nets alone, or repairs judged again on the new extraction); the three nets over the slices' south edges need their M6 turn kept off the slices (a blockage or halo along the slice edges in the global route); the weak wire buffer on the return path should be sized on the routed extraction; and the tree stage's wire estimate for gated branches should be calibrated against the routed clock nets, which would also close the skew and the ingress hold misses.
+
+An ECO on estimates, in two rounds (top_route_4)
+------------------------------------------------
+
+``top_route_3``'s ECO repaired with no source of parasitics for the nets that it made or changed: the resizer warned ``EST-0027 no estimated parasitics. Using wire load models`` before each repair, and the kit's wire-load models give a new net no wire. Its wire buffers were then left to drive 90 to 170 um of routed wire (the worst slow pins, up to 0.507 ns), and its hold buffers were judged without their wires. Its legaliser also moved one edited cell 78.9 um, at its default reach of 500 sites. flow/eco.tcl now estimates every net from placement before it reads the SPEF (a probe on ``top_route_3``'s route read the same setup and hold slack, -6.565 and -31.881 ps, with and without the estimate ahead of the SPEF), repairs hold and then setup by sizing alone, legalises the edited cells within 6 by 2 um first and wider only where that fails, and may take further rounds, each judged on the extraction of the last. The top takes two (flow/bsu_eco.tcl). The detailed route of ``top_route_3`` was kept, since its inputs were unchanged, and only the ECO ran again (``make bsu-gds THREADS_bsu=10``)::
+
+    before the ECO: setup 4 hold 14 slew 308 capacitance 1 mbist {setup 4 hold 14 slew 308 capacitance 1} shift {setup 0 hold 14 slew 308 capacitance 1}
+    eco: legalisation within 6 2 failed (DPL-0036)
+    eco: legalised within 25 6
+    eco: round 1, 177 cells edited, 358 nets rerouted
+    after round 1: setup 0 hold 3 slew 117 capacitance 0 mbist {setup 0 hold 3 slew 117 capacitance 0} shift {setup 0 hold 3 slew 117 capacitance 0}
+    eco: legalised within 6 2
+    eco: round 2, 16 cells edited, 31 nets rerouted
+    after round 2: setup 0 hold 0 slew 116 capacitance 0 mbist {setup 0 hold 0 slew 116 capacitance 0} shift {setup 0 hold 0 slew 116 capacitance 0}
+
+Each round's detailed route ran all 64 passes and ended at six and ten violations, on the three nets over the slices' edges. The legaliser reported a largest move of 57.3 um in the first round even within its reach of 25 by 6 um, and 0.9 um in the second. The stage took 71 minutes at ten threads.
+
+The top's whole run (``make signoff-top SIGNOFF_CORES=14 RECORD=--record``, runs/reports/bsu_signoff.txt) read the pending rows written for this run::
+
+    OPEN  electrical   10 of 19 items passed, 282 s
+    OPEN  lvs          6 of 7 items passed, 337 s
+    OPEN  clocks       21 of 24 items passed, 713 s
+    OPEN  routing      4 of 6 items passed, 874 s
+    FAIL  drc          3 of 4 items passed, 986 s
+    SIGNOFF FAIL bsu (not signed off): 24 passed; failed: drc; open: routing, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack passes in every mode and corner: setup +3.9 ps at SS (``u_slice_1``'s ``req_ready`` into a clock gate's enable), +8.5 ps on the return path into ``accept_q[6]``, and hold +5.0 ps at FF. The V6 marker is gone, so drc failed only on its pending row, which found nothing left to hold and was removed; a repeat with the row removed was not run. The router's checker still finds six M6 shorts of ``noc2_req_data[44]`` and ``noc3_req_data[36]`` with VDD, and lvs the one short that they make. Of the 116 slow pins at SS, 29 are far loads of ``clknet_1_1_0_core_clk_regs``, 32 the loads of four wire buffers (BUFx16f after the ECO) that drive eight loads over 87 to 97 um, and the rest single far loads of nets over 120 to 250 um, among them the slice request fan-out. The ECO's repair_design judges the nets that it changes on placement estimates, which are short for such nets, and it sized their drivers without adding a buffer.
+
+=====================  ==================  ==================
+figure                  top_route_3         top_route_4
+=====================  ==================  ==================
+setup WNS, SS           -28.9 ps            +3.9 ps
+hold WNS, FF            -36.4 ps            +5.0 ps
+return path, SS         -28.9 ps            +8.5 ps
+clock-pin slew, TT      182.1 ps (7 pins)   149.0 ps (7 pins)
+slew violations, SS     137                 116
+router violations       6                   10 (two nets shorted)
+DRC markers judged      1 (V6)              0
+register skew, SS       110.7 ps (flow)     110.6 ps (flow)
+checks passed           22 (FAIL)           24 (FAIL on a stale row)
+=====================  ==================  ==================
+
+The first build of this ECO extracted each round before writing its database, and extraction drops the router's patches: its GDS lost them, and the top's whole run found 13,269 M2 minimum-area markers and thousands of corner-spacing markers besides the three nets. Its figures were taken out of runs/signoff.csv. Each round now writes its database ahead of the extraction, as the single round did, and the stage was run again.
+
+Trials on the global route and the clock tree (outside the flow)
+-----------------------------------------------------------------
+
+Global route to no overflow. A side run on the tree of ``top_cts_7`` (the flow's global route alone, four threads, the router's own limit of 50 extra iterations in place of the five that flow/bsu_groute.tcl sets) ended without overflow after 15 extra iterations and 6 minutes, against 89 after five, for 702,413 um of wire against 681,271 um. The 89 of ``top_groute_7`` lay wholly on NoC nets run sideways one to seven microns inside the south edges of ``u_slice_1`` and ``u_slice_2`` (``noc2_req_data[44]``, ``noc3_req_data[36]``, ``noc3_req_data[54]`` and others, in gcells of no capacity), beside rows of the spine that were full (18 to 20 of 20), and three of those nets are the detailed router's shorts. The flow's global route was then run with the full limit (nine threads, ``top_groute_8``) and was stopped: its first route also ended without overflow (24 extra iterations, 17 minutes, 705,584 um) and read better than ``top_groute_7`` (setup -115.4 against -126.0 ps at SS, hold -54.0 against -57.6 ps at FF, skew 82.2 against 101.3 ps at SS, estimated), but after the stage's repair_design (88 buffers on 91 nets, against 26 on 49) and the incremental route that follows it, setup repair started at -1,615.5 ps on 1,819 endpoints (a clock gate's enable, ``_42444_/ENA``), against -100.7 ps on 276, and ended at -56.9 ps; hold repair started at -314.1 ps on 1,010 endpoints and ended at -145.4 ps after two buffers. The cause was not found, and flow/bsu_groute.tcl was left at five iterations.
+
+Where the tree's estimate goes wrong. A probe read each clock pin's arrival at SS on ``top_route_3``'s routed database twice: with its extraction, and with placement estimates at the tree stage's wire setting (M5). The routed arrivals were 22.0 ps later on average at the registers, with a deviation of 27.4 ps and a spread of 98.7 ps. Traced stage by stage, almost all of the late arrival at the latest registers (``u_return_xbar.held_*`` and ``g_port[5].u_ingress.ring[*]``, +76 ps) is made on one net: ``clknet_1_1_0_core_clk_regs`` adds 68 ps over its estimate (from -12.6 ps at its driver's input to +55.8 ps at its far loads), and the next buffer adds 15 ps more from the slow edge that it receives. That net carries 81 loads over 169 um, the gates that the tree stage hangs on the register tree by arrival; ``clknet_1_0_0_core_clk_regs`` (55 loads, 177 um) adds 39 ps. Nets under 30 um add 1.0 ps on average. Estimates on other layers shift the mean but leave the deviation at 19 to 26 ps (M2 to M4), so no one wire setting calibrates the tree.
+
+Splitting the long clock nets. Three variants of a step at the head of flow/clock_balance.tcl were built on ``top_place_11`` (tree stage and first global route, not recorded runs): each clock net whose loads spread over a threshold had its loads cut into groups of a set span, and each group got a buffer.
+
+=============================================  =============  ====================  ==========================================
+variant                                        tree skew, SS  first route skew, SS  first route, other
+=============================================  =============  ====================  ==========================================
+none (top_cts_7, top_groute_7)                 49.0 ps        101.3 ps              setup -126.0 ps at SS, hold -57.6 ps at FF
+buffer per group, nets over 40 um (75 nets)    71.4 ps        157.0 ps              setup -123.8 ps at SS, hold -97.5 ps at FF
+copy of the driver per group, nets over 40 um  81.7 ps        651.4 ps              clock-pin slew 833 ps at TT
+copy of the driver, nets over 100 um (3 nets)  54.1 ps        125.1 ps              setup -158.0 ps at SS, hold -85.7 ps at FF
+=============================================  =============  ====================  ==========================================
+
+Each made the skew after the first global route worse, so none went into the flow. Copying a driver moves the long wire up to the net that feeds the copies; why the second variant broke so badly was not analysed. The gates' hanging point (flow/cts.tcl) is what makes the long nets, so the next attempt is there: hang each gate near its registers and let the balancing delay the rest, or give the gates a tree of their own.
