@@ -412,7 +412,7 @@ The top's whole run (``make signoff-top SIGNOFF_CORES=14 RECORD=--record``, runs
     FAIL  drc          3 of 4 items passed, 986 s
     SIGNOFF FAIL bsu (not signed off): 24 passed; failed: drc; open: routing, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Slack passes in every mode and corner: setup +3.9 ps at SS (``u_slice_1``'s ``req_ready`` into a clock gate's enable), +8.5 ps on the return path into ``accept_q[6]``, and hold +5.0 ps at FF. The V6 marker is gone, so drc failed only on its pending row, which found nothing left to hold and was removed; a repeat with the row removed was not run. The router's checker still finds six M6 shorts of ``noc2_req_data[44]`` and ``noc3_req_data[36]`` with VDD, and lvs the one short that they make. Of the 116 slow pins at SS, 29 are far loads of ``clknet_1_1_0_core_clk_regs``, 32 the loads of four wire buffers (BUFx16f after the ECO) that drive eight loads over 87 to 97 um, and the rest single far loads of nets over 120 to 250 um, among them the slice request fan-out. The ECO's repair_design judges the nets that it changes on placement estimates, which are short for such nets, and it sized their drivers without adding a buffer.
+Slack passes in every mode and corner: setup +3.9 ps at SS (``u_slice_1``'s ``req_ready`` into a clock gate's enable), +8.5 ps on the return path into ``accept_q[6]``, and hold +5.0 ps at FF. The V6 marker is gone, so drc failed only on its pending row, which found nothing left to hold and was removed. A partial repeat with the rows as committed (``--only drc,routing,lvs``, runs/reports/bsu_signoff_drc_repeat.txt) read ``PASS  drc  3 of 3 items passed`` and left routing and lvs open; a whole repeat was not run. The router's checker still finds six M6 shorts of ``noc2_req_data[44]`` and ``noc3_req_data[36]`` with VDD, and lvs the one short that they make. Of the 116 slow pins at SS, 29 are far loads of ``clknet_1_1_0_core_clk_regs``, 32 the loads of four wire buffers (BUFx16f after the ECO) that drive eight loads over 87 to 97 um, and the rest single far loads of nets over 120 to 250 um, among them the slice request fan-out. The ECO's repair_design judges the nets that it changes on placement estimates, which are short for such nets, and it sized their drivers without adding a buffer.
 
 =====================  ==================  ==================
 figure                  top_route_3         top_route_4

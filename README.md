@@ -8,7 +8,7 @@ The routed top (run `top_route_4`), around the routed slice's abstract, with its
 
 ## Status
 
-The design is not signed off. The slice is: its whole run on run `slice_route_4` says SIGNOFF PASS with all 28 checks passed, the locked outline goal among them. The top's whole run on run `top_route_4` says SIGNOFF FAIL, with 24 checks passed (slack, ir, power, gatesim, equiv, rtl, crossings, structure, bench, coverage, mutants, levels and goals among them). Routing, lvs, clocks and electrical are open on their pending rows, and drc failed only because its pending row, written for the V6 marker of `top_route_3`, found nothing left under it. The row has been removed, so the same database would read SIGNOFF OPEN with 25 checks passed; that repeat was not run. The project's own checks were last run on `top_route_3`, where seven of nine targets passed and flat timing and core_clk skew failed; they were not run again on `top_route_4`.
+The design is not signed off. The slice is: its whole run on run `slice_route_4` says SIGNOFF PASS with all 28 checks passed, the locked outline goal among them. The top's whole run on run `top_route_4` says SIGNOFF FAIL, with 24 checks passed (slack, ir, power, gatesim, equiv, rtl, crossings, structure, bench, coverage, mutants, levels and goals among them). Routing, lvs, clocks and electrical are open on their pending rows, and drc failed only because its pending row, written for the V6 marker of `top_route_3`, found nothing left under it. The row has been removed, and a partial repeat on the same database with the rows as committed (`--only drc,routing,lvs`, runs/reports/bsu_signoff_drc_repeat.txt) passed drc and left routing and lvs open; a whole repeat was not run. The project's own checks were last run on `top_route_3`, where seven of nine targets passed and flat timing and core_clk skew failed; they were not run again on `top_route_4`.
 
 `top_route_4` keeps the placement, clock tree and routes of `top_route_3` and runs a new ECO on them. The ECO of `top_route_3` repaired with no parasitics for the nets that it made, so its wire buffers were left on long routed wires and its repairs did not hold on the next extraction. The ECO now estimates the nets that it changes, repairs hold and then setup by sizing, keeps edited cells close to where the repair put them, and takes two rounds, the second judged on the first one's extraction (runs/top_route.rst, An ECO on estimates).
 
@@ -51,7 +51,7 @@ A removed WAIT's partly paid units are still not returned on a purge (doc/interf
 | coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches | top whole run |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
 | top global route | no overflow | 89; setup met, hold -3.7 ps at FF, skew 99.9 ps at SS (estimated) | run `top_groute_7` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc fails only on its stale pending row (removed since); routing, lvs, clocks, electrical open | top whole run, runs/reports/bsu_signoff.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc fails only on its stale pending row (removed since, and drc passes in a partial repeat); routing, lvs, clocks, electrical open | top whole run, runs/reports/bsu_signoff.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass | `make handoff` |
 
 The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=4 RECORD=--record`, runs/reports/bsu_slice_signoff.txt) on run `slice_route_4`, built on the tree of commit 7948a02. The top's figures come from its whole run (`make signoff-top SIGNOFF_CORES=14 RECORD=--record`, runs/reports/bsu_signoff.txt) on run `top_route_4`, whose ECO is the flow of commit 8c96dfd (`make bsu-gds THREADS_bsu=10`) on the placement, tree and route of `top_route_3` (commit 7948a02); their figures are in runs/signoff.csv. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on `top_route_3` and `slice_route_4` (runs/reports/own_checks_final.txt), as did `make handoff` and `make mbist-routed`; the port slack table is `make port-slack` on `top_route_4`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 82207a3 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
