@@ -489,3 +489,11 @@ The counterexamples give the following cases of the testbench run ``+test=review
 - ``+test=review`` ``pool_full_during_walk``: fill the pool with a barrier reservation, A(1), B(1) and C(1) parked on one semaphore and one more waiter elsewhere, send RELEASE(3) of the semaphore and a WAIT(1) of D back to back, and then a WAIT(1) of E. D must park, and E must get ``POOL_FULL`` while B and C are still being woken.
 - ``+test=review`` ``init_with_paid_waiters``: with A(1) and B(1) parked, send RELEASE(2) and INIT(0, 0) of the semaphore back to back. The INIT must get ``PARKED`` while B's WAKE is pending, and an INIT after B's WAKE must get ACK.
 - ``+test=review`` ``barrier_grant_before_wakes``: on a barrier of target 3 with two arrivals parked, the GRANT of the third ARRIVE must leave before the two WAKEs, which must follow in park order.
+
+Every finding, test-plan entry and start state above is driven by a case of the testbench. The cases of findings 1 to 7 and 10 and the last four entries assert the outcomes given here. Three are checked only in part, and these are open weaknesses of the bench:
+
+- Finding 8 (``init_after_detach``) requires RETRY one cycle behind the completing ARRIVE and a RETRY window without gaps, but it accepts ACK or a park at any later offset. An INIT acknowledged, or an ARRIVE parked, while the detached pass is still queued would therefore pass.
+- Finding 9 (``seven_releases_held_passes``) has no check that the walk queue was ever full. The RTL's ``walk_full`` cover is not read by the bench, and the held wakeup counts of 14 to 22 are fixed numbers, not derived from the wakeup FIFO's depth.
+- In the surplus case the scoreboard accepts WAKE in place of GRANT for a WAIT that meets an open walk of its semaphore, so the GRANT that the model requires is not checked.
+
+Five covers of the models are reached by bench cases, but no check fails when they are missed: releases of both ports combined, die-to-die requests in both slices at once, the acknowledgements of a combined release in one return buffer entry, the waiter forward from S2 to S2, and the word forward from the write of the last edge. A run of ``+test=review`` (seed 1) with probes bound into the RTL showed the last two in use.

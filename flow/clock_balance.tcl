@@ -70,6 +70,97 @@ proc delay_pin {pin location name round first} {
   }
 }
 
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_root_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# The tree builder's clusters can leave a register far from the rest of its leaf: on top_route_4
+# g_port[4].u_ingress.ring[359] stood 61 um from its leaf driver and saw a 149 ps edge at TT. Such a register
+# moves to the leaf of the same tree, so behind the same gate, whose driver is nearest. Where no leaf of the
+# tree is near, it gets a copy of its leaf driver beside it, fed from the driver's own input.
+set rehang_distance 25.0
+set root_leaves {}
+set copies {}
+set rehung 0
+set copied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]
+        || [string match ICG* [$master getName]] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [centre_of [$iterm getInst]] x y
+    if {[distance $driver $x $y] / 1000.0 > $rehang_distance} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set root [clock_root_net $net]
+  if {![dict exists $copies [$driver getName]]} {
+    dict set copies [$driver getName] {}
+  }
+  if {![dict exists $root_leaves [$root getName]]} {
+    dict set root_leaves [$root getName] [tree_leaves $root 1]
+  }
+  foreach iterm $far {
+    lassign [centre_of [$iterm getInst]] x y
+    set nearest $driver
+    foreach leaf [dict get $root_leaves [$root getName]] {
+      if {[distance $leaf $x $y] < [distance $nearest $x $y]} {
+        set nearest $leaf
+      }
+    }
+    if {[distance $nearest $x $y] / 1000.0 > $rehang_distance} {
+      set nearest ""
+      foreach copy [dict get $copies [$driver getName]] {
+        if {[distance $copy $x $y] / 1000.0 <= $rehang_distance / 2} {
+          set nearest $copy
+        }
+      }
+      if {$nearest eq ""} {
+        set index [llength [dict get $copies [$driver getName]]]
+        set nearest [odb::dbInst_create $block [$driver getMaster] [$driver getName]_near_$index]
+        set copy_net [odb::dbNet_create $block [$driver getName]_near_$index]
+        $copy_net setSigType CLOCK
+        [$nearest findITerm A] connect [[$driver findITerm A] getNet]
+        [$nearest findITerm Y] connect $copy_net
+        $nearest setLocation $x $y
+        $nearest setPlacementStatus PLACED
+        dict lappend copies [$driver getName] $nearest
+        incr copied
+      }
+    }
+    if {$nearest ne $driver} {
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr rehung
+    }
+  }
+}
+puts "rehang: $rehung registers moved to a nearer leaf of their tree, $copied leaf drivers copied"
+
 set slice_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $macro_master} {
@@ -142,29 +233,89 @@ foreach inst [$block getInsts] {
   set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [slow_arrival [get_pins $name/CLK] $clock_name]}]
   dict set gate_targets $name [expr {$centre - $branch}]
 }
-set gate_nets {}
-set gate_inserted 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set count 0
-  dict for {name target} $gate_targets {
-    set pin [get_pins $name/CLK]
-    if {[slow_arrival $pin $clock_name] >= $target - $balance_tolerance} {
-      continue
+# one buffer ahead of each gate still early, round by round, until none is
+proc delay_gates {first last} {
+  global gate_targets gate_nets balance_tolerance clock_name
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round $first} {$round < $last} {incr round} {
+    set count 0
+    dict for {name target} $gate_targets {
+      set pin [get_pins $name/CLK]
+      if {[slow_arrival $pin $clock_name] >= $target - $balance_tolerance} {
+        continue
+      }
+      set box [[$block findInst $name] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      delay_pin $pin $location ${name}_gate_delay $round [expr {![dict exists $gate_nets $name]}]
+      dict set gate_nets $name 1
+      incr count
     }
-    set box [[$block findInst $name] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    delay_pin $pin $location ${name}_gate_delay $round [expr {![dict exists $gate_nets $name]}]
-    dict set gate_nets $name 1
-    incr count
+    incr inserted $count
+    if {$count == 0} {
+      break
+    }
+    # arrivals are searched again only on request
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
   }
-  incr gate_inserted $count
-  if {$count == 0} {
-    break
-  }
-  # arrivals are searched again only on request
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  return [list $inserted $round]
 }
+set gate_nets {}
+lassign [delay_gates 0 $balance_rounds] gate_inserted round
+
+# With its delay buffers beside the gate, the net that feeds the chains ran to every gate: on top_route_3 one
+# such net carried 77 chains over 169 um and arrived 68 ps later once routed than its estimate. Each chain is
+# spread from the feed net's driver to its gate instead, so that every wire is a short segment with one load,
+# and the gates that then come early get more delay.
+proc gate_chain {name} {
+  set chain {}
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set net [$net getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match ${name}_gate_delay* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $chain $net]
+}
+
+set spread 0
+dict for {name target} $gate_targets {
+  if {![dict exists $gate_nets $name]} {
+    continue
+  }
+  lassign [gate_chain $name] chain feed
+  set feed_driver [net_driver $feed]
+  if {$feed_driver eq "" || ![llength $chain]} {
+    continue
+  }
+  lassign [centre_of $feed_driver] x0 y0
+  lassign [centre_of [$block findInst $name]] x1 y1
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set inst [lindex $chain $index]
+    $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+  }
+  incr spread
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set errors {}
+dict for {name target} $gate_targets {
+  lappend errors [expr {[slow_arrival [get_pins $name/CLK] $clock_name] - $target}]
+}
+set errors [lsort -real $errors]
+puts [format "balance: %d gate chains spread from their feed driver, gates %.1f to %.1f ps from their target" \
+  $spread [lindex $errors 0] [lindex $errors end]]
+lassign [delay_gates $balance_rounds [expr {2 * $balance_rounds}]] more round
+incr gate_inserted $more
+
 set early 0
 dict for {name target} $gate_targets {
   if {[slow_arrival [get_pins $name/CLK] $clock_name] < $target - $balance_tolerance} {

@@ -21,6 +21,10 @@ Closed by this run: the top's setup (-28.9 ps at SS before, now +3.9 ps at SS) a
 
 A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened. Release 1.0 has not been made: its clean `make signoff` from an empty build/ has not been run.
 
+The top's tree stage has changed since `top_route_4` was built. flow/clock_balance.tcl now spreads each clock gate's delay chain from its feed net's driver to the gate, so that no clock net runs to every gate, and it moves a register that stands far from its leaf onto a nearer leaf behind the same gate, or onto a copy of its leaf driver. At global route this took the top's register skew from 99.9 to 56.9 ps at SS, hold from -3.7 to +1.1 ps at FF and the slowest clock pin from 61.2 to 46.5 ps at TT (runs `top_cts_8` and `top_groute_9`, run by hand on the placement of `top_route_4`). The stage's last incremental route left `scan_en`, which sign-off holds by case analysis, 62.4 ps late. Detailed routing, the ECO and sign-off have not been run on this tree, so every figure below still comes from `top_route_4` (runs/top_route.rst, Gate chains spread from their feed).
+
+The testbench drives every finding and test-plan entry of the two Murphi models, but checks three of them only in part: an early answer to the INIT or ARRIVE of finding 8, the full walk queue of finding 9, and the GRANT of the surplus case (doc/plan.rst, Test plan). These are listed as weaknesses of the bench.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | operations per cycle across slices | at least 8.0 | 8.0 | bench `+test=workload` (both whole runs) |
