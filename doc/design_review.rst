@@ -121,7 +121,7 @@ The return buffer (doc/plan.rst, Return path) changed the slice-to-top response 
    * - B2
      - The path from one slice through the arbitration now ends at the accept register of another slice's entry, which stands beside that slice, so the distance it crosses is the same as before. In the generic mapping it has 41 gate levels, against 38 for the earlier path to ``rsp_accept``, which then went on into the slice.
      - medium
-     - Open. The path no longer enters a slice, so the flat check and the top's own run judge it at the same top register. On ``top_route_3`` they read -28.0 and -28.9 ps at SS (-53.3 and -34.0 ps before), and a quarter of the top's part lay in one weak wire buffer and the gate it drives. The ECO of ``top_route_4`` sized that path on the routed extraction, and the top's own run reads +8.5 ps there; the flat check was not run again (runs/top_route.rst).
+     - Met on release 1.0. The path no longer enters a slice, so the flat check and the top's own run judge it at the same top register. On ``top_route_3`` they read -28.0 and -28.9 ps at SS (-53.3 and -34.0 ps before), and a quarter of the top's part lay in one weak wire buffer and the gate it drives. The ECO of ``top_route_4`` sized that path on the routed extraction, and on release 1.0 the top's own run reads +8.5 ps there, while the flat check's three setup misses (worst -8.5 ps at SS) all start at ``u_slice_1``'s ``req_ready`` and none lies on this path (runs/top_route.rst).
      - top whole run, own flat-timing check
    * - B3
      - A grant made in the cycle before a one- or two-cycle link outage leaves after the link is back. The earlier design does the same.

@@ -26,6 +26,8 @@ Clocks
 
 The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
+On the final databases of release 1.0, with extracted parasitics and clocks propagated across both levels, the mean ``core_clk`` insertion delay is 840.9 ps at SS and 510.2 ps at FF at the top's registers, and 837.4 to 859.2 ps at SS (503.4 to 515.8 ps at FF) at the registers of each slice. The registers on both sides of the slices' pins are clocked 98.7 ps apart at SS and 102.8 ps at FF, so the 100 ps target is missed at FF, and this is listed open.
+
 Resets and link state
 ---------------------
 
@@ -52,7 +54,7 @@ ports                                       direction  budget                  r
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
 
-On the final database of run ``top_route_4`` with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+On the final database of run ``top_route_4`` (release 1.0) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
 
 =================================  ===========  ============  ==========  ===========
 ports                              setup in     setup out     hold in     hold out
@@ -81,14 +83,14 @@ Supply
 
 The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_4``) and the top 1.47% and 1.23% (``top_route_3``), 2.10% in all against 2.5%; the top's figure leaves 0.03% of its share.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_4``) and the top 1.47% and 1.23% (``top_route_3``, and the same on release 1.0), 2.10% in all against 2.5%; the top's figure leaves 0.03% of its share.
 
 Test
 ----
 
 MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan. ``mbist_mode`` must be low in functional use, and the ports stay closed while it is high.
 
-Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of ``top_route_3``). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
+Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of release 1.0). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
 
 Hand-off views
 --------------

@@ -94,7 +94,7 @@ bit  level          instance       chain  length  clock         inversion
 55   ``bsu_slice``  ``u_slice_7``  5      600     ``core_clk``  none
 ===  =============  =============  =====  ======  ============  =========
 
-The lengths are those of the final databases of runs ``top_route_3`` and ``slice_route_4``, in which the top holds 7,381 flip-flops (its return buffer included) and each slice 3,598, 36,165 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
+The lengths are those of the final databases of release 1.0 (runs ``top_route_4`` and ``slice_route_4``), in which the top holds 7,381 flip-flops (its return buffer included) and each slice 3,598, 36,165 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
 
 ``make handoff`` writes the order of every chain to ``build/handoff/bsu/bsu.scan_chains.tsv`` (and the slice's own to ``build/handoff/bsu_slice/bsu_slice.scan_chains.tsv``), with every flip-flop by instance name. Because the chains follow placement, the list must come from the same build as the netlist that the patterns are generated for.
 
@@ -235,16 +235,16 @@ The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` af
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411
    * - ``+test=mbist``, ``+test=mbist_fault``
      - each level's final netlist with the other level's RTL, no delays
-     - pass at both levels (signoff's gate simulation of ``slice_route_4`` and ``top_route_3``)
+     - pass at both levels (signoff's gate simulation in the whole runs of release 1.0)
    * - ``+test=mbist``
-     - final netlists of ``top_route_3`` and ``slice_route_4`` together, no delays
+     - final netlists of both levels of release 1.0 together, no delays
      - pass, 5,413 cycles at the pins (own check ``check-mbist``)
    * - ``make mbist-routed``
-     - routed netlists of both levels together (signoff's layout netlists of ``top_route_3`` and ``slice_route_4``), no delays
+     - routed netlists of both levels together (signoff's layout netlists of release 1.0), no delays
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411; each of three stuck bits fails with only its own macro's bit of ``MBIST_FAIL`` (17, 1 and 21)
    * - mbist mode, static timing
-     - ``slice_route_4``, ``top_route_3`` and ``top_route_4`` with extracted parasitics
-     - slice met in every corner. On ``top_route_3`` the top missed setup by 28.9 ps at SS (28.0 ps flat across both levels) on the return arbitration fed from ``u_slice_1``'s ``rsp_valid``, which carries no response during the test, and hold by 36.4 ps at FF on ingress ring registers, which the closed ports leave idle. On ``top_route_4`` the top meets both in mbist mode (setup +3.9 ps at SS, hold +5.0 ps at FF); the flat check was not run on it.
+     - release 1.0 (``slice_route_4`` and ``top_route_4``) with extracted parasitics
+     - slice met in every corner, and the top's own run meets setup (+3.9 ps at SS) and hold (+5.0 ps at FF) in mbist mode. Flat across both levels the mbist mode misses setup by 8.5 ps at SS from ``u_slice_1``'s ``req_ready`` into ingress clock gates and hold by 9.0 ps at FF from a slice's ``rsp_data`` into ``u_return_xbar.held_data``, as the functional mode does. Both paths lie behind ports that the test keeps closed.
    * - shift through every chain
-     - final netlists of ``top_route_3`` and ``slice_route_4``, no delays
+     - final netlists of release 1.0, no delays
      - 56 of 56 chains, longest 923, 36,165 of 36,165 flip-flops on chains (own check ``check-scan``)

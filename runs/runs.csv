@@ -60,3 +60,4 @@ top_groute_8,bsu,global route (first route; stopped in repair),,,,-115.4,-32592.
 top_route_4,bsu,ECO in two rounds on top_route_3's route,,6034.5,,0.0,0.0,3.5,,,,10,top_route.rst
 top_cts_8,bsu,clock tree (chains spread and far registers moved; run by hand),36886,5893.7,71.9,-9.1,-10.7,7.8,,8.6,,,top_route.rst
 top_groute_9,bsu,global route on top_cts_8 (run by hand),37176,5918.3,71.9,-62.4,-11220.7,1.1,,8.6,105,,top_route.rst
+top_route_5,bsu,detailed route on top_groute_9 (run by hand; no ECO),,,,,,,,,,37,top_route.rst

@@ -8,20 +8,21 @@ The routed top (run `top_route_4`), around the routed slice's abstract, with its
 
 ## Status
 
-The design is not signed off. The slice is: its whole run on run `slice_route_4` says SIGNOFF PASS with all 28 checks passed, the locked outline goal among them. The top's whole run on run `top_route_4` says SIGNOFF FAIL, with 24 checks passed (slack, ir, power, gatesim, equiv, rtl, crossings, structure, bench, coverage, mutants, levels and goals among them). Routing, lvs, clocks and electrical are open on their pending rows, and drc failed only because its pending row, written for the V6 marker of `top_route_3`, found nothing left under it. The row has been removed, and a partial repeat on the same database with the rows as committed (`--only drc,routing,lvs`, runs/reports/bsu_signoff_drc_repeat.txt) passed drc and left routing and lvs open; a whole repeat was not run. The project's own checks were last run on `top_route_3`, where seven of nine targets passed and flat timing and core_clk skew failed; they were not run again on `top_route_4`.
+Release 1.0 is commit 0dd8531. It was built and signed off from a clean clone with an empty build/ by `make signoff THREADS_bsu_slice=8 THREADS_bsu=10 SIGNOFF_CORES=10 THREADS=4 RECORD=--record`, which took four hours (runs/reports/release_1.0.txt). Its final databases and netlists of both levels are byte-identical to those of runs `slice_route_4` and `top_route_4`, and the figures that its sign-off runs wrote to runs/signoff.csv equal the committed ones, so every figure below holds for release 1.0.
 
-`top_route_4` keeps the placement, clock tree and routes of `top_route_3` and runs a new ECO on them. The ECO of `top_route_3` repaired with no parasitics for the nets that it made, so its wire buffers were left on long routed wires and its repairs did not hold on the next extraction. The ECO now estimates the nets that it changes, repairs hold and then setup by sizing, keeps edited cells close to where the repair put them, and takes two rounds, the second judged on the first one's extraction (runs/top_route.rst, An ECO on estimates).
+The design is not signed off. The slice's whole run says SIGNOFF PASS with 27 checks passed (runs/reports/release_1.0_bsu_slice_signoff.txt). In the clone its `lock` check had no locked limits beside it and said N/A, and `signoff lock` in the project passes. The top's whole run says SIGNOFF OPEN with 24 checks passed (slack, ir, power, drc, gatesim, equiv, rtl, crossings, structure, bench, coverage, mutants, levels and goals among them), and routing, lvs, clocks and electrical open on their pending rows (runs/reports/release_1.0_bsu_signoff.txt). Seven of the nine own checks pass on the final databases, and flat timing and core_clk skew fail (runs/reports/own_checks_final.txt). Each of the nine bad inputs is rejected. `signoff run --release` was not run at the top, because its whole run is not PASS.
 
-Closed by this run: the top's setup (-28.9 ps at SS before, now +3.9 ps at SS) and hold (-36.4 ps at FF before, now +5.0 ps at FF), in sign-off's timing of the top. The return path from `u_slice_1`'s `rsp_valid` into `u_return_xbar.accept_q` now has +8.5 ps of slack at SS. Open, each in signoff/pending with its figure and cause:
+`top_route_4` keeps the placement, clock tree and routes of `top_route_3` and runs the ECO of commit 8c96dfd on them. That ECO estimates the nets that it changes, repairs hold and then setup by sizing, keeps edited cells close to where the repair put them, and takes two rounds, the second judged on the first one's extraction (runs/top_route.rst, An ECO on estimates). In sign-off's timing of the top, setup is +3.9 ps at SS and hold +5.0 ps at FF, and the return path from `u_slice_1`'s `rsp_valid` into `u_return_xbar.accept_q` has +8.5 ps at SS. Open, each in signoff/pending with its figure and cause:
 
-- routing and lvs: two nets that the detailed router left on M6 over the south edges of `u_slice_1` and `u_slice_2`, beside the channel between them, where the global route keeps 89 of overflow. A global route run to no overflow cleared those gcells, but the stage's repair that followed it began at -1,615.5 ps of setup and was stopped (`top_groute_8`, cause not found);
-- clocks: 149.0 ps of clock-pin slew at TT on seven ingress ring registers, on leaves under the rings' clock gates that reach 70 to 84 um from end to end;
-- electrical: 116 pins over the slew limit at SS, worst 0.471 ns. 29 are far loads of one clock net that carries 81 gate branches over 114 by 55 um, 32 are loads of four wire buffers on nets of about 90 um, and the rest are single far loads of nets of 120 to 250 um;
-- core_clk skew and flat timing (own checks, `top_route_3`): skew 102.9 ps at FF and 98.7 ps at SS against 100, setup -28.0 ps at SS and hold -36.4 ps at FF flat. The top's flow reads 110.6 ps of register skew at SS on `top_route_4`. Its main cause is found: the tree stage hangs 81 clock gates on one 169 um net, which arrives 68 ps later once routed than its estimate. Three trials that split the long clock nets made the skew worse, so the tree is unchanged (runs/top_route.rst, Trials on the global route and the clock tree).
+- routing and lvs: two nets that the detailed router left on M6 over the south edges of `u_slice_1` and `u_slice_2`, beside the channel between them, where the global route keeps 89 of overflow. A route to no overflow needs detours that break timing (runs/top_route.rst, Reroutes in a full grid), and a lower placement density made the congestion worse, so the fix lies in how the top's logic and the NoC nets meet in the middle of the spine;
+- clocks: 149.0 ps of clock-pin slew at TT on seven ingress ring registers, which stand up to 61 um from their leaf driver;
+- electrical: 116 pins over the slew limit at SS, worst 0.471 ns. 29 are far loads of one clock net that carries 77 gate delay chains over 113 by 55 um, 32 are loads of four wire buffers on nets of about 90 um, and the rest are single far loads of nets of 120 to 250 um;
+- flat timing (own check): setup -8.5 ps at SS from `u_slice_1`'s `req_ready` into a clock gate's enable, and hold -9.0 ps at FF from `u_slice_5`'s `rsp_data` into `u_return_xbar.held_data`, whose clock comes 92 ps after the slice's. The top's own run meets both, so the difference lies in the slice's timing view against its flat netlist and in the skew;
+- core_clk skew (own check): 102.8 ps at FF and 98.7 ps at SS against 100. The cause is the clock net of the gates' delay chains above, which arrives 68 ps later once routed than its estimate.
 
-A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened. Release 1.0 has not been made: its clean `make signoff` from an empty build/ has not been run.
+A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
 
-The top's tree stage has changed since `top_route_4` was built. flow/clock_balance.tcl now spreads each clock gate's delay chain from its feed net's driver to the gate, so that no clock net runs to every gate, and it moves a register that stands far from its leaf onto a nearer leaf behind the same gate, or onto a copy of its leaf driver. At global route this took the top's register skew from 99.9 to 56.9 ps at SS, hold from -3.7 to +1.1 ps at FF and the slowest clock pin from 61.2 to 46.5 ps at TT (runs `top_cts_8` and `top_groute_9`, run by hand on the placement of `top_route_4`). The stage's last incremental route left `scan_en`, which sign-off holds by case analysis, 62.4 ps late. Detailed routing, the ECO and sign-off have not been run on this tree, so every figure below still comes from `top_route_4` (runs/top_route.rst, Gate chains spread from their feed).
+The top's tree stage has changed since release 1.0. flow/clock_balance.tcl now spreads each clock gate's delay chain from its feed net's driver to the gate, so that no clock net runs to every gate, and it moves a register that stands far from its leaf onto a nearer leaf behind the same gate, or onto a copy of its leaf driver. At global route this took the top's register skew from 99.9 to 56.9 ps at SS, hold from -3.7 to +1.1 ps at FF and the slowest clock pin from 61.2 to 46.5 ps at TT (runs `top_cts_8` and `top_groute_9`, run by hand on the placement of `top_route_4`). The stage's last incremental route left `scan_en`, which sign-off holds by case analysis, 62.4 ps late. Detailed routing, the ECO and sign-off have not been run on this tree, so every figure below still comes from release 1.0 (runs/top_route.rst, Gate chains spread from their feed). A detailed route of `top_groute_9`, run by hand, ended at 37 violations, all on NoC nets under the south edges of the north slices, where the routing miss of release 1.0 lies too.
 
 The testbench drives every finding and test-plan entry of the two Murphi models, but checks three of them only in part: an early answer to the INIT or ARRIVE of finding 8, the full walk queue of finding 9, and the GRANT of the surplus case (doc/plan.rst, Test plan). These are listed as weaknesses of the bench.
 
@@ -34,16 +35,16 @@ The testbench drives every finding and test-plan entry of the two Murphi models,
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
 | slice setup slack, routed | not negative | +18.7 ps at SS, worst of the three modes | slice whole run, `slack` |
 | slice hold slack, routed | not negative | +6.6 ps, worst of the three modes | slice whole run, `slack` |
-| slack on macro paths, SS | at least 60 ps | 193.5 ps into a macro, 106.5 ps out of one (slice alone and flat) | own check (`top_route_3`) |
-| SLVT share | at most 25% | 6.3% of both levels together | own check (`top_route_3`) |
+| slack on macro paths, SS | at least 60 ps | 193.5 ps into a macro, 106.5 ps out of one (slice alone and flat) | own check (release 1.0) |
+| SLVT share | at most 25% | 6.3% of both levels together | own check (release 1.0) |
 | slice utilisation | 52% | 51.8% (72.144 by 97.74 um) | own check |
 | outline (locked goals) | slice at most 7,052 um2, top at most 87,356 um2 | 7,051.4 and 87,355.8 um2 | both whole runs, `goals` |
 | top outline | 5:4, channels at most 12 um | 330.48 by 264.33 um (aspect 0.7998), channels 11.664 um | own check |
-| flat timing across both levels, SS and FF | setup and hold not negative | setup -28.0 ps at SS, hold -36.4 ps at FF and -1.6 ps at SS (fails) | own check (`top_route_3`, not run on `top_route_4`) |
-| core_clk skew, slice against top registers | at most 100 ps | 102.9 ps at FF, 98.7 ps at SS (fails); the top's flow reads 110.6 ps at SS on `top_route_4` | own check (`top_route_3`) |
-| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 923, 36,165 flip-flops on chains | own check (`top_route_3`) |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -8.5 ps at SS, hold -9.0 ps at FF (fails) | own check (release 1.0) |
+| core_clk skew, slice against top registers | at most 100 ps | 102.8 ps at FF, 98.7 ps at SS (fails); the top's flow reads 110.6 ps at SS | own check (release 1.0) |
+| scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 923, 36,165 flip-flops on chains | own check (release 1.0) |
 | MBIST on the routed netlists of both levels | completes | 5,413 cycles; each of three stuck bits fails with only its macro's bit; no cell delays (Verilator reads no SDF) | own check and `make mbist-routed` |
-| idle against full-load standard-cell power | at most 15% | 11.5% (5.571 of 48.635 mW of standard cells at TT, 400 idle and 500 full-load cycles at 1.25 ns, whole block; macros outside) | own check |
+| idle against full-load standard-cell power | at most 15% | 11.5% (5.570 of 48.631 mW of standard cells at TT, 400 idle and 500 full-load cycles at 1.25 ns, whole block; macros outside) | own check (release 1.0) |
 | slice IR drop | at most 1.0% | 0.63% VDD, 0.65% VSS | slice whole run, `ir` |
 | top IR drop | at most 1.5% | 1.47% VDD, 1.23% VSS | top whole run, `ir` |
 | power, workload | reported | slice 22.46 mW; top 194 mW with its eight slices (signoff's figure, which adds the macros' Liberty power and 2 mW a macro; doc/plan.rst, own checks) | both whole runs, `power` |
@@ -55,10 +56,11 @@ The testbench drives every finding and test-plan entry of the two Murphi models,
 | coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches | top whole run |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
 | top global route | no overflow | 89; setup met, hold -3.7 ps at FF, skew 99.9 ps at SS (estimated) | run `top_groute_7` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc fails only on its stale pending row (removed since, and drc passes in a partial repeat); routing, lvs, clocks, electrical open | top whole run, runs/reports/bsu_signoff.txt |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under `--release` | slice whole run of release 1.0, runs/reports/release_1.0_bsu_slice_signoff.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; routing, lvs, clocks, electrical open | top whole run of release 1.0, runs/reports/release_1.0_bsu_signoff.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass | `make handoff` |
 
-The slice's figures come from its whole run (`make signoff-slice SIGNOFF_CORES=4 RECORD=--record`, runs/reports/bsu_slice_signoff.txt) on run `slice_route_4`, built on the tree of commit 7948a02. The top's figures come from its whole run (`make signoff-top SIGNOFF_CORES=14 RECORD=--record`, runs/reports/bsu_signoff.txt) on run `top_route_4`, whose ECO is the flow of commit 8c96dfd (`make bsu-gds THREADS_bsu=10`) on the placement, tree and route of `top_route_3` (commit 7948a02); their figures are in runs/signoff.csv. The own checks ran as `make own-checks CHECKED_STAGE=final` and `make own-checks-bad` on `top_route_3` and `slice_route_4` (runs/reports/own_checks_final.txt), as did `make handoff` and `make mbist-routed`; the port slack table is `make port-slack` on `top_route_4`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 82207a3 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The figures of both levels come from the whole runs and own checks of release 1.0 (commit 0dd8531, runs/reports/release_1.0.txt, release_1.0_bsu_slice_signoff.txt, release_1.0_bsu_signoff.txt and own_checks_final.txt), whose databases are those of runs `slice_route_4` (tree of commit 7948a02) and `top_route_4` (the ECO of commit 8c96dfd on the placement, tree and route of `top_route_3`, commit 7948a02); their figures are in runs/signoff.csv. After the release, `signoff run --release` of the slice said SIGNOFF PASS with 28 checks passed (runs/reports/release_1.0_bsu_slice_release.txt), and `make mbist-routed` and `make handoff` ran in the release's clone. The port slack table is `make port-slack` on `top_route_4`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 82207a3 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
