@@ -60,7 +60,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models,
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 pass; routing, lvs, clocks, electrical open | top whole run of release 1.0, runs/reports/release_1.0_bsu_signoff.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass | `make handoff` |
 
-The figures of both levels come from the whole runs and own checks of release 1.0 (commit 0dd8531, runs/reports/release_1.0.txt, release_1.0_bsu_slice_signoff.txt, release_1.0_bsu_signoff.txt and own_checks_final.txt), whose databases are those of runs `slice_route_4` (tree of commit 7948a02) and `top_route_4` (the ECO of commit 8c96dfd on the placement, tree and route of `top_route_3`, commit 7948a02); their figures are in runs/signoff.csv. After the release, `signoff run --release` of the slice said SIGNOFF PASS with 28 checks passed (runs/reports/release_1.0_bsu_slice_release.txt), and `make mbist-routed` and `make handoff` ran in the release's clone. The port slack table is `make port-slack` on `top_route_4`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 82207a3 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The figures of both levels come from the whole runs and own checks of release 1.0 (commit 0dd8531, runs/reports/release_1.0.txt, release_1.0_bsu_slice_signoff.txt, release_1.0_bsu_signoff.txt and own_checks_final.txt), whose databases are those of runs `slice_route_4` (tree of commit 7948a02) and `top_route_4` (the ECO of commit 8c96dfd on the placement, tree and route of `top_route_3`, commit 7948a02); their figures are in runs/signoff.csv. After the release, `signoff run --release` of the slice said SIGNOFF PASS with 28 checks passed (runs/reports/release_1.0_bsu_slice_release.txt), and `make mbist-routed` and `make handoff` ran in the release's clone. The port slack table is `make port-slack` on `top_route_4`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 53b318f passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
