@@ -11,6 +11,13 @@ source flow/bsu_settings.tcl
 set max_layer M8
 lappend layer_adjustments M8 1.0
 
+# The global-routing cells here are 0.57 um square, so each layer's capacity is rounded down to whole tracks
+# in every cell, and the slice's adjustments left M2 three tracks a cell and M4 and M6 fewer than their
+# share. On top_cts_8 the first route kept 89 of overflow with them, 23 of it in cells of no capacity inside
+# the north slices' south edges, where the detailed router shorted NoC nets with the slices' supply. With M2
+# at 0.7, M4 at 0.1 and M6 at 0.05 the same route had none and 2.3% less wire (runs/top_route.rst).
+set layer_adjustments {M2 0.7 M3 0.7 M4 0.1 M5 0.15 M6 0.05 M7 0.1 M8 1.0}
+
 # The global router's own iterations did not clear what is left: on top_cts_4 a side run read 1,671 of
 # overflow after two iterations, 1,603 of it sideways on M6 over the north slices, where NoC nets that come
 # up a channel turn along a slice towards their pins (runs/top_route.rst), and the stage was still iterating

@@ -61,3 +61,5 @@ top_route_4,bsu,ECO in two rounds on top_route_3's route,,6034.5,,0.0,0.0,3.5,,,
 top_cts_8,bsu,clock tree (chains spread and far registers moved; run by hand),36886,5893.7,71.9,-9.1,-10.7,7.8,,8.6,,,top_route.rst
 top_groute_9,bsu,global route on top_cts_8 (run by hand),37176,5918.3,71.9,-62.4,-11220.7,1.1,,8.6,105,,top_route.rst
 top_route_5,bsu,detailed route on top_groute_9 (run by hand; no ECO),,,,,,,,,,37,top_route.rst
+top_groute_10,bsu,global route on top_cts_8 with the top's own layer adjustments,37122,5913.2,71.9,-14.0,-211.8,7.1,,8.6,0,,top_route.rst
+top_route_6,bsu,detailed route on top_groute_10 (before the ECO),,,,-51.6,-543.4,-3.7,,,,0,top_route.rst
