@@ -142,7 +142,8 @@ foreach net [$block getNets] {
       if {$nearest eq ""} {
         set index [llength [dict get $copies [$driver getName]]]
         set nearest [odb::dbInst_create $block [$driver getMaster] [$driver getName]_near_$index]
-        set copy_net [odb::dbNet_create $block [$driver getName]_near_$index]
+        # the net must not share the copy's name, or a SPEF reader takes its nodes for the copy's pins
+        set copy_net [odb::dbNet_create $block [$driver getName]_near_${index}_clock]
         $copy_net setSigType CLOCK
         [$nearest findITerm A] connect [[$driver findITerm A] getNet]
         [$nearest findITerm Y] connect $copy_net
