@@ -11,3 +11,9 @@ set eco_rounds 2
 # (500 sites and 100 rows). A trial on top_route_3 with a first reach of 50 by 5 um still moved the 177
 # edited cells by 992 um in all and one of them by 57 um.
 set eco_displacements {{6 2} {25 6} {}}
+
+# repair_design judges slew more kindly than the timer, so it aims below the limit (flow/bsu_groute.tcl)
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  flow_repair_design -slew_margin 20 {*}$args
+}

@@ -47,3 +47,11 @@ proc global_route {args} {
   }
   flow_global_route {*}$args
 }
+
+# repair_design judges a driver's slew more kindly than the timer does: on top_groute_10 it found 34 of the
+# 46 nets over 320 ps at SS and left 30 over, among them the request fields that run to all eight slices
+# over 315 um, and the extracted route read 0.45 ns on them. With a margin of 20% it left none.
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  flow_repair_design -slew_margin 20 {*}$args
+}
