@@ -17,3 +17,20 @@ rename repair_design flow_repair_design
 proc repair_design {args} {
   flow_repair_design -slew_margin 20 {*}$args
 }
+
+# The first build of this ECO on top_route_6 stopped in its detailed route with DRT-1231 (no access point
+# on a register's SI pin) after a new cell had been placed against it, so the edited cells are legalised
+# with a site of room on each side. At this step the edited cells are the only ones not locked.
+rename detailed_placement flow_detailed_placement
+proc detailed_placement {args} {
+  set edited [lsearch -all -inline -not -exact [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller] ? [$inst getName] : ""}
+  }] ""]
+  set cells [lmap name $edited {sta::find_instance $name}]
+  set_placement_padding -instances $cells -left 1 -right 1
+  set status [catch {flow_detailed_placement {*}$args} message]
+  set_placement_padding -instances $cells -left 0 -right 0
+  if {$status} {
+    error $message
+  }
+}
