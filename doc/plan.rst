@@ -490,10 +490,26 @@ The counterexamples give the following cases of the testbench run ``+test=review
 - ``+test=review`` ``init_with_paid_waiters``: with A(1) and B(1) parked, send RELEASE(2) and INIT(0, 0) of the semaphore back to back. The INIT must get ``PARKED`` while B's WAKE is pending, and an INIT after B's WAKE must get ACK.
 - ``+test=review`` ``barrier_grant_before_wakes``: on a barrier of target 3 with two arrivals parked, the GRANT of the third ARRIVE must leave before the two WAKEs, which must follow in park order.
 
-Every finding, test-plan entry and start state above is driven by a case of the testbench. The cases of findings 1 to 7 and 10 and the last four entries assert the outcomes given here. Three are checked only in part, and these are open weaknesses of the bench:
+Every finding, test-plan entry and start state above is driven by a case of the testbench, and the cases assert the outcomes given here. Several checks rest on timing seen at the ports. A request leaves its port's buffer in the cycle that its request credit shows and reaches S2 a fixed number of cycles later, and a slice's answers reach a port that holds credits a fixed number of cycles after their S2 while nothing else is sent to that port.
 
-- Finding 8 (``init_after_detach``) requires RETRY one cycle behind the completing ARRIVE and a RETRY window without gaps, but it accepts ACK or a park at any later offset. An INIT acknowledged, or an ARRIVE parked, while the detached pass is still queued would therefore pass.
-- Finding 9 (``seven_releases_held_passes``) has no check that the walk queue was ever full. The RTL's ``walk_full`` cover is not read by the bench, and the held wakeup counts of 14 to 22 are fixed numbers, not derived from the wakeup FIFO's depth.
-- In the surplus case the scoreboard accepts WAKE in place of GRANT for a WAIT that meets an open walk of its semaphore, so the GRANT that the model requires is not checked.
+- Finding 8 (``init_after_detach``). The parked arrival is woken by the pass that frees its entry, so its WAKE marks that pass, and the cycles at noc3 give the distance in S2 of every INIT or ARRIVE from it. Each attempt must get RETRY if it reaches S2 at most one cycle after the pass, and ACK or a park if it reaches S2 later. With the present RTL the first attempts at offsets 1 to 5 reach S2 between three cycles before and one cycle after the pass and get RETRY, and the one at offset 6 is held back by ``req_ready`` and reaches S2 seven cycles after it.
+- Finding 9 (``seven_releases_held_passes``). Six RELEASEs that each make a wakeup are all admitted only while the wakeup FIFO starts at most six entries short of full, and the passes behind them find no room only when it starts exactly that short. With the two wakeups held ahead of the FIFO the queue therefore fills at ``WAKE_FIFO_DEPTH`` - 4 wakeups held (20), and the case runs ``WAKE_FIFO_DEPTH`` - 10 to ``WAKE_FIFO_DEPTH`` - 2. Up to the filling level the six RELEASEs must leave noc1's buffer one a cycle, and above it fewer must. At the filling level the seventh must stay in the buffer until the FIFO drains. The queue itself is not checked. It cannot be seen at the ports, because a pass that starts before the sixth push changes neither the waiters paid nor their order, and the sign-off rejects a bench that reads it inside the design (its check ``bench/inside`` fails on a ``bind``). A run of a copy of the bench with a probe bound into ``bsu_slice_walk`` found the queue full at 20 wakeups held and at no other level, and at 12 with a FIFO of 16 entries.
+- Surplus case. The scoreboard accepts WAKE in place of GRANT only while the slice may still hold waiters that the reference has paid. It bounds their number from the RELEASEs sent, removes one for the pass of each RELEASE that cannot have been combined with another port's, and clears the bound once every WAKE owed by a walk has arrived. The first WAIT of the surplus case meets an empty queue while the walk of RELEASE(2) is pending, so it must get GRANT, and the case checks this directly as well. Where a walk may or may not have reached the paid waiters, either answer is still accepted.
 
-Five covers of the models are reached by bench cases, but no check fails when they are missed: releases of both ports combined, die-to-die requests in both slices at once, the acknowledgements of a combined release in one return buffer entry, the waiter forward from S2 to S2, and the word forward from the write of the last edge. A run of ``+test=review`` (seed 1) with probes bound into the RTL showed the last two in use.
+Each of the five covers of the models below is a check in the case that reaches it.
+
+=================================================  ===================================  ======================================================================
+cover                                              case                                 check
+=================================================  ===================================  ======================================================================
+releases of both ports combined                    combined RELEASE acknowledged in     the RELEASEs of noc0, noc2, noc3, noc5 and d2d1 leave their buffers
+                                                   parts (``+test=link``)               in the same cycle
+die-to-die requests in both slices at once         R8 (``+test=review``)                d2d0's two RELEASEs leave its buffer in consecutive cycles in at least
+                                                                                        one trial (40 of 44 do)
+acknowledgements of a combined release in one      combined RELEASE acknowledged in     noc0 and noc3 receive the ACK in the same cycle while noc2, noc5 and
+return buffer entry                                parts (``+test=link``)               d2d1 wait for response credits
+waiter forward from S2 to S2                       R1 (``+test=review``)                the RELEASEs behind the part payment leave their buffer one a cycle
+word forward from the write of the last edge       ``same_semaphore_one_cycle_apart``   the RELEASEs of s, s + 16 and s leave noc0's buffer one a cycle, and
+                                                                                        the pair leaves as many cycles apart as it was sent
+=================================================  ===================================  ======================================================================
+
+Each new check was made to fail once. The finding 8 check failed on a copy of the RTL whose RETRY compare leaves out the pass in S1, and the surplus check on a copy in which such a WAIT parks behind the walk with its full amount. The earlier bench passed both copies. The admission check of finding 9 failed with a gap in the RELEASE stream, and on a copy of the RTL with a FIFO of 16 entries against the bench's 24. Each cover check failed with the stimulus of its case spread by one or more cycles.

@@ -44,6 +44,11 @@ module bsu_tb;
   localparam int WAKE_FIFO_DEPTH = 24;
   localparam int HELD_AHEAD_OF_FIFO = 2;
   localparam int FULL_RATE_HELD = WAKE_FIFO_DEPTH - 4 + HELD_AHEAD_OF_FIFO;
+
+  // Six RELEASEs that each make a wakeup are all admitted while the FIFO starts at most six short
+  // of full, and the walk passes behind them find no room only when it starts exactly that short.
+  localparam int WALK_QUEUE_DEPTH = 6;
+  localparam int WALK_FILL_HELD = WAKE_FIFO_DEPTH - WALK_QUEUE_DEPTH + HELD_AHEAD_OF_FIFO;
   localparam bit [31:0] ERR_INFO_MASK = 32'h800F_77FF;
   localparam bit [31:0] STATUS_MASK = 32'h0000_FF1F;
 
@@ -215,6 +220,9 @@ module bsu_tb;
   longint error_cycles [$];
   bit     logging;
   seen_t  response_log [$];
+  seen_t  sent_log [$];
+  longint credit_log [PORTS][$];
+  bit     credits_home [PORTS];
 
   // port state, as the neighbour sees it
   int     credits [PORTS];
@@ -483,6 +491,47 @@ module bsu_tb;
             next++;
           end
     check(good && next == requests.size(), $sformatf("%s: port %0d received%s, expected%s", name, port, seen, expected));
+  endfunction
+
+  // Responses, requests and request credits from here on. A port whose credits are all home has an
+  // empty request buffer, so its k-th logged credit is that of its k-th logged request.
+  task automatic start_log();
+    logging = 1;
+    response_log.delete();
+    sent_log.delete();
+    foreach (credit_log[p]) begin
+      credit_log[p].delete();
+      credits_home[p] = credits[p] == REQ_CREDITS;
+    end
+  endtask
+
+  // the cycle in which a logged request left its port's request buffer, as its credit shows
+  function automatic longint left_buffer(int port, bit [63:0] request);
+    int index;
+    index = 0;
+    if (!credits_home[port])
+      return -1;
+    foreach (sent_log[i])
+      if (sent_log[i].port == port) begin
+        if (sent_log[i].request == request)
+          return index < credit_log[port].size() ? credit_log[port][index] : -1;
+        index++;
+      end
+    return -1;
+  endfunction
+
+  // the logged answer of a port to a request, as an index into the log
+  function automatic int answer_of(int port, bit [63:0] request);
+    foreach (response_log[i])
+      if (response_log[i].port == port && response_log[i].word[28:16] == request[44:32])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic longint answered_at(int port, bit [63:0] request, bit [2:0] code);
+    int index;
+    index = answer_of(port, request);
+    return index >= 0 && response_log[index].word[31:29] == code ? response_log[index].cycle : -1;
   endfunction
 
   function automatic string loose_text();
@@ -758,6 +807,8 @@ module bsu_tb;
             first_sent_after_rise[p] = cycle;
           if (cycle >= window_start && cycle < window_end)
             window_ops++;
+          if (logging)
+            sent_log.push_back('{p, 32'd0, word, cycle});
           sb.sent(p, word, cycle);
         end
       end else if (up && !flushing && watch_starve[p] && first_sent_after_rise[p] >= 0)
@@ -766,6 +817,8 @@ module bsu_tb;
       // request credit seen at this edge
       if (checks_on && !flushing && up && !down_before[p] && req_credit[p] === 1'b1) begin
         credits[p]++;
+        if (logging)
+          credit_log[p].push_back(cycle);
         if (first_credit_due[p])
           first_credit_at[p] = cycle;
         first_credit_due[p] = 0;
@@ -1204,8 +1257,7 @@ module bsu_tb;
       $display("release on port %0d to wakeup on port %0d: %0d cycles", releaser, waiter, latency);
       check(latency == WAKEUP_CYCLES, $sformatf("release on port %0d to wakeup on port %0d took %0d cycles, expected %0d",
                                                 releaser, waiter, latency, WAKEUP_CYCLES));
-      logging = 1;
-      response_log.delete();
+      start_log();
       push(waiter, OP_QUERY, sem);
       wait_sent(waiter);
       released = last_sent[waiter];
@@ -1235,8 +1287,7 @@ module bsu_tb;
         push(p, OP_QUERY, sem);
       cycles(40);
       check(block_credits[p] == 1, $sformatf("bench: port %0d holds %0d response credits, expected one", p, block_credits[p]));
-      logging = 1;
-      response_log.delete();
+      start_log();
       push(p, OP_QUERY, sem);
       wait_sent(p);
       sent_at = last_sent[p];
@@ -1469,27 +1520,51 @@ module bsu_tb;
 
   // design review cases
 
+  // Each RELEASE after the first must reach S2 in the cycle after the one before it, whose part
+  // payment of the head it then takes from the waiter forward register.
   task automatic case_r1();
     int sem;
+    bit [63:0] releases [$];
     begin_case("R1 partial payments back to back");
     sem = sem_id(1, 9);
     push(0, OP_WAIT, sem, 2);
     wait_idle(20);
-    push(0, OP_RELEASE, sem, 1);
-    push(0, OP_RELEASE, sem, 1);
+    start_log();
+    for (int i = 0; i < 2; i++)
+      releases.push_back(send(0, OP_RELEASE, sem, 1));
     wait_idle(20);
     check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("R1: %0d wakeups, expected 1", sb.by_code[sem][RSP_WAKE]));
+    check_back_to_back("R1", 0, releases);
     query(0, sem, 0);
 
     sb.clear_tallies();
     push(3, OP_WAIT, sem, 3);
     wait_idle(20);
+    start_log();
+    releases.delete();
     for (int i = 0; i < 3; i++)
-      push(2, OP_RELEASE, sem, 1);
+      releases.push_back(send(2, OP_RELEASE, sem, 1));
     wait_idle(20);
+    logging = 0;
     check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("R1: %0d wakeups, expected 1", sb.by_code[sem][RSP_WAKE]));
+    check_back_to_back("R1", 2, releases);
     query(2, sem, 0);
   endtask
+
+  // logged requests of one port that left its buffer in consecutive cycles, so that they reached
+  // their slices in consecutive cycles
+  function automatic void check_back_to_back(string name, int port, bit [63:0] requests [$]);
+    string spacing;
+    bit good;
+    spacing = "";
+    good = 1;
+    foreach (requests[i]) begin
+      spacing = {spacing, $sformatf(" %0d", left_buffer(port, requests[i]))};
+      if (left_buffer(port, requests[i]) < 0 || (i > 0 && left_buffer(port, requests[i]) != left_buffer(port, requests[i - 1]) + 1))
+        good = 0;
+    end
+    check(good, $sformatf("%s: requests of port %0d left its buffer in cycles%s, not one a cycle", name, port, spacing));
+  endfunction
 
   task automatic case_r2();
     int wakes;
@@ -1721,9 +1796,13 @@ module bsu_tb;
     int seen_b;
     int seen_a;
     int trial;
+    bit [63:0] first;
+    bit [63:0] second;
     int parkers [6] = '{0, 2, 3, 4, 5, 7};
+    int together;
     begin_case("R8 issue order of a neighbouring die across slices");
     trial = 0;
+    together = 0;
     for (int offset = -2; offset <= 8; offset++) begin
       for (int pair = 0; pair < 4; pair++) begin
         a = sem_id(pair, 60 + trial);
@@ -1740,21 +1819,27 @@ module bsu_tb;
         sb.loose_seen.delete();
         push(parkers[trial % 6], OP_RELEASE, hold, 12);
         cycles(2 + trial % 3);
+        start_log();
         if (offset < 0) begin
           push(1, OP_QUERY, b);
           push(1, OP_QUERY, a);
           cycles(-offset);
-          push(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
-          push(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
+          first = send(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
+          second = send(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
         end else begin
-          push(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
-          push(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
+          first = send(PORT_D2D0, OP_RELEASE, a, 1, 0, 1);
+          second = send(PORT_D2D0, OP_RELEASE, b, 1, 0, 1);
           cycles(offset);
           push(1, OP_QUERY, b);
           push(1, OP_QUERY, a);
         end
         wait_loose(4);
         wait_idle(10);
+        logging = 0;
+
+        // b leaves the cycle after a, so both are between d2d0's buffer and their slices at once
+        if (left_buffer(PORT_D2D0, first) >= 0 && left_buffer(PORT_D2D0, second) == left_buffer(PORT_D2D0, first) + 1)
+          together++;
         seen_a = -1;
         seen_b = -1;
         foreach (sb.loose_seen[i]) begin
@@ -1778,6 +1863,8 @@ module bsu_tb;
         unloose(b);
       end
     end
+    $display("R8: in %0d of %0d trials d2d0's two RELEASEs were on their way to both slices at once", together, trial);
+    check(together > 0, "R8: d2d0's two RELEASEs never left its buffer in consecutive cycles, so they were never in flight to both slices at once");
   endtask
 
   task automatic wait_loose(int count);
@@ -1796,6 +1883,7 @@ module bsu_tb;
 
   task automatic case_surplus();
     int sem;
+    bit [63:0] first;
     begin_case("surplus left by a release walked behind later requests");
     sem = sem_id(4, 70);
     push(0, OP_WAIT, sem, 1);
@@ -1804,11 +1892,14 @@ module bsu_tb;
     wait_idle(20);
     query(2, sem, -2);
     sb.clear_tallies();
+    start_log();
     push(2, OP_RELEASE, sem, 2);
     push(2, OP_RELEASE, sem, 1);
-    push(2, OP_WAIT, sem, 1);
+    first = send(2, OP_WAIT, sem, 1);
     push(2, OP_WAIT, sem, 1);
     wait_idle(30);
+    logging = 0;
+    check(answered_at(2, first, RSP_GRANT) >= 0, "surplus: the first WAIT, which meets an empty queue with the walk of RELEASE(2) pending, was not granted");
     check(sb.by_code[sem][RSP_WAKE] + sb.by_code[sem][RSP_GRANT] == 3,
           $sformatf("surplus: %0d grants and wakeups, expected 3", sb.by_code[sem][RSP_WAKE] + sb.by_code[sem][RSP_GRANT]));
     check(sb.parked_total() == 1, "surplus: the last WAIT is not parked");
@@ -2230,8 +2321,7 @@ module bsu_tb;
       use_up_response_credits(0, sem_id(5, 252));
       push(1, OP_RELEASE, waited, 1);
       cycles(30);
-      logging = 1;
-      response_log.delete();
+      start_log();
       ack_request = send(p, OP_RELEASE, released, 1, 0, 1);
       wait_sent(p);
       peer_pulse(p, last_sent[p] + offsets[i]);
@@ -2399,24 +2489,34 @@ module bsu_tb;
     wait_idle(20);
   endtask
 
-  // the pair goes with no gap, one and two empty cycles between, and the triple right behind it
+  // The pair goes with no gap, one and two empty cycles between, and the triple right behind it.
+  // The last RELEASE of the triple reads the word on the edge that writes its first one, with a
+  // RELEASE of another word between them, so it takes the word from the S3 register.
   task automatic case_same_semaphore_one_cycle_apart();
     int sem;
     sem = sem_id(6, 40);
     begin_case("same_semaphore_one_cycle_apart");
     for (int gap = 0; gap < 3; gap++) begin
+      bit [63:0] pair [2];
+      bit [63:0] triple [$];
       fresh(sem);
       fresh(sem + 16);
       sb.clear_tallies();
       push(5, OP_WAIT, sem, 2);
       wait_idle(20);
-      push(0, OP_RELEASE, sem, 1);
+      start_log();
+      pair[0] = send(0, OP_RELEASE, sem, 1);
       cycles(gap + 1);
-      push(0, OP_RELEASE, sem, 1);
-      push(0, OP_RELEASE, sem, 1);
-      push(0, OP_RELEASE, sem + 16, 1);
-      push(0, OP_RELEASE, sem, 1);
+      pair[1] = send(0, OP_RELEASE, sem, 1);
+      triple.push_back(send(0, OP_RELEASE, sem, 1));
+      triple.push_back(send(0, OP_RELEASE, sem + 16, 1));
+      triple.push_back(send(0, OP_RELEASE, sem, 1));
       wait_idle(20);
+      logging = 0;
+      check(left_buffer(0, pair[0]) >= 0 && left_buffer(0, pair[1]) - left_buffer(0, pair[0]) == gap + 1,
+            $sformatf("same_semaphore_one_cycle_apart: the pair with %0d cycles between left noc0's buffer %0d cycles apart", gap,
+                      left_buffer(0, pair[1]) - left_buffer(0, pair[0])));
+      check_back_to_back("same_semaphore_one_cycle_apart", 0, triple);
       check(sb.by_code[sem][RSP_WAKE] == 1, $sformatf("same_semaphore_one_cycle_apart: WAIT(2) woken %0d times with %0d cycles between",
                                                       sb.by_code[sem][RSP_WAKE], gap));
       query(1, sem, 2);
@@ -2436,8 +2536,7 @@ module bsu_tb;
     wait_idle(20);
     waiters.push_back(send(4, OP_WAIT, sem, 1));
     wait_idle(20);
-    logging = 1;
-    response_log.delete();
+    start_log();
     push(4, OP_RELEASE, sem, 1);
     waiters.push_back(send(4, OP_WAIT, sem, 1));
     push(4, OP_RELEASE, sem, 1);
@@ -2449,40 +2548,78 @@ module bsu_tb;
     query(4, sem, 0);
   endtask
 
-  // offset d puts the second request d cycles behind the completing ARRIVE at the slice
+  // Offset d puts the second request d cycles behind the completing ARRIVE at the slice. The parked
+  // arrival is woken by the pass that frees its entry, and slice 5 answers reach noc3 a fixed time
+  // after their S2, so the WAKE marks that pass. A request's S2 is as far behind the completing
+  // ARRIVE's as it left noc3's buffer behind it, which gives its distance from the pass in S2.
   task automatic case_init_after_detach();
     int barrier;
-    bit [6:1] retried [2];
     barrier = sem_id(5, 138);
     begin_case("init_after_detach");
     check_pool_empty(5);
     for (int variant = 0; variant < 2; variant++) begin
       string name;
+      string seen;
+      bit held_seen;
+      bit free_seen;
       name = variant == 0 ? "INIT" : "ARRIVE";
+      seen = "";
+      held_seen = 0;
+      free_seen = 0;
       for (int offset = 1; offset <= 6; offset++) begin
+        bit [63:0] parked;
+        bit [63:0] completing;
+        longint woken;
+        longint transit;
         int attempts;
         bit retry;
         fresh(barrier, 0, 2);
-        push(3, OP_ARRIVE, barrier);
+        parked = send(3, OP_ARRIVE, barrier);
         wait_idle(20);
-        push(3, OP_ARRIVE, barrier);
+        start_log();
+        completing = send(3, OP_ARRIVE, barrier);
         cycles(offset);
         attempts = 0;
         do begin
-          int earlier;
-          earlier = sb.retries;
-          if (variant == 0)
-            push(3, OP_INIT, barrier, 0, 2);
-          else
-            push(3, OP_ARRIVE, barrier);
+          bit [63:0] attempt;
+          longint left;
+          longint distance;
+          int answer;
+          string outcome;
+          outcome = variant == 0 ? "acknowledged" : "parked";
+          attempt = variant == 0 ? send(3, OP_INIT, barrier, 0, 2) : send(3, OP_ARRIVE, barrier);
           wait_idle(30);
-          retry = sb.retries > earlier;
-          if (attempts == 0)
-            retried[variant][offset] = retry;
+          woken = answered_at(3, parked, RSP_WAKE);
+          transit = answered_at(3, completing, RSP_GRANT) - left_buffer(3, completing);
+          left = left_buffer(3, attempt);
+          answer = answer_of(3, attempt);
+          retry = answer >= 0 && response_log[answer].word[31:29] == RSP_RETRY;
+          if (woken < 0 || left < 0 || left_buffer(3, completing) < 0 || answered_at(3, completing, RSP_GRANT) < 0) begin
+            fail($sformatf("bench: init_after_detach, %s at offset %0d: the WAKE, the GRANT or a request credit is missing", name,
+                           offset));
+            break;
+          end
+          if (answer >= 0)
+            check(response_log[answer].cycle - left == transit,
+                  $sformatf("bench: init_after_detach, %s at offset %0d answered %0d cycles after it left noc3's buffer, the completing ARRIVE %0d",
+                            name, offset, response_log[answer].cycle - left, transit));
+          distance = left + transit - woken;
+          if (retry)
+            check(distance <= 1, $sformatf("init_after_detach: %s sent %0d cycles behind the completing ARRIVE got RETRY, but reached S2 %0d cycles after the pass that frees the detached entry (RETRY is due up to 1)",
+                                           name, offset, distance));
+          else
+            check(distance >= 2, $sformatf("init_after_detach: %s sent %0d cycles behind the completing ARRIVE was %s, but reached S2 %0d cycles after the pass that frees the detached entry (RETRY is due up to 1)",
+                                           name, offset, outcome, distance));
+          if (attempts == 0) begin
+            seen = {seen, $sformatf(" %0d:%0d%s", offset, distance, retry ? "R" : "")};
+            held_seen |= distance <= 1;
+            free_seen |= distance >= 2;
+          end
           attempts++;
-        end while (retry && attempts < 2);
-        check(!retry, $sformatf("init_after_detach: %s %0d cycles after the completion got RETRY again 30 cycles after the first",
-                                name, offset));
+        end while (retry && attempts < 4);
+        logging = 0;
+        check(!retry, $sformatf("init_after_detach: %s %0d cycles after the completion still got RETRY at its fourth attempt", name,
+                                offset));
         if (variant == 1) begin
           query(3, barrier, 1);
           push(3, OP_ARRIVE, barrier);
@@ -2490,12 +2627,9 @@ module bsu_tb;
         end
         cycles(40);
       end
-      $display("%s 6 to 1 cycles after the completing ARRIVE, first answer RETRY: %b", name, retried[variant]);
-      check(retried[variant][1], $sformatf("init_after_detach: %s one cycle after the completing ARRIVE did not get RETRY", name));
-      for (int offset = 2; offset <= 6; offset++)
-        check(!retried[variant][offset] || retried[variant][offset - 1],
-              $sformatf("init_after_detach: %s got RETRY %0d cycles after the completion but not %0d cycles after it",
-                        name, offset, offset - 1));
+      $display("%s: offset:distance in S2 from the freeing pass, R for RETRY:%s", name, seen);
+      check(held_seen && free_seen, $sformatf("init_after_detach: the first %s attempts did not fall on both sides of the freeing pass (%s)",
+                                             name, seen));
     end
     fresh(barrier);
     fresh(sem_id(5, 200));
@@ -2505,18 +2639,25 @@ module bsu_tb;
 
   // noc2 keeps its response credits, so `held` wakeups for it wait in slice 4 when noc1's releases
   // arrive. The walk queue fills only at the level where all six releases are still admitted and
-  // the passes then find the wakeup FIFO full, so the case runs the levels around it.
+  // the passes then find the wakeup FIFO full, so the case runs the levels around it. The ports
+  // show how many releases were admitted one a cycle, and that the seventh waits for the walk, but
+  // not the queue itself.
   task automatic case_seven_releases_held_passes();
     int sem;
     int other;
+    string admitted_seen;
     sem = sem_id(4, 139);
     other = sem_id(4, 140);
     begin_case("seven_releases_held_passes");
     fresh(sem);
     fresh(other);
-    for (int held = 14; held <= 22; held++) begin
+    admitted_seen = "";
+    for (int held = WALK_FILL_HELD - 6; held <= WALK_FILL_HELD + 2; held++) begin
       bit [63:0] waiters [$];
       bit [2:0] codes [$];
+      bit [63:0] releases [$];
+      longint returned;
+      int admitted;
       sb.clear_tallies();
       for (int i = 0; i < 8; i++) begin
         next_engine(1);
@@ -2529,19 +2670,34 @@ module bsu_tb;
       use_up_response_credits(2, sem_id(0, 252));
       push(3, OP_RELEASE, other, held);
       cycles(held + 20);
-      logging = 1;
-      response_log.delete();
-      push(1, OP_RELEASE, sem, 2);
+      start_log();
+      releases.push_back(send(1, OP_RELEASE, sem, 2));
       for (int i = 0; i < 6; i++)
-        push(1, OP_RELEASE, sem, 1);
+        releases.push_back(send(1, OP_RELEASE, sem, 1));
       cycles(60);
       withhold[2] = 0;
+      returned = cycle;
       wait_idle(20);
       logging = 0;
+
+      // releases that left noc1's buffer one a cycle from the first
+      admitted = 0;
+      while (admitted < releases.size() && left_buffer(1, releases[admitted]) >= 0 &&
+             left_buffer(1, releases[admitted]) == left_buffer(1, releases[0]) + admitted)
+        admitted++;
+      admitted_seen = {admitted_seen, $sformatf(" %0d:%0d", held, admitted)};
+      check(held <= WALK_FILL_HELD ? admitted == 6 : admitted < 6,
+            $sformatf("seven_releases_held_passes: with %0d wakeups held, %0d of the RELEASEs left noc1's buffer one a cycle, expected six up to %0d held and fewer above",
+                      held, admitted, WALK_FILL_HELD));
+      if (held == WALK_FILL_HELD)
+        check(left_buffer(1, releases[6]) > returned,
+              $sformatf("seven_releases_held_passes: with %0d wakeups held the seventh RELEASE left noc1's buffer at cycle %0d, before the walk could use the FIFO again at cycle %0d",
+                        held, left_buffer(1, releases[6]), returned));
       check_order($sformatf("seven_releases_held_passes with %0d wakeups held", held), 1, waiters, codes);
       check(sb.by_code[other][RSP_WAKE] == held, "seven_releases_held_passes: not every wakeup for noc2 arrived");
       query(1, sem, 0);
     end
+    $display("seven_releases_held_passes: wakeups held:RELEASEs admitted one a cycle%s", admitted_seen);
   endtask
 
   task automatic case_wait_after_last_entry_freed();
@@ -2582,8 +2738,7 @@ module bsu_tb;
     wait_idle(20);
     waiters.push_back(send(4, OP_WAIT, sem, 1));
     wait_idle(20);
-    logging = 1;
-    response_log.delete();
+    start_log();
     push(4, OP_RELEASE, sem, 3);
     waiters.push_back(send(4, OP_WAIT, sem, 1));
     wait_idle(20);
@@ -2677,8 +2832,7 @@ module bsu_tb;
     wait_idle(20);
     arrivals.push_back(send(5, OP_ARRIVE, barrier));
     wait_idle(20);
-    logging = 1;
-    response_log.delete();
+    start_log();
     arrivals.push_front(send(5, OP_ARRIVE, barrier));
     wait_idle(20);
     logging = 0;
@@ -2723,8 +2877,7 @@ module bsu_tb;
       cycles(30);
 
       // ACKs queued behind it
-      logging = 1;
-      response_log.delete();
+      start_log();
       foreach (released[j])
         requests[j] = send(p, OP_RELEASE, released[j], 1, 0, 1);
       wait_sent(p);
@@ -2952,8 +3105,7 @@ module bsu_tb;
       fresh(sem);
       foreach (held[i])
         use_up_response_credits(held[i], sem_id((slice + 1) % SLICES, 252));
-      logging = 1;
-      response_log.delete();
+      start_log();
 
       // the combined RELEASE, a QUERY behind each held ACK, and traffic to the other slices
       foreach (held[i])
@@ -2973,6 +3125,29 @@ module bsu_tb;
           other_ports.push_back(streams[i]);
         end
       cycles(70);
+
+      // one combined request takes every RELEASE from its buffer in the same cycle, and its ACKs
+      // reach the ports with credits from one return buffer entry in the same cycle
+      begin
+        string cycles_seen;
+        bit together;
+        cycles_seen = "";
+        together = left_buffer(held[0], acks[held[0]]) >= 0;
+        foreach (held[i]) begin
+          cycles_seen = {cycles_seen, $sformatf(" %0d", left_buffer(held[i], acks[held[i]]))};
+          together &= left_buffer(held[i], acks[held[i]]) == left_buffer(held[0], acks[held[0]]);
+        end
+        foreach (taking[i]) begin
+          cycles_seen = {cycles_seen, $sformatf(" %0d", left_buffer(taking[i], acks[taking[i]]))};
+          together &= left_buffer(taking[i], acks[taking[i]]) == left_buffer(held[0], acks[held[0]]);
+        end
+        check(together, $sformatf("multicast in parts: the RELEASEs of noc2, noc5, d2d1, noc0 and noc3 left their buffers in cycles%s, not together as one combined request",
+                                  cycles_seen));
+        check(answered_at(taking[0], acks[taking[0]], RSP_ACK) >= 0 &&
+              answered_at(taking[0], acks[taking[0]], RSP_ACK) == answered_at(taking[1], acks[taking[1]], RSP_ACK),
+              $sformatf("multicast in parts: noc0 and noc3 got the ACK of the combined RELEASE in cycles %0d and %0d, not together",
+                        answered_at(taking[0], acks[taking[0]], RSP_ACK), answered_at(taking[1], acks[taking[1]], RSP_ACK)));
+      end
 
       foreach (taking[i])
         check(answers(taking[i], acks[taking[i]], RSP_ACK) == 1,
@@ -3019,8 +3194,7 @@ module bsu_tb;
       fresh(sem_id(s, 52), 1000);
       fresh(sem_id(s, 53));
     end
-    logging = 1;
-    response_log.delete();
+    start_log();
 
     // for each slice in turn: a WAIT that parks, QUERY, RELEASE with ACK, QUERY and a granted WAIT
     for (int round = 0; round < ROUNDS; round++)
@@ -3123,8 +3297,7 @@ module bsu_tb;
           $sformatf("link fall trial: d2d1's WAIT did not park (%s)", loose_text()));
     if (variant > 0)
       use_up_response_credits(p, sem_id((slice + 1) % SLICES, 252));
-    logging = 1;
-    response_log.delete();
+    start_log();
     sb.loose_seen.delete();
 
     partner = send(0, OP_RELEASE, shared, 1, 0, 1);
@@ -3802,7 +3975,8 @@ module bsu_tb;
     read_expect(REG_WAKE_COUNT, 32'(sb.wakes_total()));
     for (int p = 0; p < PORTS; p++)
       read_expect(REG_OPS + 12'(4 * p), 32'(accepted[p]));
-    $display("random: %0d responses checked, %0d WAIT grants taken as wakeups behind a walk", sb.received_total, sb.swaps);
+    $display("random: %0d responses checked, %0d WAIT grants taken as wakeups behind a walk, %0d WAITs granted with a walk open",
+             sb.received_total, sb.swaps, sb.granted_past_walk);
     check(sb.received_total > 4000, "random: too little traffic");
   endtask
 
@@ -3978,3 +4152,4 @@ module bsu_tb;
   end
 
 endmodule
+

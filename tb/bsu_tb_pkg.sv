@@ -31,8 +31,9 @@ package bsu_tb_pkg;
   } record_t;
 
   typedef struct {
-    longint serial;
-    int     sem;
+    longint   serial;
+    int       sem;
+    bit [2:0] op;
   } silent_t;
 
   typedef struct {
@@ -59,6 +60,7 @@ package bsu_tb_pkg;
     longint confirmed [PORTS];
     silent_t silent [PORTS][$];
     int walk_pending [SEMAPHORES];
+    int due_bound [SEMAPHORES];
     longint applied_stamp [SEMAPHORES];
     longint stamp;
     bit loose [SEMAPHORES];
@@ -72,6 +74,7 @@ package bsu_tb_pkg;
     int errors_seen [PORTS];
     int retries;
     int swaps;
+    int granted_past_walk;
     int last_count [SEMAPHORES];
     int last_cause [SEMAPHORES];
     longint last_wake_cycle [PORTS];
@@ -113,6 +116,7 @@ package bsu_tb_pkg;
         last_count[s] = -100000;
         last_cause[s] = -1;
         walk_pending[s] = 0;
+        due_bound[s] = 0;
         applied_stamp[s] = 0;
         loose[s] = 0;
         handover_key[s] = -1;
@@ -123,6 +127,7 @@ package bsu_tb_pkg;
       received_total = 0;
       retries = 0;
       swaps = 0;
+      granted_past_walk = 0;
       clear_tallies();
     endfunction
 
@@ -205,6 +210,9 @@ package bsu_tb_pkg;
       int key;
       bit own;
       bit walk_open;
+      bit may_park;
+      int paid;
+      bit refused;
 
       request = decode(word);
       key = key_of(port, request.engine, request.tag);
@@ -247,9 +255,12 @@ package bsu_tb_pkg;
         fail($sformatf("bench sent %s to semaphore %0d of unknown state", op_name(request.op), request.sem));
 
       walk_open = walk_pending[request.sem] > 0;
+      may_park = walk_open && due_bound[request.sem] > 0;
       model.apply(port, word, now);
       applied_stamp[request.sem] = stamp;
       own = 0;
+      paid = 0;
+      refused = 0;
 
       foreach (model.responses[i]) begin
         response_t response;
@@ -259,16 +270,33 @@ package bsu_tb_pkg;
           record.codes = response.codes;
           record.causes = response.causes;
           record.data = response.data;
-          // a WAIT may park behind a payment still being walked, and is then woken instead
-          if (request.op == OP_WAIT && response.codes[RSP_GRANT] && walk_open) begin
+          refused = response.codes[RSP_ERROR];
+          // A WAIT parks behind waiters that the model has paid and the slice may not yet have
+          // woken, and is then woken by the walk instead of granted. It counts as such a waiter
+          // itself until its answer arrives.
+          if (request.op == OP_WAIT && response.codes[RSP_GRANT] && may_park) begin
             record.codes[RSP_WAKE] = 1;
             record.ordered = 0;
-          end
+            record.walk = 1;
+            walk_pending[request.sem]++;
+            due_bound[request.sem]++;
+          end else if (request.op == OP_WAIT && response.codes[RSP_GRANT] && walk_open)
+            granted_past_walk++;
           if (model.retry_possible && request.op == OP_INIT)
             record.retry_ok = 1;
           record.order = ++produced[port][request.sem][0];
-        end else
+        end else begin
           wake_expected(response, request.sem, walk_open, port, record.slice_serial);
+          paid++;
+        end
+      end
+
+      // the pass of the RELEASE itself wakes the head of the slice's queue, unless it was combined
+      // with a RELEASE of another port, whose pass is the same one
+      if (request.op == OP_RELEASE && !refused) begin
+        due_bound[request.sem] += paid;
+        if (due_bound[request.sem] > 0 && !release_in_flight(request.sem, port))
+          due_bound[request.sem]--;
       end
 
       if (model.parked) begin
@@ -290,6 +318,7 @@ package bsu_tb_pkg;
         silent_t entry;
         entry.serial = serial[port];
         entry.sem = request.sem;
+        entry.op = request.op;
         silent[port].push_back(entry);
         release_id(key);
       end
@@ -297,8 +326,23 @@ package bsu_tb_pkg;
         silent_t entry;
         entry.serial = serial[port];
         entry.sem = request.sem;
+        entry.op = request.op;
         silent[port].push_back(entry);
       end
+    endfunction
+
+    // a RELEASE of another port that has not been seen to apply may be combined with this one
+    local function bit release_in_flight(int sem, int port);
+      foreach (records[key])
+        if (records[key].port != port && records[key].sem == sem && !records[key].parked && !records[key].wake &&
+            decode(records[key].word).op == OP_RELEASE)
+          return 1;
+      for (int q = 0; q < PORTS; q++)
+        if (q != port)
+          foreach (silent[q][i])
+            if (silent[q][i].sem == sem && silent[q][i].op == OP_RELEASE)
+              return 1;
+      return 0;
     endfunction
 
     local function void wake_expected(response_t response, int sem, bit walk_open, int releaser, int release_serial);
@@ -416,6 +460,8 @@ package bsu_tb_pkg;
         slice_answered[port][record.sem % SLICES] = record.slice_serial;
       if (record.walk)
         walk_pending[record.sem]--;
+      if (walk_pending[record.sem] <= 0)
+        due_bound[record.sem] = 0;
       if (!record.wake)
         confirm(port, record.serial);
       if (handover_key[record.sem] == key) begin
@@ -472,6 +518,7 @@ package bsu_tb_pkg;
             fail($sformatf("bench: semaphore %0d of uncertain state is shared with port %0d", sem, records[key].port));
         model.forget(sem);
         walk_pending[sem] = 0;
+        due_bound[sem] = 0;
       end
       model.purge(port);
     endfunction

@@ -24,7 +24,7 @@ A removed WAIT's partly paid units are still not returned on a purge (doc/interf
 
 The top's tree stage has changed since release 1.0. flow/clock_balance.tcl now spreads each clock gate's delay chain from its feed net's driver to the gate, so that no clock net runs to every gate, and it moves a register that stands far from its leaf onto a nearer leaf behind the same gate, or onto a copy of its leaf driver. At global route this took the top's register skew from 99.9 to 56.9 ps at SS, hold from -3.7 to +1.1 ps at FF and the slowest clock pin from 61.2 to 46.5 ps at TT (runs `top_cts_8` and `top_groute_9`, run by hand on the placement of `top_route_4`). The stage's last incremental route left `scan_en`, which sign-off holds by case analysis, 62.4 ps late. Detailed routing, the ECO and sign-off have not been run on this tree, so every figure below still comes from release 1.0 (runs/top_route.rst, Gate chains spread from their feed). A detailed route of `top_groute_9`, run by hand, ended at 37 violations, all on NoC nets under the south edges of the north slices, where the routing miss of release 1.0 lies too. The top's global route now has layer adjustments of its own (M2 0.7, M4 0.1, M6 0.05), since the slice's left the spine's horizontal layers short by rounding in its small routing cells. On this tree its first route had no overflow (89 before), and the detailed route (`top_route_6`, `make bsu-gds THREADS_bsu=10`) reached 0 violations after five passes (runs/top_route.rst, Layer adjustments of the top's global route). Its ECO and sign-off are still to run.
 
-The testbench drives every finding and test-plan entry of the two Murphi models, but checks three of them only in part: an early answer to the INIT or ARRIVE of finding 8, the full walk queue of finding 9, and the GRANT of the surplus case (doc/plan.rst, Test plan). These are listed as weaknesses of the bench.
+The testbench drives every finding and test-plan entry of the two Murphi models and checks each outcome. The answers to the INIT and ARRIVE of finding 8, the GRANT of the surplus case and the five model covers are now judged from the timing seen at the ports, and each of these checks was made to fail once on a copy of the RTL or a changed stimulus (doc/plan.rst, Test plan). One weakness is left: the full walk queue of finding 9 is not checked, because it cannot be seen at the ports and sign-off rejects a bench that binds a probe into the design. The case checks instead that the RELEASEs are admitted as the wakeup FIFO's depth predicts.
 
 | target | limit | measured | source |
 |---|---|---|---|
