@@ -62,4 +62,7 @@ top_cts_8,bsu,clock tree (chains spread and far registers moved; run by hand),36
 top_groute_9,bsu,global route on top_cts_8 (run by hand),37176,5918.3,71.9,-62.4,-11220.7,1.1,,8.6,105,,top_route.rst
 top_route_5,bsu,detailed route on top_groute_9 (run by hand; no ECO),,,,,,,,,,37,top_route.rst
 top_groute_10,bsu,global route on top_cts_8 with the top's own layer adjustments,37122,5913.2,71.9,-14.0,-211.8,7.1,,8.6,0,,top_route.rst
-top_route_6,bsu,detailed route on top_groute_10 (before the ECO),,,,-51.6,-543.4,-3.7,,,,0,top_route.rst
+top_route_6,bsu,detailed route on top_groute_10 (stopped before the ECO; copies' nets named as the copies),,,,-51.6,-543.4,-3.7,,,,0,top_route.rst
+top_cts_9,bsu,clock tree as top_cts_8 with the copies' nets renamed,36886,5893.7,71.9,-9.1,-10.7,7.8,,8.6,,,top_route.rst
+top_groute_11,bsu,global route with a 20% slew margin in repair_design,37210,5926.2,72.0,-37.1,-7972.7,7.4,,8.7,0,,top_route.rst
+top_route_7,bsu,detailed route and ECO in two rounds with padded legalisation,,5956.7,,-20.2,-108.6,1.0,,,,0,top_route.rst
