@@ -65,7 +65,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack, electrical, ir open | top whole run and its repeat, runs/reports/bsu_signoff.txt and bsu_signoff_pending.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass (release 1.0; not run on `top_route_7`) | `make handoff` |
 
-The figures of both levels come from the whole runs and own checks on the final databases of `slice_route_4` (tree of commit 7948a02) and `top_route_7` (flow of commit e8816dd), run on the tree of commit 3797fad (runs/reports/bsu_slice_signoff.txt, bsu_signoff.txt, bsu_signoff_pending.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. The port slack table (runs/reports/port_slack.txt) and the integration notes' insertion delay and skew are still those of `top_route_4`, and `make handoff`, `make mbist-routed` and `make port-slack` were not run on `top_route_7`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 53b318f passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The figures of both levels come from the whole runs and own checks on the final databases of `slice_route_4` (tree of commit 7948a02) and `top_route_7` (flow of commit e8816dd), run on the tree of commit 3797fad (runs/reports/bsu_slice_signoff.txt, bsu_signoff.txt, bsu_signoff_pending.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. The port slack table (runs/reports/port_slack.txt) and the integration notes' insertion delay and skew are still those of `top_route_4`, and `make handoff`, `make mbist-routed` and `make port-slack` were not run on `top_route_7`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 57c7351 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
 
 ## Layout of the repository
 
