@@ -171,13 +171,21 @@ foreach inst [$block getInsts] {
 lassign [view_clock_paths [lindex [dict get $block_libs slow] 0]] path_min path_max
 set path_mid [expr {($path_min + $path_max) / 2.0}]
 
+# The routed wire to the slice pins is slower than this stage's estimate, and the wire to the top's own
+# leaves is not: on top_route_7 the slice pins saw the clock at 527.5 to 547.2 ps at SS on the final
+# extraction against 503.5 to 523.1 ps estimated on the tree stage's database, while the top's registers
+# averaged 813.5 ps against 818.8 ps. The slices' registers therefore came 49.3 ps after the top's on
+# average in the flat timing, and the skew across the slice pins reached 109.6 ps. The slice pins' arrival
+# is counted with the measured difference, so that they take that much less delay ahead of them.
+set slice_pin_route_ps 24.0
+
 estimate_parasitics -placement
 set means [leaf_means $clock_name]
 set sorted [lsort -real [dict values $means]]
 set late [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
 set centre [expr {$late - $balance_window / 2.0}]
 dict for {name pin} $slice_pins {
-  set centre [expr {max($centre, [slow_arrival $pin $clock_name] + $path_mid)}]
+  set centre [expr {max($centre, [slow_arrival $pin $clock_name] + $path_mid + $slice_pin_route_ps)}]
 }
 puts [format "balance: leaves %.1f to %.1f ps, slice registers %.1f to %.1f ps behind their pins, centre %.1f ps" \
   [lindex $sorted 0] [lindex $sorted end] $path_min $path_max $centre]
@@ -268,7 +276,9 @@ lassign [delay_gates 0 $balance_rounds] gate_inserted round
 # With its delay buffers beside the gate, the net that feeds the chains ran to every gate: on top_route_3 one
 # such net carried 77 chains over 169 um and arrived 68 ps later once routed than its estimate. Each chain is
 # spread from the feed net's driver to its gate instead, so that every wire is a short segment with one load,
-# and the gates that then come early get more delay.
+# and the gates that then come early get more delay. The chain's buffers stand at even steps between the
+# two and none at the feed driver itself: on top_route_7 the first buffer of each of 77 chains stood at the
+# same feed driver, 141 delay buffers lay within 10 um of it, and the static drop peaked there at 1.686% VDD.
 proc gate_chain {name} {
   set chain {}
   set net [[[ord::get_db_block] findInst $name] findITerm CLK]
@@ -298,7 +308,7 @@ dict for {name target} $gate_targets {
   lassign [centre_of [$block findInst $name]] x1 y1
   set count [llength $chain]
   for {set index 0} {$index < $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
+    set fraction [expr {($index + 1.0) / ($count + 1)}]
     set inst [lindex $chain $index]
     $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
     $inst setPlacementStatus PLACED
@@ -334,7 +344,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set count 0
   dict for {name pin} $slice_pins {
     set arrival [slow_arrival $pin $clock_name]
-    if {$arrival + $path_mid >= $centre - $balance_tolerance} {
+    if {$arrival + $path_mid + $slice_pin_route_ps >= $centre - $balance_tolerance} {
       continue
     }
     set box [[sta::sta_to_db_pin $pin] getBBox]
