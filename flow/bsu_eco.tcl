@@ -95,13 +95,17 @@ proc repair_design {args} {
 }
 
 # The flat timing read the path from a slice's req_ready 8.2 ps slower than the top's own timing on
-# top_route_7 (-28.4 against -20.2 ps at SS), so the ECO's sizing works to a margin of that size.
+# top_route_7 (-28.4 against -20.2 ps at SS), so the ECO's sizing works to a margin of that size. Its
+# first build with the margin stopped in the first setup pass with GRT-0703 (no routed segment at a pin)
+# as the resizer began to remove buffers, which changes the routed nets under the global router's
+# incremental state, so the setup repair removes none.
 set eco_setup_margin 10
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   set index [lsearch -exact $args -setup_margin]
   if {$index >= 0} {
     lset args [expr {$index + 1}] $::eco_setup_margin
+    lappend args -skip_buffer_removal
   }
   flow_repair_timing {*}$args
 }
