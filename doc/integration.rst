@@ -26,7 +26,7 @@ Clocks
 
 The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
-On the final databases of release 1.0, with extracted parasitics and clocks propagated across both levels, the mean ``core_clk`` insertion delay is 840.9 ps at SS and 510.2 ps at FF at the top's registers, and 837.4 to 859.2 ps at SS (503.4 to 515.8 ps at FF) at the registers of each slice. The registers on both sides of the slices' pins are clocked 98.7 ps apart at SS and 102.8 ps at FF, so the 100 ps target is missed at FF, and this is listed open.
+On the final databases of release 1.1 (runs ``top_route_8`` and ``slice_route_5``), with extracted parasitics and clocks propagated across both levels, the mean ``core_clk`` insertion delay is 847.3 ps at SS and 505.0 ps at FF at the top's registers, and 830.5 to 860.5 ps at SS (499.5 to 519.3 ps at FF) at the registers of each slice. The registers on both sides of the slices' pins are clocked 87.0 ps apart at SS and 62.3 ps at FF, within the 100 ps target.
 
 Resets and link state
 ---------------------
@@ -54,27 +54,27 @@ ports                                       direction  budget                  r
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
 
-On the final database of run ``top_route_4`` (release 1.0) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+On the final database of run ``top_route_8`` (release 1.1) with its extraction, every port group meets its budget but one: ``noc4``'s inputs miss hold at FF by 0.6 ps on one bit, whose hold buffer lies about 100 um from its port. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
 
 =================================  ===========  ============  ==========  ===========
 ports                              setup in     setup out     hold in     hold out
 =================================  ===========  ============  ==========  ===========
-``noc0_*``                         48.4 ps      170.3 ps      14.4 ps     135.9 ps
-``noc1_*``                         28.8 ps      239.2 ps      14.9 ps     87.8 ps
-``noc2_*``                         69.7 ps      327.1 ps      19.1 ps     70.0 ps
-``noc3_*``                         118.8 ps     378.3 ps      11.1 ps     40.4 ps
-``noc4_*``                         83.2 ps      325.7 ps      8.6 ps      56.1 ps
-``noc5_*``                         62.5 ps      179.2 ps      6.0 ps      80.3 ps
-``d2d0_*``                         49.0 ps      195.3 ps      5.9 ps      49.2 ps
-``d2d1_*``                         19.7 ps      257.5 ps      5.3 ps      48.2 ps
-``axi_*``                          988.5 ps     964.3 ps      10.3 ps     78.4 ps
-``reg_clk_en``                     39.9 ps                    401.4 ps
-``scan_in``, ``scan_out``          382.9 ps     445.9 ps      10.1 ps     61.9 ps
-``mbist_done``, ``mbist_pass``                  276.7 ps                  115.8 ps
-asynchronous inputs (max delay)    1046.1 ps
+``noc0_*``                         37.7 ps      167.9 ps      6.4 ps      134.5 ps
+``noc1_*``                         70.8 ps      191.6 ps      7.2 ps      101.5 ps
+``noc2_*``                         32.7 ps      293.4 ps      7.9 ps      77.2 ps
+``noc3_*``                         145.3 ps     342.0 ps      6.7 ps      66.4 ps
+``noc4_*``                         90.8 ps      284.9 ps      -0.6 ps     84.8 ps
+``noc5_*``                         41.1 ps      216.2 ps      5.5 ps      107.2 ps
+``d2d0_*``                         26.7 ps      194.9 ps      3.1 ps      80.3 ps
+``d2d1_*``                         30.0 ps      199.1 ps      5.2 ps      74.3 ps
+``axi_*``                          995.5 ps     1083.0 ps     9.7 ps      95.7 ps
+``reg_clk_en``                     19.9 ps                    401.7 ps
+``scan_in``, ``scan_out``          469.8 ps     423.3 ps      9.8 ps      78.7 ps
+``mbist_done``, ``mbist_pass``                  292.3 ps                  119.4 ps
+asynchronous inputs (max delay)    1081.0 ps
 =================================  ===========  ============  ==========  ===========
 
-The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 5 to 19 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
+The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only -0.6 to 7.9 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
 
 With no other traffic, a wakeup is on its port's response channel 11 cycles after the release that pays it was on the releasing port's request channel, and the response to a request that wakes nobody follows its request by the same 11 cycles, against a limit of 14. The plan derives the figure under Latency and throughput.
 
@@ -83,14 +83,14 @@ Supply
 
 The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_4``) and the top 1.47% and 1.23% (``top_route_3``, and the same on release 1.0), 2.10% in all against 2.5%; the top's figure leaves 0.03% of its share.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases of release 1.1 the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_5``) and the top 1.54% on VDD and 1.43% on VSS (``top_route_8``), 2.17% and 2.08% in all against 2.5%; the top's VDD figure is 0.04% over its share, and this is listed open.
 
 Test
 ----
 
 MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan. ``mbist_mode`` must be low in functional use, and the ports stay closed while it is high.
 
-Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of release 1.0). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
+Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of releases 1.0 and 1.1). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
 
 Hand-off views
 --------------

@@ -66,3 +66,8 @@ top_route_6,bsu,detailed route on top_groute_10 (stopped before the ECO; copies'
 top_cts_9,bsu,clock tree as top_cts_8 with the copies' nets renamed,36886,5893.7,71.9,-9.1,-10.7,7.8,,8.6,,,top_route.rst
 top_groute_11,bsu,global route with a 20% slew margin in repair_design,37210,5926.2,72.0,-37.1,-7972.7,7.4,,8.7,0,,top_route.rst
 top_route_7,bsu,detailed route and ECO in two rounds with padded legalisation,,5956.7,,-20.2,-108.6,1.0,,,,0,top_route.rst
+slice_groute_5,bsu_slice,global route (release 1.1),22394,3138.9,58.4,0.0,0.0,10.0,,5.9,0,,slice_route.rst
+slice_route_5,bsu_slice,routed and ECO (release 1.1),,3138.9,,20.8,0.0,5.6,,,,0,slice_route.rst
+top_cts_10,bsu,clock tree with slice pins calibrated to their routed delay and chains spread from their feed,37302,5931.2,72.0,-30.7,-71.7,7.6,,8.5,,,top_route.rst
+top_groute_12,bsu,global route (release 1.1),37700,5968.6,72.0,-15.7,-20.8,8.1,,8.4,1,,top_route.rst
+top_route_8,bsu,detailed route and ECO with long-net splits and a 10 ps setup margin (release 1.1),,5993.6,,-22.3,-69.4,-0.6,,,,0,top_route.rst

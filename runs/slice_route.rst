@@ -156,3 +156,28 @@ workload power          22.48 mW            22.46 mW
 release to wakeup       10 cycles           11 cycles (top's return buffer)
 verdict                 PASS (27 checks)    PASS (28 checks)
 =====================  ==================  ==================
+
+Release 1.1 (slice_route_5)
+---------------------------
+
+The machine was new again, and release 1.1 rebuilt the slice from synthesis in a clean clone of commit 9381c91 with an empty build/ (``make signoff THREADS_bsu_slice=8 THREADS_bsu=10 SIGNOFF_CORES=10 THREADS=4 RECORD=--record``). Its RTL and flow are those of ``slice_route_4``. Global route left no overflow; the detailed route went from 6,158 violations to none in five passes (2,224 s at eight threads), and the ECO found nothing to repair::
+
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
+    eco: nothing to repair, the design is left unchanged
+
+The whole run says (runs/reports/bsu_slice_signoff.txt)::
+
+    SIGNOFF PASS bsu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock is not applicable in a clean clone, which has no copy of the locked limits beside it; ``signoff lock`` in the project compares them. The database is not the same as ``slice_route_4``'s (cell area 3,138.9 against 3,141.3 um2), as the earlier note on the tree stage's mirroring warned.
+
+=====================  ==================  ==================
+figure                  slice_route_4       slice_route_5
+=====================  ==================  ==================
+setup slack, SS         +18.7 ps            +20.8 ps
+hold slack, all modes   +6.6 ps             +5.6 ps
+cell area               3,141.3 um2         3,138.9 um2
+wire length             120,430 um          119,620 um
+workload power          22.46 mW            22.45 mW
+verdict                 PASS (28 checks)    PASS (27 checks; lock not applicable)
+=====================  ==================  ==================

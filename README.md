@@ -4,30 +4,28 @@ Brixham-BSU is the barrier and semaphore unit of a training-accelerator chiplet.
 
 ![top](doc/images/bsu.png)
 
-The routed top (run `top_route_7`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices and the strip above the north row hold no rows, and the top's logic sits in the middle of the spine between the slice rows. The routed slice (run `slice_route_4`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
+The routed top of release 1.1 (run `top_route_8`), around the routed slice's abstract, with its eight slices (blue), flip-flops (orange), clock gates (red), tap and filler cells (light grey) and other cells (grey), drawn by scripts/layout_picture.py as `make pictures SLICE_PICTURE_STAGE=final TOP_PICTURE_STAGE=final` runs it. The channels between slices and the strip above the north row hold no rows, and the top's logic sits in the middle of the spine between the slice rows. The routed slice of the same release (run `slice_route_5`) is in [doc/images/bsu_slice.png](doc/images/bsu_slice.png), with the two semaphore banks on its west edge and the waiter memory on its east edge.
 
 ## Status
 
-The design is not signed off. The current databases are those of runs `slice_route_4` and `top_route_7` (flow of commit e8816dd). On the tree of commit 3797fad the slice's whole run says SIGNOFF PASS with 28 checks passed (runs/reports/bsu_slice_signoff.txt). The top's recorded whole run passed 26 checks and failed on ir, which had no pending row (runs/reports/bsu_signoff.txt). With that row added, a repeat said SIGNOFF OPEN with 27 checks passed and ir, slack and electrical open (runs/reports/bsu_signoff_pending.txt). Routing, lvs, drc and clocks now pass at the top. Seven of the nine own checks pass on the final databases, and flat timing and core_clk skew fail (runs/reports/own_checks_final.txt). Each of the nine bad inputs is rejected.
+The design is not signed off. The current databases are those of release 1.1, commit 9381c91, built from a clean clone with an empty build/ by `make signoff THREADS_bsu_slice=8 THREADS_bsu=10 SIGNOFF_CORES=10 THREADS=4 RECORD=--record` (runs `slice_route_5` and `top_route_8`, runs/reports/release_1.1.txt). Its slice says SIGNOFF PASS with 27 checks passed (the lock is not applicable in a clone; `signoff lock` in the project passes), runs/reports/bsu_slice_signoff.txt. Its top says SIGNOFF OPEN with 25 checks passed and slack, electrical and ir open, runs/reports/bsu_signoff.txt; routing, lvs, drc, clocks and the rest pass. Eight of the nine own checks pass on the final databases, core_clk skew among them for the first time, and flat timing fails (runs/reports/own_checks_final.txt). Each of the nine bad inputs is rejected.
 
-`top_route_7` was built from the top's tree stage by `make bsu-gds THREADS_bsu=10` with four changes since release 1.0 (runs/top_route.rst):
+Release 1.1 carries three changes to the top's flow since `top_route_7` (runs/top_route.rst):
 
-- the tree stage spreads each clock gate's delay chain from its feed net's driver to the gate and moves far registers onto a nearer leaf or a copy of their leaf driver, whose net is named apart from the copy so that a SPEF reader keeps its parasitics;
-- the top's global route has layer adjustments of its own (M2 0.7, M4 0.1, M6 0.05), since the slice's left the spine's horizontal layers short in its 0.57 um routing cells. The first route has no overflow (89 before), and the detailed route reached no violation in seven passes, so the NoC nets no longer run over the north slices' edges;
-- repair_design aims 20% under the slew limit in the top's global-route and ECO stages, because it judges slew more kindly than the timer;
-- the ECO legalises its edited cells with a site of room on each side, after a build that stopped with DRT-1231 on a register's scan pin.
+- the tree stage adds the slices' clock pins' routed delay (24 ps, measured on `top_route_7`) to their estimated arrival, and spreads each gate's delay chain between its feed and the gate with none at the feed. The top's registers now come within the slices' spread (847.3 ps mean at SS against 830.5 to 860.5 ps), where they came 49.3 ps early before;
+- the ECO splits each net that the extraction still reads over the slew limit, and whose loads' centre lies 30 um or more from its driver, with a repeater halfway;
+- the ECO sizes setup to a 10 ps margin and keeps the buffers that it finds (a first build stopped with GRT-0703 while the resizer removed buffers on the routed nets).
 
 Open, each in signoff/pending with its figure and cause:
 
-- slack: setup -20.2 ps at SS on 13 endpoints, all from `u_slice_3`'s `req_ready` (579 ps after the slice's clock pin) through 16 to 23 levels of the ingress into clock gates' enables and ring registers. The ECO repairs setup by sizing alone. Hold is met (+1.0 ps at FF);
-- electrical: 16 pins over the 320 ps slew limit at SS, worst 0.343 ns, the eight loads each of two wire buffers on nets of 88 um (116 pins in release 1.0);
-- ir: 1.686% static drop on VDD against 1.5%, at a delay-chain buffer of a clock gate in the middle of the spine (1.47% in release 1.0 on the same grid). The cause was not analysed further;
-- flat timing (own check): setup -33.2 ps at SS from the input `noc2_rsp_credit` into `g_port[2].u_egress.credits` and -28.4 ps on the `req_ready` path above, hold -3.9 ps at FF from the request crossbar into the slices' input registers;
-- core_clk skew (own check): 109.6 ps at SS and 81.2 ps at FF against 100. The top's registers now arrive 49.3 ps earlier on average than the slices', because the routed tree is faster than the estimate that the tree stage balances against.
+- slack: setup -22.3 ps at SS on 6 endpoints, all from a slice's `req_ready` (601 ps after the slice's clock pin, with 181 ps of slew on its wire) through 18 to 22 levels of port 6's ingress into a clock gate's enable and ring registers. The ECO sizes setup alone, and sizing has not closed this path in three builds. Hold misses by 0.6 ps at FF on one NoC input bit (`noc4_req_data[49]`);
+- electrical: 4 pins over the 320 ps slew limit at SS, worst 0.473 ns: a buffer 104 um from the driver of `slice_req_tag[32]`, whose other loads are near, so the halfway split passes the net over, and two hold buffers placed about 100 um from their `noc3` input ports. The ECO saw all four after its second round and takes no third (16 pins on `top_route_7`);
+- ir: 1.540% static drop on VDD against 1.5%, at the clock buffer that feeds the gates' delay chains in the middle of the spine (1.686% on `top_route_7`; VSS 1.43%);
+- flat timing (own check): setup -26.1 ps at SS on the `req_ready` path above and hold -1.8 ps at FF from `u_slice_5`'s response register into the return crossbar, whose clock comes 96 ps later; the top's own run does not see that skew through the slice's timing view.
 
 A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
 
-Release 1.0 is commit 0dd8531. It was built from a clean clone with an empty build/ by `make signoff THREADS_bsu_slice=8 THREADS_bsu=10 SIGNOFF_CORES=10 THREADS=4 RECORD=--record` (runs/reports/release_1.0.txt), and its databases were byte-identical to those of `slice_route_4` and `top_route_4`. Its slice said SIGNOFF PASS (27 checks, 28 under `--release`) and its top SIGNOFF OPEN with 24 checks passed and routing, lvs, clocks and electrical open. `top_route_7` has not been through such a clean build. A clean clone of commit 4f42543 rebuilt the slice in this way, and its tree stage mirrored one cell more than `slice_route_4`'s (DPL-0020, 8,037 against 8,036), so the slice's detailed placement does not always repeat. That build was stopped before its sign-off, since the bench changed after it.
+Release 1.0 is commit 0dd8531, built in the same way (runs/reports/release_1.0.txt); its top said SIGNOFF OPEN with routing, lvs, clocks and electrical open. Release 1.1's slice is not byte-identical to release 1.0's (cell area 3,138.9 against 3,141.3 um2), so the slice's placement does not always repeat on a new machine.
 
 The testbench drives every finding and test-plan entry of the two Murphi models and checks each outcome. The answers to the INIT and ARRIVE of finding 8, the GRANT of the surplus case and the five model covers are now judged from the timing seen at the ports, and each of these checks was made to fail once on a copy of the RTL or a changed stimulus (doc/plan.rst, Test plan). One weakness is left: the full walk queue of finding 9 is not checked, because it cannot be seen at the ports and sign-off rejects a bench that binds a probe into the design. The case checks instead that the RELEASEs are admitted as the wakeup FIFO's depth predicts.
 
@@ -38,34 +36,34 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | release to wakeup | at most 14 cycles | 11 | bench `+test=latency`, which requires exactly the plan's 11 on every port pair |
 | MBIST run | under 20,000 cycles | 5,413 at the pins (5,411 in `MBIST_CYCLES`) | bench `+test=mbist` |
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
-| slice setup slack, routed | not negative | +18.7 ps at SS, worst of the three modes | slice whole run, `slack` |
-| slice hold slack, routed | not negative | +6.6 ps, worst of the three modes | slice whole run, `slack` |
-| slack on macro paths, SS | at least 60 ps | 193.5 ps into a macro, 106.5 ps out of one (slice alone and flat) | own check |
+| slice setup slack, routed | not negative | +20.8 ps at SS, worst of the three modes | slice whole run, `slack` |
+| slice hold slack, routed | not negative | +5.6 ps, worst of the three modes | slice whole run, `slack` |
+| slack on macro paths, SS | at least 60 ps | 189.7 ps into a macro, 130.7 ps out of one (slice alone and flat) | own check |
 | SLVT share | at most 25% | 6.4% of both levels together | own check |
 | slice utilisation | 52% | 51.8% (72.144 by 97.74 um) | own check |
 | outline (locked goals) | slice at most 7,052 um2, top at most 87,356 um2 | 7,051.4 and 87,355.8 um2 | both whole runs, `goals` |
 | top outline | 5:4, channels at most 12 um | 330.48 by 264.33 um (aspect 0.7998), channels 11.664 um | own check |
-| flat timing across both levels, SS and FF | setup and hold not negative | setup -33.2 ps at SS, hold -3.9 ps at FF (fails) | own check |
-| core_clk skew, slice against top registers | at most 100 ps | 109.6 ps at SS, 81.2 ps at FF (fails); the top's flow reads 71.3 ps at SS among its own registers | own check |
+| flat timing across both levels, SS and FF | setup and hold not negative | setup -26.1 ps at SS, hold -1.8 ps at FF (fails) | own check |
+| core_clk skew, slice against top registers | at most 100 ps | 87.0 ps at SS, 62.3 ps at FF; the top's flow reads 55.4 ps at SS among its own registers | own check |
 | scan shift through every chain | 56 chains, none over 1,000 | 56 of 56 shift, longest 923, 36,165 flip-flops on chains | own check |
-| MBIST on the routed netlists of both levels | completes | 5,413 cycles in the own check; the forced-fault run of `make mbist-routed` is release 1.0's; no cell delays (Verilator reads no SDF) | own check and `make mbist-routed` |
-| idle against full-load standard-cell power | at most 15% | 12.7% (6.292 of 49.447 mW of standard cells at TT, 400 idle and 500 full-load cycles at 1.25 ns, whole block; macros outside) | own check |
+| MBIST on the routed netlists of both levels | completes | 5,413 cycles at the pins on the routed netlists of release 1.1, and each of three stuck bits fails with only its macro's `MBIST_FAIL` bit; no cell delays (Verilator reads no SDF) | own check and `make mbist-routed` |
+| idle against full-load standard-cell power | at most 15% | 12.9% (6.414 of 49.577 mW of standard cells at TT, 400 idle and 500 full-load cycles at 1.25 ns, whole block; macros outside) | own check |
 | slice IR drop | at most 1.0% | 0.63% VDD, 0.65% VSS | slice whole run, `ir` |
-| top IR drop | at most 1.5% | 1.686% on VDD (open) | top whole run, `ir` |
-| power, workload | reported | slice 22.46 mW; top 194.8 mW with its eight slices (signoff's figure, which adds the macros' Liberty power and 2 mW a macro; doc/plan.rst, own checks) | both whole runs, `power` |
+| top IR drop | at most 1.5% | 1.540% on VDD (open), 1.43% on VSS | top whole run, `ir` |
+| power, workload | reported | slice 22.45 mW; top 194.9 mW with its eight slices (signoff's figure, which adds the macros' Liberty power and 2 mW a macro; doc/plan.rst, own checks) | both whole runs, `power` |
 | DRC, LVS, router checker | clean | clean at both levels; the top's DRC in the deck's 184 windows | both whole runs |
-| top setup and hold, routed | not negative | setup -20.2 ps at SS on 13 endpoints (open), hold +1.0 ps at FF | top whole run, `slack` |
-| top clock-pin slew | at most 60 ps at TT | met; 39.7 ps at the slowest pin in the flow's timing | top whole run, `clocks` |
-| top slew at SS | at most 320 ps | 16 pins over, worst 0.343 ns (open) | top whole run, `electrical` |
-| port groups of the top against their budgets | not negative | every group met; worst setup +19.7 ps at SS (`d2d1` inputs), worst hold +5.3 ps at FF (`d2d1` inputs) | `make port-slack` on `top_route_4`, runs/reports/port_slack.txt |
-| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches | top whole run (bench of commit 3797fad) |
+| top setup and hold, routed | not negative | setup -22.3 ps at SS on 6 endpoints, hold -0.6 ps at FF on 1 endpoint (both open) | top whole run, `slack` |
+| top clock-pin slew | at most 60 ps at TT | met; 37.4 ps at the slowest pin in the flow's timing | top whole run, `clocks` |
+| top slew at SS | at most 320 ps | 4 pins over, worst 0.473 ns (open) | top whole run, `electrical` |
+| port groups of the top against their budgets | not negative | every group's setup met, worst +19.9 ps at SS (`reg_clk_en`); hold met but for `noc4` inputs at -0.6 ps at FF (one bit), next worst +3.1 ps (`d2d0` inputs) | `make port-slack` on `top_route_8`, runs/reports/port_slack.txt |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches | top whole run |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
-| top global route | no overflow | 0 at every route of the stage; functional setup +13.4 ps at SS, hold +7.4 ps at FF (estimated) | run `top_groute_11` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice whole run, runs/reports/bsu_slice_signoff.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack, electrical, ir open | top whole run and its repeat, runs/reports/bsu_signoff.txt and bsu_signoff_pending.txt |
-| hand-off views | built and read back | 23 files, 12 read-backs pass (release 1.0; not run on `top_route_7`) | `make handoff` |
+| top global route | no overflow | 1 overflow on M6 in the first route, none left to the detailed route, which ended clean; stage end setup +13.1 ps at SS on functional paths, hold +8.1 ps at FF (estimated) | run `top_groute_12` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone) | slice whole run, runs/reports/bsu_slice_signoff.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; slack, electrical, ir open | top whole run, runs/reports/bsu_signoff.txt |
+| hand-off views | built and read back | 23 files, 12 read-backs pass, on release 1.1's databases | `make handoff` |
 
-The figures of both levels come from the whole runs and own checks on the final databases of `slice_route_4` (tree of commit 7948a02) and `top_route_7` (flow of commit e8816dd), run on the tree of commit 3797fad (runs/reports/bsu_slice_signoff.txt, bsu_signoff.txt, bsu_signoff_pending.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. The port slack table (runs/reports/port_slack.txt) and the integration notes' insertion delay and skew are still those of `top_route_4`, and `make handoff`, `make mbist-routed` and `make port-slack` were not run on `top_route_7`. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 57c7351 passed `.ci/run` with an empty HOME (5 passed, 0 failed).
+The figures of both levels come from release 1.1 (commit 9381c91): the whole runs and own checks on the final databases of `slice_route_5` and `top_route_8` (runs/reports/release_1.1.txt, bsu_slice_signoff.txt, bsu_signoff.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. `make port-slack`, `make handoff` and `make mbist-routed` ran in the project on the same databases. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. The last clean-clone run of `.ci/run` on record, with an empty HOME, is that of commit 57c7351 (5 passed, 0 failed).
 
 ## Layout of the repository
 
