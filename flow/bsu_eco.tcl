@@ -4,8 +4,12 @@ source flow/bsu_settings.tcl
 
 # Repairs judged on one extraction did not all hold on the next, since the new route of the edited nets
 # moves its neighbours too (top_route_3: hold repaired to +5 ps on the router's extraction read -36.4 ps at
-# FF on the ECO's own). A second round repairs what the first round's extraction shows.
-set eco_rounds 2
+# FF on the ECO's own). A second round repairs what the first round's extraction shows, and a third what
+# the second's shows: on top_route_8 the second round left setup at -22.3 ps at SS on 6 endpoints, and one
+# more round run by hand on its final database (eco.tcl with these settings and one round) sized 20 cells
+# and ended with no setup miss in the flow's timing (runs/top_route.rst). A round that finds nothing to
+# repair ends the loop, so the rounds are a limit.
+set eco_rounds 3
 
 # The legaliser's reach for the edited cells, in whole um across and up, tried in turn; empty is its default
 # (500 sites and 100 rows). A trial on top_route_3 with a first reach of 50 by 5 um still moved the 177

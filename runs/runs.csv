@@ -71,3 +71,4 @@ slice_route_5,bsu_slice,routed and ECO (release 1.1),,3138.9,,20.8,0.0,5.6,,,,0,
 top_cts_10,bsu,clock tree with slice pins calibrated to their routed delay and chains spread from their feed,37302,5931.2,72.0,-30.7,-71.7,7.6,,8.5,,,top_route.rst
 top_groute_12,bsu,global route (release 1.1),37700,5968.6,72.0,-15.7,-20.8,8.1,,8.4,1,,top_route.rst
 top_route_8,bsu,detailed route and ECO with long-net splits and a 10 ps setup margin (release 1.1),,5993.6,,-22.3,-69.4,-0.6,,,,0,top_route.rst
+top_route_9,bsu,trial: a third ECO round by hand on top_route_8's final database (not built by make),,,,18.2,0.0,0.0,,,,0,top_route.rst

@@ -23,6 +23,8 @@ Open, each in signoff/pending with its figure and cause:
 - ir: 1.540% static drop on VDD against 1.5%, at the clock buffer that feeds the gates' delay chains in the middle of the spine (1.686% on `top_route_7`; VSS 1.43%);
 - flat timing (own check): setup -26.1 ps at SS on the `req_ready` path above and hold -1.8 ps at FF from `u_slice_5`'s response register into the return crossbar, whose clock comes 96 ps later; the top's own run does not see that skew through the slice's timing view.
 
+Since release 1.1 the top's ECO asks for a third round (flow/bsu_eco.tcl). A trial of that round, run by hand with the flow's ECO script on `top_route_8`'s final database and signed off in a copy of the project without recording (trial `top_route_9`, runs/top_route.rst and runs/reports/bsu_signoff_round3_trial.txt), closed the top's slack: setup +18.2 ps at SS and hold +0.0 ps at FF in every mode, and flat setup is met, while flat hold (-1.7 ps at FF), the 4 slow pins and the 1.540% drop stay. These are trial figures, not the project's: make has not yet built the third round, so the current databases and every figure of the table remain release 1.1's.
+
 A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
 
 Release 1.0 is commit 0dd8531, built in the same way (runs/reports/release_1.0.txt); its top said SIGNOFF OPEN with routing, lvs, clocks and electrical open. Release 1.1's slice is not byte-identical to release 1.0's (cell area 3,138.9 against 3,141.3 um2), so the slice's placement does not always repeat on a new machine.
