@@ -18,8 +18,8 @@ Release 1.1 carries three changes to the top's flow since `top_route_7` (runs/to
 
 Open, each in signoff/pending with its figure and cause:
 
-- slack: setup -22.3 ps at SS on 6 endpoints, all from a slice's `req_ready` (601 ps after the slice's clock pin, with 181 ps of slew on its wire) through 18 to 22 levels of port 6's ingress into a clock gate's enable and ring registers. The ECO sizes setup alone, and sizing has not closed this path in three builds. Hold misses by 0.6 ps at FF on one NoC input bit (`noc4_req_data[49]`);
-- electrical: 4 pins over the 320 ps slew limit at SS, worst 0.473 ns: a buffer 104 um from the driver of `slice_req_tag[32]`, whose other loads are near, so the halfway split passes the net over, and two hold buffers placed about 100 um from their `noc3` input ports. The ECO saw all four after its second round and takes no third (16 pins on `top_route_7`);
+- slack: setup -22.3 ps at SS on 6 endpoints, all from a slice's `req_ready` (601 ps after the slice's clock pin, with 181 ps of slew on its wire) through 18 to 22 levels of port 6's ingress into a clock gate's enable and ring registers. The ECO sizes setup alone, and its two rounds did not close this path; a third round closed it in a trial (below). Hold misses by 0.6 ps at FF on one NoC input bit (`noc4_req_data[49]`);
+- electrical: 4 pins over the 320 ps slew limit at SS, worst 0.473 ns: a buffer 104 um from the driver of `slice_req_tag[32]`, whose other loads are near, so the halfway split passes the net over, and two hold buffers placed about 100 um from their `noc3` input ports. The ECO saw all four after its second round, and the third round of the trial below left them too (16 pins on `top_route_7`);
 - ir: 1.540% static drop on VDD against 1.5%, at the clock buffer that feeds the gates' delay chains in the middle of the spine (1.686% on `top_route_7`; VSS 1.43%);
 - flat timing (own check): setup -26.1 ps at SS on the `req_ready` path above and hold -1.8 ps at FF from `u_slice_5`'s response register into the return crossbar, whose clock comes 96 ps later; the top's own run does not see that skew through the slice's timing view.
 
@@ -65,7 +65,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; slack, electrical, ir open | top whole run, runs/reports/bsu_signoff.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass, on release 1.1's databases | `make handoff` |
 
-The figures of both levels come from release 1.1 (commit 9381c91): the whole runs and own checks on the final databases of `slice_route_5` and `top_route_8` (runs/reports/release_1.1.txt, bsu_slice_signoff.txt, bsu_signoff.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. `make port-slack`, `make handoff` and `make mbist-routed` ran in the project on the same databases. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. The last clean-clone run of `.ci/run` on record, with an empty HOME, is that of commit 57c7351 (5 passed, 0 failed).
+The figures of both levels come from release 1.1 (commit 9381c91): the whole runs and own checks on the final databases of `slice_route_5` and `top_route_8` (runs/reports/release_1.1.txt, bsu_slice_signoff.txt, bsu_signoff.txt and own_checks_final.txt), and their figures are in runs/signoff.csv. `make port-slack`, `make handoff` and `make mbist-routed` ran in the project on the same databases. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. Clean clones of commits d6fec04 and df44b29 passed `.ci/run` with an empty HOME (5 passed, 0 failed each); the commit after them changes only this README and the wording of signoff/pending.
 
 ## Layout of the repository
 
