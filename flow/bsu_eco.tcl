@@ -20,13 +20,33 @@ set eco_displacements {{6 2} {25 6} {}}
 # It also judges the nets that it makes on the platform's average wire, 32 ohm per um, while the extraction
 # read 6.6 kohm on the 90 um of the net that a wire buffer (BUFx16f) drove on top_route_7: its eight loads
 # saw up to 343 ps at SS, and the second round's repair_design left them so. After repair_design, each net
-# whose loads the extraction still reads over the limit, and whose loads lie far from its driver, gets a
-# repeater halfway between the two, so that each half has a quarter of the wire's delay.
+# whose loads the extraction still reads over the limit gets a repeater halfway between its driver and its
+# far loads, so that each half has a quarter of the wire's delay. The far loads are those more than
+# split_min_um from the driver, grouped round the farthest of them, and the repeater drives them alone: on
+# top_route_8 the centre of all the loads of slice_req_tag[32] lay 27 um from its INVx5, while its one far
+# load, a buffer 104 um west, saw 0.473 ns. A net driven from an input port is split in the same way, from
+# the port's pin: two hold buffers about 100 um from their noc3 inputs saw 0.353 and 0.348 ns there.
 set split_min_um 30.0
 set split_count 0
+
+# the centre of a pin on the database's grid, and whether it was found
+proc pin_centre {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    lassign [$term getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+    set box [[$term getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 rename repair_design flow_repair_design
 proc repair_design {args} {
   global out split_min_um split_count vt_list
+  supply_moves
   flow_repair_design -slew_margin 20 {*}$args
   set report $out/eco_slew_[incr ::eco_slew_reads].rpt
   report_check_types -max_slew -violators -format end > $report
@@ -44,58 +64,268 @@ proc repair_design {args} {
   if {[dict size $pins] != [sta::max_slew_violation_count]} {
     fail "eco: the slew report lists [dict size $pins] pins, the timer counts [sta::max_slew_violation_count]"
   }
+  # the database's names escape brackets that the timer's do not, so the nets are found through the timer
   set nets {}
   dict for {name value} $pins {
     set net [get_nets -of_objects [get_pins $name]]
-    dict set nets [get_full_name $net] 1
+    dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
   }
   set block [ord::get_db_block]
   set split 0
-  dict for {name value} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+  set min_reach [expr {$split_min_um * [$block getDbUnitsPerMicron]}]
+  dict for {name net} $nets {
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} {
+      puts "eco: $name misses slew and is not a signal net, left to the report"
       continue
     }
+    # the driver is an output pin of a cell or an input port; output ports stay with the driver
     set driver ""
-    set xs {}
-    set ys {}
+    set loads {}
     foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-      }
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-        set x0 $x
-        set y0 $y
-      } else {
+        set driver_name [$driver getName]
+        lassign [pin_centre $iterm] x0 y0
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[pin_centre $iterm]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+        set driver_name "port [$bterm getName]"
+        lassign [pin_centre $bterm] x0 y0
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "eco: $name misses slew with no driver or no load found, left to the report"
+      continue
+    }
+    # the farthest load, and the far loads within split_min_um of it
+    set far {}
+    set reach 0
+    foreach load $loads {
+      lassign $load iterm x y
+      set d [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$d > $reach} {
+        set reach $d
+        set farthest $load
+      }
+    }
+    if {$reach < $min_reach} {
+      puts [format "eco: %s misses slew with its farthest load %.1f um from its driver, left to the report" \
+        $name [expr {$reach / 1000.0}]]
+      continue
+    }
+    lassign $farthest -> fx fy
+    set xs {}
+    set ys {}
+    set group {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $x0) + abs($y - $y0) >= $min_reach && abs($x - $fx) + abs($y - $fy) <= $min_reach} {
+        lappend group [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         lappend xs $x
         lappend ys $y
       }
     }
-    if {$driver eq "" || ![llength $xs]} {
-      continue
-    }
     set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
     set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set reach [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-    if {$reach < $split_min_um} {
-      puts "eco: $name misses slew with its loads $reach um from its driver, left to the report"
-      continue
-    }
-    set master [[$driver getMaster] getName]
+    set master [expr {[string match *dbInst* $driver] ? [[$driver getMaster] getName] : ""}]
     set cell [expr {[string match BUF* $master] ? $master : "BUFx12f[cell_suffix [lindex $vt_list 0]]"}]
     set location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
-    insert_buffer -buffer_cell $cell -net $name -location $location -buffer_name split_${split_count} \
+    insert_buffer -buffer_cell $cell -load_pins $group -location $location -buffer_name split_${split_count} \
       -net_name split_${split_count}_net
-    puts [format "eco: %s, loads %.1f um from its driver %s, split by %s at %.1f %.1f" $name $reach \
-      [$driver getName] $cell {*}$location]
+    puts [format "eco: %s, %d of its %d loads up to %.1f um from its driver %s, split by %s at %.1f %.1f" \
+      $name [llength $group] [llength $loads] [expr {$reach / 1000.0}] $driver_name $cell {*}$location]
     incr split_count
     incr split
   }
   puts "eco: $split slow nets split halfway, of [dict size $nets] with pins over the slew limit"
+}
+
+# The static drop on top_route_8 read 1.540% of VDD against the limit of 1.5% at one cell, the clock buffer
+# clkbuf_1_1_0_core_clk_regs (BUFx12, 35.8 uW at typical, the most of any clock cell), and only it and its
+# neighbour read over 1.5%: it sat 3.6 um along the M1 and M2 rails from the nearest M5 strap pair, and the
+# rails alone took 0.35% between the strap (1.19%) and the cell. Clock cells draw at every edge whatever the
+# data, so in the first round each clock cell over supply_move_uw at typical moves to a free place of its own
+# row or the next ones whose centre lies within two sites of a strap pair, with a site of room on each side.
+# The move comes after the global router's incremental start, which marks the cell's nets, and their wires
+# are taken off here, so that the round routes them again as it does the nets of the edited cells.
+set supply_move_uw 20.0
+# in um along the rails from a strap pair's centre: a cell closer is left, a moved cell lands closer
+set supply_move_near 1.0
+# in rows and in um: how far a cell may move
+set supply_move_rows 3
+set supply_move_reach 6.0
+set supply_moved {}
+set supply_moves_done 0
+
+proc supply_moves {} {
+  global supply_move_uw supply_move_rows supply_move_near supply_move_reach supply_moved supply_moves_done
+  if {$supply_moves_done} {
+    return
+  }
+  set supply_moves_done 1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # the centres of the M5 strap pairs, each a VDD strap and the VSS strap beside it
+  set centres {}
+  foreach net {VDD VSS} {
+    set xs($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend xs($net) [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    set xs($net) [lsort -integer -unique $xs($net)]
+  }
+  foreach x $xs(VDD) {
+    foreach y $xs(VSS) {
+      if {abs($x - $y) < $dbu} {
+        lappend centres [expr {($x + $y) / 2}]
+      }
+    }
+  }
+  if {![llength $centres]} {
+    fail "eco: no M5 strap pair found for the supply moves"
+  }
+  set scene ""
+  foreach candidate [sta::scenes] {
+    if {$candidate eq "typical"} {
+      set scene $candidate
+    }
+  }
+  if {$scene eq ""} {
+    fail "eco: no typical scene for the clock cells' power"
+  }
+  set rows [$block getRows]
+  set insts [$block getInsts]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  puts "eco: [dict size $drivers] clock cells judged for the supply moves"
+  dict for {name db_inst} $drivers {
+    set power [expr {[lindex [sta::instance_power [sta::find_instance $name] $scene] 3] * 1e6}]
+    if {$power <= $supply_move_uw} {
+      continue
+    }
+    set box [$db_inst getBBox]
+    set width [$box getDX]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set near [expr {$supply_move_near * $dbu}]
+    set off 1e12
+    foreach centre $centres {
+      set off [expr {min($off, abs($x0 + $width / 2.0 - $centre))}]
+    }
+    if {$off <= $near} {
+      puts [format "eco: clock cell %s (%.1f uW) lies %.3f um from a strap pair, left where it is" $name $power \
+        [expr {$off / $dbu}]]
+      continue
+    }
+    # free intervals of the rows near the cell, the cell itself taken out
+    set best ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set dy [expr {abs([$row_box yMin] - $y0)}]
+      if {$dy > $supply_move_rows * [$row_box dy] || [$row_box dy] != [$box getDY]} {
+        continue
+      }
+      set taken {}
+      foreach other $insts {
+        if {$other eq $db_inst} {
+          continue
+        }
+        set obox [$other getBBox]
+        if {[$obox yMax] > [$row_box yMin] && [$obox yMin] < [$row_box yMax] &&
+            [$obox xMax] > $x0 - 20 * $dbu && [$obox xMin] < $x0 + $width + 20 * $dbu} {
+          lappend taken [list [expr {[$obox xMin] - $site_width}] [expr {[$obox xMax] + $site_width}]]
+        }
+      }
+      set origin [$row_box xMin]
+      foreach centre $centres {
+        if {abs($centre - $x0) > ($supply_move_reach + 1) * $dbu} {
+          continue
+        }
+        # the sites whose cell centre lies within supply_move_near of the pair's centre
+        set first [expr {int(ceil(($centre - $width / 2.0 - $near - $origin) / $site_width))}]
+        set last [expr {int(floor(($centre - $width / 2.0 + $near - $origin) / $site_width))}]
+        for {set k $first} {$k <= $last} {incr k} {
+          set x [expr {$origin + $k * $site_width}]
+          if {$x < $origin || $x + $width > [$row_box xMax] || abs($x - $x0) + $dy > $supply_move_reach * $dbu} {
+            continue
+          }
+          set free 1
+          foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} {
+            continue
+          }
+          set cost [expr {abs($x - $x0) + $dy}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x [$row_box yMin] [$row getOrient] [expr {abs($x + $width / 2.0 - $centre)}]]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: clock cell %s (%.1f uW) finds no free place beside a strap pair within reach, left where it is" \
+        $name $power]
+      continue
+    }
+    lassign $best cost x y orient off
+    $db_inst setOrient $orient
+    $db_inst setLocation $x $y
+    dict set supply_moved $name 1
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts [format "eco: clock cell %s (%.1f uW) moved from %.3f %.3f to %.3f %.3f, %.3f um from a strap pair" \
+      $name $power [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [expr {$off / $dbu}]]
+  }
+  puts "eco: [dict size $supply_moved] clock cells moved beside the supply straps"
+}
+
+# The slices' timing views give each output one early delay from the slice's clock pin, and on top_route_8
+# with slice_route_5 it read later than the flat netlist's: 222.7 ps at FF from u_slice_5's clock pin to
+# rsp_code[0] in the top's run, where the flat timing on the same databases read 203.3 ps, so the top's run
+# saw +17.0 ps of hold slack into u_return_xbar.held_code[15] and the flat timing -1.8 ps. The top's ECO
+# therefore takes the slices' delays early at 0.867 in place of the constraints' 0.95 (203.3 / 222.7 of it),
+# so that its hold repair works to the flat arrival on the paths out of the slices; the late delays, and
+# with them setup, are left at the constraints' derate. Sign-off reads the views as they are.
+set eco_slice_early_derate 0.867
+proc derate_slices {} {
+  set slices [get_cells -quiet -filter "ref_name == $::slice_master" *]
+  if {![llength $slices]} {
+    fail "eco: no slice instance for the early derate"
+  }
+  set_timing_derate -early -cell_delay $::eco_slice_early_derate $slices
+}
+# each reading of the constraints, the first and each mode's, takes the derate again after it
+rename read_sdc flow_read_sdc
+proc read_sdc {args} {
+  flow_read_sdc {*}$args
+  derate_slices
 }
 
 # The flat timing read the path from a slice's req_ready 8.2 ps slower than the top's own timing on
