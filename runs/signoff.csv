@@ -4,19 +4,19 @@ bsu,bench_ops_per_cycle,8
 bsu,bench_random_ops_per_cycle,4.946
 bsu,bench_same_semaphore_ops_per_cycle,1
 bsu,bench_wakeup_latency_cycles,11
-bsu,cell_area_um2,5993.62
+bsu,cell_area_um2,6043.09
 bsu,core_area_um2,86714.6
 bsu,die_area_um2,87355.8
 bsu,excepted_endpoints,18
 bsu,exceptions,12
-bsu,hold_slack_ns,-0.000601
+bsu,hold_slack_ns,-0.005507
 bsu,max_delays_ns,33.75
 bsu,period_ns,1.25
-bsu,power_mw,194.936
-bsu,setup_slack_ns,-0.022267
+bsu,power_mw,195.02
+bsu,setup_slack_ns,0.004358
 bsu,synth_cells,26724
 bsu,timed_endpoints,50694
-bsu,wire_length_um,603695
+bsu,wire_length_um,607495
 bsu_slice,bench_mbist_cycles,5413
 bsu_slice,bench_ops_per_cycle,8
 bsu_slice,bench_random_ops_per_cycle,4.946
