@@ -8,8 +8,11 @@ source flow/bsu_settings.tcl
 # the second's shows: on top_route_8 the second round left setup at -22.3 ps at SS on 6 endpoints, and one
 # more round run by hand on its final database (eco.tcl with these settings and one round) sized 20 cells
 # and ended with no setup miss in the flow's timing (runs/top_route.rst). A round that finds nothing to
-# repair ends the loop, so the rounds are a limit.
-set eco_rounds 3
+# repair ends the loop, so the rounds are a limit. On top_route_10 the third round's extraction still read
+# one slow pin, a hold buffer that the second round had placed on noc5_req_data[32]; one more round run by
+# hand on its final database split that net, and sign-off then read no slow pin (trial top_route_11), so the
+# limit is four.
+set eco_rounds 4
 
 # The legaliser's reach for the edited cells, in whole um across and up, tried in turn; empty is its default
 # (500 sites and 100 rows). A trial on top_route_3 with a first reach of 50 by 5 um still moved the 177

@@ -73,3 +73,4 @@ top_groute_12,bsu,global route (release 1.1),37700,5968.6,72.0,-15.7,-20.8,8.1,,
 top_route_8,bsu,detailed route and ECO with long-net splits and a 10 ps setup margin (release 1.1),,5993.6,,-22.3,-69.4,-0.6,,,,0,top_route.rst
 top_route_9,bsu,trial: a third ECO round by hand on top_route_8's final database (not built by make),,,,18.2,0.0,0.0,,,,0,top_route.rst
 top_route_10,bsu,ECO rerun on top_route_8's route with splits toward far loads and from ports; clock cells beside the straps; slices' early delays at 0.867; three rounds,,6043.1,,4.4,0.0,-5.5,,,,0,top_route.rst
+top_route_11,bsu,trial: a fourth ECO round by hand on top_route_10's final database (not built by make),,,,,,-5.5,,,,0,top_route.rst

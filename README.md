@@ -24,6 +24,8 @@ Open, each in signoff/pending with its figure and cause:
 - flat timing (own check): hold -16.9 ps at FF and -4.7 ps at SS on NoC request inputs, and setup -2.2 ps at SS from a slice's `req_ready` into port 6's ingress. The flat timing starts those inputs from a reference clock 11.4 ps earlier than sign-off's for the same pin, which was not analysed. The slice-to-crossbar hold path of release 1.1 is no longer among the misses;
 - the flow's own final timing reads -22.3 ps of setup on the `mbist_mode` input's paths to three slices, which sign-off's modes hold constant and a one-corner session on the same database reads at +916.6 ps; the cause of the difference was not found.
 
+Since `top_route_10` the top's ECO allows a fourth round (flow/bsu_eco.tcl). A trial of that round, run by hand with the flow's ECO script on `top_route_10`'s final database and signed off in a copy of the project without recording (trial `top_route_11`, runs/top_route.rst and runs/reports/bsu_signoff_round4_trial.txt), split the last slow net, and sign-off read no pin over the slew limit; the hold miss on `noc4_req_data[49]` stayed at -5.5 ps. These are trial figures: make has not built four rounds, so the current databases and the table remain `top_route_10`'s.
+
 A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
 
 Release 1.1 is commit 9381c91 (runs/reports/release_1.1.txt): its slice is the current one, and its top (`top_route_8`) said SIGNOFF OPEN with 25 checks passed and slack, electrical and ir open. Release 1.0 is commit 0dd8531, built in the same way (runs/reports/release_1.0.txt); its top said SIGNOFF OPEN with routing, lvs, clocks and electrical open. Release 1.1's slice is not byte-identical to release 1.0's (cell area 3,138.9 against 3,141.3 um2), so the slice's placement does not always repeat on a new machine.
