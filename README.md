@@ -66,7 +66,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack, electrical open | top whole run, runs/reports/bsu_signoff.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass, on the databases of `top_route_10` and `slice_route_5` | `make handoff` |
 
-The slice's figures come from release 1.1 (commit 9381c91, run `slice_route_5`, runs/reports/release_1.1.txt and bsu_slice_signoff.txt). The top's figures come from run `top_route_10`, built by make in the project on release 1.1's routed top with the flow of commit d223f65 (the ECO alone reran), and from the recorded whole run and own checks on it (runs/reports/bsu_signoff.txt and own_checks_final.txt); the figures are in runs/signoff.csv. `make port-slack`, `make handoff` and `make mbist-routed` ran in the project on the same databases. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. Clean clones of commits d6fec04, df44b29 and 1e9760a passed `.ci/run` with an empty HOME (5 passed, 0 failed each); later commits were not yet run through it when these figures were written.
+The slice's figures come from release 1.1 (commit 9381c91, run `slice_route_5`, runs/reports/release_1.1.txt and bsu_slice_signoff.txt). The top's figures come from run `top_route_10`, built by make in the project on release 1.1's routed top with the flow of commit d223f65 (the ECO alone reran), and from the recorded whole run and own checks on it (runs/reports/bsu_signoff.txt and own_checks_final.txt); the figures are in runs/signoff.csv. `make port-slack`, `make handoff` and `make mbist-routed` ran in the project on the same databases. The stage runs are in runs/runs.csv, and each run that decided something has a record in runs/. A clean clone of commit 93e0ada, which brought these figures, passed `.ci/run` with an empty HOME (5 passed, 0 failed); the commits after it change the ECO's round limit, the run records and this README.
 
 ## Layout of the repository
 
