@@ -337,6 +337,38 @@ proc read_sdc {args} {
 # as the resizer began to remove buffers, which changes the routed nets under the global router's
 # incremental state, so the setup repair removes none.
 set eco_setup_margin 10
+
+# The hold repair judges a net by the placement estimate once it has tried an edit on it and taken the edit
+# back, and the estimate of an input port's net can be far from its extraction: on top_route_10's final
+# database the repair read -6.5 ps at FF into g_port[4].u_ingress.in_entry[41], tried an edit on the
+# net of noc4_req_data[49] and undid it, and then read that net at 16.53 fF in place of the extraction's
+# 7.21 fF and the path at +26.3 ps, so it inserted nothing and ended at +5.0 ps, while the next extraction
+# and sign-off still read -6.5 and -5.5 ps. The nets of the input ports are therefore left untouched by the
+# hold repair, which then places its buffers after the port's first cell and judges the port's net on its
+# extraction (a probe on that database inserted one buffer there and read +5.7 ps).
+#
+# The flat timing starts the inputs at a register of the whole block, slices included, that lies nearest
+# the mean clock arrival, while the top's own timing sees the slices as blocks and takes the mean of its
+# own registers: on top_route_10 the reference lay 11.4 ps earlier at FF in the flat timing (493.3 against
+# 504.7 ps), and its hold read -16.9 ps into the NoC ingress registers where the top's read -5.5 ps. The
+# mean over every register is the one that the block's neighbours see, so the hold repair takes the core
+# clock's inputs with their minimum input delay lowered by port_hold_extra, and the constraints' budget
+# (0 ps) comes back after each hold repair.
+set port_hold_extra 12
+set port_hold_ports {noc* d2d* scan_in* reg_clk_en}
+
+proc port_hold_budget {delay} {
+  if {![info exists ::core]} {
+    fail "eco: the constraints left no core clock reference for the ports' hold budget"
+  }
+  foreach pattern $::port_hold_ports {
+    set ports [get_ports -quiet -filter "direction == input" $pattern]
+    if {[llength $ports]} {
+      set_input_delay {*}$::core -min $delay $ports
+    }
+  }
+}
+
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   set index [lsearch -exact $args -setup_margin]
@@ -344,7 +376,27 @@ proc repair_timing {args} {
     lset args [expr {$index + 1}] $::eco_setup_margin
     lappend args -skip_buffer_removal
   }
-  flow_repair_timing {*}$args
+  if {[lsearch -exact $args -hold] < 0} {
+    flow_repair_timing {*}$args
+    return
+  }
+  set untouched {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend untouched $net
+    }
+  }
+  port_hold_budget [expr {-$::port_hold_extra}]
+  set status [catch {flow_repair_timing {*}$args} message]
+  port_hold_budget 0
+  foreach net $untouched {
+    $net setDoNotTouch 0
+  }
+  if {$status} {
+    error $message
+  }
 }
 
 # The first build of this ECO on top_route_6 stopped in its detailed route with DRT-1231 (no access point
