@@ -324,11 +324,13 @@ proc derate_slices {} {
   }
   set_timing_derate -early -cell_delay $::eco_slice_early_derate $slices
 }
-# each reading of the constraints, the first and each mode's, takes the derate again after it
+# each reading of the constraints, the first and each mode's, takes the derate and the ports' hold budget
+# (below) again after it
 rename read_sdc flow_read_sdc
 proc read_sdc {args} {
   flow_read_sdc {*}$args
   derate_slices
+  port_hold_budget [expr {-$::port_hold_extra}]
 }
 
 # The flat timing read the path from a slice's req_ready 8.2 ps slower than the top's own timing on
@@ -351,9 +353,12 @@ set eco_setup_margin 10
 # the mean clock arrival, while the top's own timing sees the slices as blocks and takes the mean of its
 # own registers: on top_route_10 the reference lay 11.4 ps earlier at FF in the flat timing (493.3 against
 # 504.7 ps), and its hold read -16.9 ps into the NoC ingress registers where the top's read -5.5 ps. The
-# mean over every register is the one that the block's neighbours see, so the hold repair takes the core
-# clock's inputs with their minimum input delay lowered by port_hold_extra, and the constraints' budget
-# (0 ps) comes back after each hold repair.
+# mean over every register is the one that the block's neighbours see, so the ECO times the core clock's
+# inputs with their minimum input delay lowered by port_hold_extra, after each reading of the constraints.
+# Its hold repair, its count of misses that decides whether another round runs, and its reports all take
+# that budget; sign-off takes the constraints' 0 ps. A trial that lowered it for the hold repair alone
+# (top_route_12) left d2d0_req_data[32] at +9.5 ps in sign-off and -1.1 ps in the flat timing, because
+# no further round was run for the paths that its own route had pushed back under the lowered budget.
 set port_hold_extra 12
 set port_hold_ports {noc* d2d* scan_in* reg_clk_en}
 
@@ -388,9 +393,7 @@ proc repair_timing {args} {
       lappend untouched $net
     }
   }
-  port_hold_budget [expr {-$::port_hold_extra}]
   set status [catch {flow_repair_timing {*}$args} message]
-  port_hold_budget 0
   foreach net $untouched {
     $net setDoNotTouch 0
   }
