@@ -75,3 +75,5 @@ top_route_9,bsu,trial: a third ECO round by hand on top_route_8's final database
 top_route_10,bsu,ECO rerun on top_route_8's route with splits toward far loads and from ports; clock cells beside the straps; slices' early delays at 0.867; three rounds,,6043.1,,4.4,0.0,-5.5,,,,0,top_route.rst
 top_route_11,bsu,trial: a fourth ECO round by hand on top_route_10's final database (not built by make),,,,,,-5.5,,,,0,top_route.rst
 top_route_12,bsu,trial: one ECO round by hand on top_route_11's final database with port nets untouched in hold repair and the core inputs' hold budget 12 ps lower (not built by make),,6059.6,,12.5,0.0,5.1,,,,0,top_route.rst
+slice_route_6,bsu_slice,routed and ECO (release 1.2),,3141.3,,18.7,0.0,6.6,,,,0,top_route.rst
+top_route_13,bsu,routed and ECO in four rounds with port nets untouched in hold repair and the core inputs' hold budget 12 ps lower (release 1.2),,5986.1,,-3.8,-5.7,5.9,,,,0,top_route.rst
