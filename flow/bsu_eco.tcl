@@ -50,7 +50,12 @@ rename repair_design flow_repair_design
 proc repair_design {args} {
   global out split_min_um split_count vt_list
   supply_moves
+  if {$::eco_mode ne "func"} {
+    fail "eco: repair_design called in mode $::eco_mode, not func"
+  }
+  flow_free_scan_controls
   flow_repair_design -slew_margin 20 {*}$args
+  set_case_analysis 0 [scan_controls]
   set report $out/eco_slew_[incr ::eco_slew_reads].rpt
   report_check_types -max_slew -violators -format end > $report
   set file [open $report]
@@ -331,14 +336,47 @@ proc read_sdc {args} {
   flow_read_sdc {*}$args
   derate_slices
   port_hold_budget [expr {-$::port_hold_extra}]
+  hold_scan_controls_in_func [lindex $args end]
+}
+
+# The flow frees the static test controls (test_mode, scan_en, mbist_mode) in the functional mode, so that
+# repair_design buffers their nets (flow/common.tcl), while sign-off holds them at 0 there. In the ECO of
+# release 1.2 (top_route_13) the setup repair and the count of misses that decides whether another round
+# runs then took in paths that sign-off does not time: 386 scan-enable endpoints at up to -65.2 ps and the
+# mbist_mode pins of three slices. Each round's setup repair ended on u_slice_7/mbist_mode (-19.2 ps after
+# the fourth), and each round's count found misses, so all four rounds ran; the fourth round's route left
+# the clock-gate enables of two ports' request heads, behind u_slice_3/req_ready, at -3.8 ps at SS, and
+# the flow's timing of that final database with the controls held reads the same -3.75 ps as sign-off.
+# The ECO therefore times the functional mode as sign-off does, with the controls held at the functional
+# SDC's 0, and frees them for repair_design alone. The flow's procedure is replaced at the first reading of
+# the constraints, since the settings are read before it is defined.
+set eco_mode ""
+proc hold_scan_controls_in_func {sdc} {
+  if {![regexp {\.(func|mbist|shift)\.sdc$} $sdc -> ::eco_mode]} {
+    fail "eco: no mode in the constraints' name $sdc"
+  }
+  if {[info procs flow_free_scan_controls] eq ""} {
+    if {[info procs free_scan_controls] eq ""} {
+      fail "eco: the flow's free_scan_controls is not defined at the first reading of the constraints"
+    }
+    rename free_scan_controls flow_free_scan_controls
+    proc free_scan_controls {} {}
+  }
+}
+
+proc scan_controls {} {
+  return [get_ports -quiet {test_mode scan_en mbist_mode}]
 }
 
 # The flat timing read the path from a slice's req_ready 8.2 ps slower than the top's own timing on
-# top_route_7 (-28.4 against -20.2 ps at SS), so the ECO's sizing works to a margin of that size. Its
+# top_route_7 (-28.4 against -20.2 ps at SS), so the ECO's sizing worked to a margin of 10 ps. Its
 # first build with the margin stopped in the first setup pass with GRT-0703 (no routed segment at a pin)
 # as the resizer began to remove buffers, which changes the routed nets under the global router's
-# incremental state, so the setup repair removes none.
-set eco_setup_margin 10
+# incremental state, so the setup repair removes none. On release 1.2 the last round's route took the
+# req_ready paths into the request heads' clock-gate enables to -3.8 ps in the top's timing and -9.7 ps in
+# the flat timing (which reads that path 5.9 ps slower than the top's), so the margin is 20 ps, the 13.8 ps
+# by which that route fell short of the old margin and the flat timing's offset.
+set eco_setup_margin 20
 
 # The hold repair judges a net by the placement estimate once it has tried an edit on it and taken the edit
 # back, and the estimate of an input port's net can be far from its extraction: on top_route_10's final
