@@ -8,7 +8,7 @@ The routed top of release 1.2 (run `top_route_13`), around the routed slice's ab
 
 ## Status
 
-The design is not signed off. The current databases are those of release 1.2 (runs `slice_route_6` and `top_route_13`, commit d2743d7), built from a clean clone with an empty build/ by the steps of `make signoff` (runs/reports/release_1.2.txt; the clone was started at 994321a and fast-forwarded before the top's ECO, the commits between changing only flow/bsu_eco.tcl, signoff/pending and records). The slice says SIGNOFF PASS with 27 checks passed, and `signoff run --release` on it also says SIGNOFF PASS (28 passed). The top says SIGNOFF FAIL with 27 checks passed and slack alone failed: setup -3.8 ps at SS on 2 clock-gate enables from `u_slice_3`'s `req_ready`; the row `bsu:slack` was added to signoff/pending after that run, and the top's whole run has not been made again with it. Hold (+5.9 ps at FF), electrical (no pin over the slew limit), ir (1.35% VDD, 1.20% VSS), routing, lvs, drc and clocks pass. Eight of the nine own checks pass on the final databases; flat timing fails on setup only (-9.7 ps at SS on the same path) and its hold passes (runs/reports/release_1.2.txt). Each of the nine bad inputs is rejected.
+The design is not signed off. The current databases are those of release 1.2 (runs `slice_route_6` and `top_route_13`, commit d2743d7), built from a clean clone with an empty build/ by the steps of `make signoff` (runs/reports/release_1.2.txt; the clone was started at 994321a and fast-forwarded before the top's ECO, the commits between changing only flow/bsu_eco.tcl, signoff/pending and records). The slice says SIGNOFF PASS with 27 checks passed, and `signoff run --release` on it also says SIGNOFF PASS (28 passed). The top said SIGNOFF FAIL with 27 checks passed and slack alone failed: setup -3.8 ps at SS on 2 clock-gate enables from `u_slice_3`'s `req_ready`. The row `bsu:slack` was then added to signoff/pending, and the top's whole run, made again on the same databases (`make signoff-top`, recorded), says SIGNOFF OPEN with 27 passed and slack open. Hold (+5.9 ps at FF), electrical (no pin over the slew limit), ir (1.35% VDD, 1.20% VSS), routing, lvs, drc and clocks pass. Eight of the nine own checks pass on the final databases; flat timing fails on setup only (-9.7 ps at SS on the same path) and its hold passes (runs/reports/release_1.2.txt). Each of the nine bad inputs is rejected.
 
 Since release 1.1 the top's ECO (flow/bsu_eco.tcl, runs/top_route.rst):
 
@@ -59,7 +59,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 29 and 20 | both whole runs; survivors in tb/mutant_survivors.txt |
 | top global route | no overflow | release 1.1 (`top_groute_12`): 1 overflow on M6 in the first route, none left to the detailed route, which ended clean; stage end setup +13.1 ps at SS on functional paths, hold +8.1 ps at FF (estimated) | run `top_groute_12` |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks (lock not applicable in the clone) | slice whole run, runs/reports/release_1.2.txt |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; slack failed, now listed in signoff/pending | top whole run, runs/reports/release_1.2.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack open (in signoff/pending; the first run, before the row, said SIGNOFF FAIL) | top whole run, runs/reports/release_1.2.txt |
 | hand-off views | built and read back | 23 files, 12 read-backs pass, on the databases of `top_route_13` and `slice_route_6` | `make handoff` |
 
 Every figure in the table comes from release 1.2 (commit d2743d7, runs `slice_route_6` and `top_route_13`, runs/reports/release_1.2.txt) except the bench figures, coverage, mutants and global route, which come from the whole runs named in their rows.
