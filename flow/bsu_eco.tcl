@@ -46,9 +46,69 @@ proc pin_centre {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the driver of a net and its loads: {driver driver_name x0 y0 loads}, each load {iterm x y}; the driver is
+# an output pin of a cell or an input port, and output ports stay with the driver
+proc net_ends {net} {
+  set driver ""
+  set driver_name ""
+  set x0 0
+  set y0 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set driver_name [$driver getName]
+      lassign [pin_centre $iterm] x0 y0
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+      set driver_name "port [$bterm getName]"
+      lassign [pin_centre $bterm] x0 y0
+    }
+  }
+  return [list $driver $driver_name $x0 $y0 $loads]
+}
+
+# A repeater halfway between a net's driver and the target load with the loads within split_min_um of it
+# that lie at least split_min_um from the driver, driving those alone, so that each half of the wire has a
+# quarter of its delay. Returns the number of loads moved to the repeater.
+proc split_toward {name ends target} {
+  global split_min_um split_count vt_list
+  lassign $ends driver driver_name x0 y0 loads
+  lassign $target -> fx fy
+  set min_reach [expr {$split_min_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set xs {}
+  set ys {}
+  set group {}
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $x0) + abs($y - $y0) >= $min_reach && abs($x - $fx) + abs($y - $fy) <= $min_reach} {
+      lappend group [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set master [expr {[string match *dbInst* $driver] ? [[$driver getMaster] getName] : ""}]
+  set cell [expr {[string match BUF* $master] ? $master : "BUFx12f[cell_suffix [lindex $vt_list 0]]"}]
+  set location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+  insert_buffer -buffer_cell $cell -load_pins $group -location $location -buffer_name split_${split_count} \
+    -net_name split_${split_count}_net
+  puts [format "eco: %s, %d of its %d loads up to %.1f um from its driver %s, split by %s at %.1f %.1f" \
+    $name [llength $group] [llength $loads] [expr {(abs($fx - $x0) + abs($fy - $y0)) / 1000.0}] $driver_name \
+    $cell {*}$location]
+  incr split_count
+  return [llength $group]
+}
+
 rename repair_design flow_repair_design
 proc repair_design {args} {
-  global out split_min_um split_count vt_list
+  global out split_min_um
   supply_moves
   if {$::eco_mode ne "func"} {
     fail "eco: repair_design called in mode $::eco_mode, not func"
@@ -78,39 +138,20 @@ proc repair_design {args} {
     set net [get_nets -of_objects [get_pins $name]]
     dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
   }
-  set block [ord::get_db_block]
   set split 0
-  set min_reach [expr {$split_min_um * [$block getDbUnitsPerMicron]}]
+  set min_reach [expr {$split_min_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
   dict for {name net} $nets {
     if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} {
       puts "eco: $name misses slew and is not a signal net, left to the report"
       continue
     }
-    # the driver is an output pin of a cell or an input port; output ports stay with the driver
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        set driver_name [$driver getName]
-        lassign [pin_centre $iterm] x0 y0
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads [list $iterm {*}[pin_centre $iterm]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver $bterm
-        set driver_name "port [$bterm getName]"
-        lassign [pin_centre $bterm] x0 y0
-      }
-    }
+    set ends [net_ends $net]
+    lassign $ends driver driver_name x0 y0 loads
     if {$driver eq "" || ![llength $loads]} {
       puts "eco: $name misses slew with no driver or no load found, left to the report"
       continue
     }
     # the farthest load, and the far loads within split_min_um of it
-    set far {}
     set reach 0
     foreach load $loads {
       lassign $load iterm x y
@@ -125,31 +166,111 @@ proc repair_design {args} {
         $name [expr {$reach / 1000.0}]]
       continue
     }
-    lassign $farthest -> fx fy
-    set xs {}
-    set ys {}
-    set group {}
-    foreach load $loads {
-      lassign $load iterm x y
-      if {abs($x - $x0) + abs($y - $y0) >= $min_reach && abs($x - $fx) + abs($y - $fy) <= $min_reach} {
-        lappend group [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set master [expr {[string match *dbInst* $driver] ? [[$driver getMaster] getName] : ""}]
-    set cell [expr {[string match BUF* $master] ? $master : "BUFx12f[cell_suffix [lindex $vt_list 0]]"}]
-    set location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
-    insert_buffer -buffer_cell $cell -load_pins $group -location $location -buffer_name split_${split_count} \
-      -net_name split_${split_count}_net
-    puts [format "eco: %s, %d of its %d loads up to %.1f um from its driver %s, split by %s at %.1f %.1f" \
-      $name [llength $group] [llength $loads] [expr {$reach / 1000.0}] $driver_name $cell {*}$location]
-    incr split_count
+    split_toward $name $ends $farthest
     incr split
   }
   puts "eco: $split slow nets split halfway, of [dict size $nets] with pins over the slew limit"
+  split_slow_wires
+}
+
+# The setup repair sizes cells and leaves wires as they are, and it judges the nets of the cells that it
+# edits on the placement estimate. On the third round's database of the ECO with the controls held (the
+# rebuild of release 1.2's route), the clock-gate enable _42510_/ENA read -10.9 ps at SS after the second
+# round's repair had read it at +20.4 ps: 71.2 ps of that path lay in the wire from place7673, the buffer
+# after u_slice_3/req_ready, to its far load _25479_/E, which saw 214 ps of slew, and every round had
+# resized or swapped pins on that net's cells. A wire that long on a path within the setup margin is split
+# halfway toward its load on the path, as a slow net is above, before the repairs, so that the route and
+# not the estimate decides the rest.
+set split_wire_ps 30.0
+set split_paths 200
+
+# the net of a pin, or nothing (the timer gives NULL for a pin on no net)
+proc pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {[llength $net] && $net ne "NULL" ? $net : ""}]
+}
+
+# the latest arrival at a pin
+proc pin_arrival {pin} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path $vertex max]
+    if {$path ne "NULL" && $path ne ""} {
+      set arrival [$path arrival]
+      if {$worst eq "" || $arrival > $worst} {
+        set worst $arrival
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fail "eco: no arrival at [get_full_name $pin]"
+  }
+  return $worst
+}
+
+proc split_slow_wires {} {
+  global eco_setup_margin split_wire_ps split_paths split_min_um
+  set block [ord::get_db_block]
+  set min_reach [expr {$split_min_um * [$block getDbUnitsPerMicron]}]
+  set targets {}
+  set ends_read 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $split_paths -endpoint_path_count 1 \
+      -slack_max [expr {$eco_setup_margin * 1e-3}]] {
+    incr ends_read
+    # from the endpoint back to the start, each pin with the pin before it on the path
+    set pins [[$path_end path] pins]
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      set pin [lindex $pins $i]
+      set before [lindex $pins [expr {$i + 1}]]
+      if {[get_property $pin direction] ne "input" || ![llength [get_cells -quiet -of_objects $pin]]} {
+        continue
+      }
+      set net [pin_net $pin]
+      set net_before [pin_net $before]
+      # only a hop from a net's driver to its load is a wire: a cell's arc is not
+      if {$net eq "" || $net_before eq "" || [get_full_name $net_before] ne [get_full_name $net]} {
+        continue
+      }
+      set dbnet [sta::sta_to_db_net $net]
+      if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire_ps [expr {([pin_arrival $pin] - [pin_arrival $before]) * 1e12}]
+      set name [get_full_name $net]
+      if {$wire_ps > $split_wire_ps && ![dict exists $targets $name]} {
+        dict set targets $name [list $dbnet [get_full_name $pin] $wire_ps]
+      }
+    }
+  }
+  set split 0
+  dict for {name target} $targets {
+    lassign $target dbnet pin_name wire_ps
+    set ends [net_ends $dbnet]
+    lassign $ends driver driver_name x0 y0 loads
+    set found ""
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq [get_full_name [get_pins $pin_name]]} {
+        set found $load
+      }
+    }
+    if {$driver eq "" || $found eq ""} {
+      puts [format "eco: the wire of %s to %s takes %.1f ps, and its driver or that load was not found, left" \
+        $name $pin_name $wire_ps]
+      continue
+    }
+    set reach [expr {abs([lindex $found 1] - $x0) + abs([lindex $found 2] - $y0)}]
+    if {[string match *dbInst* $driver] && [[$driver getMaster] getType] eq "BLOCK" || $reach < $min_reach} {
+      puts [format "eco: the wire of %s to %s takes %.1f ps over %.1f um from %s, left" $name $pin_name \
+        $wire_ps [expr {$reach / 1000.0}] $driver_name]
+      continue
+    }
+    puts [format "eco: the wire of %s to %s takes %.1f ps on a path within the setup margin" $name $pin_name \
+      $wire_ps]
+    split_toward $name $ends $found
+    incr split
+  }
+  puts "eco: $split slow wires split halfway, of [dict size $targets] over $split_wire_ps ps on $ends_read paths"
 }
 
 # The static drop on top_route_8 read 1.540% of VDD against the limit of 1.5% at one cell, the clock buffer
