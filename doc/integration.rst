@@ -26,7 +26,7 @@ Clocks
 
 The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
-On the final databases of runs ``top_route_10`` and ``slice_route_5``, with extracted parasitics and clocks propagated across both levels, the 6,218 registers on both sides of the slices' pins are clocked 89.1 ps apart at SS (820.5 to 909.6 ps) and 67.0 ps apart at FF (496.8 to 563.8 ps), within the 100 ps target, and the means of the two levels' registers there lie 34.8 ps apart at SS and 23.3 ps at FF.
+On the final databases of release 1.2 (runs ``top_route_13`` and ``slice_route_6``), with extracted parasitics and clocks propagated across both levels, the 6,218 registers on both sides of the slices' pins are clocked 82.8 ps apart at SS (820.2 to 903.0 ps) and 64.6 ps apart at FF (495.7 to 560.3 ps), within the 100 ps target, and the means of the two levels' registers there lie 25.9 ps apart at SS and 18.0 ps at FF (own check ``check-skew``).
 
 Resets and link state
 ---------------------
@@ -54,27 +54,27 @@ ports                                       direction  budget                  r
 ``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
 ==========================================  =========  ======================  =========================================
 
-On the final database of run ``top_route_10`` with its extraction, every port group meets its budget but one: ``noc4``'s inputs miss hold at FF by 5.5 ps on one bit, whose input delay is referenced to a register clocked 65 ps ahead of the capturing one. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+On the final database of release 1.2 (run ``top_route_13``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
 
 =================================  ===========  ============  ==========  ===========
 ports                              setup in     setup out     hold in     hold out
 =================================  ===========  ============  ==========  ===========
-``noc0_*``                         39.1 ps      136.9 ps      6.1 ps      136.6 ps
-``noc1_*``                         60.6 ps      193.1 ps      7.0 ps      102.1 ps
-``noc2_*``                         30.7 ps      295.1 ps      8.0 ps      79.6 ps
-``noc3_*``                         144.4 ps     340.9 ps      10.1 ps     63.6 ps
-``noc4_*``                         87.8 ps      295.2 ps      -5.5 ps     76.6 ps
-``noc5_*``                         34.0 ps      226.1 ps      6.7 ps      97.7 ps
-``d2d0_*``                         24.4 ps      206.1 ps      6.2 ps      69.7 ps
-``d2d1_*``                         21.3 ps      206.1 ps      7.0 ps      65.0 ps
-``axi_*``                          990.9 ps     1082.0 ps     10.1 ps     94.3 ps
-``reg_clk_en``                     20.1 ps                    418.3 ps
-``scan_in``, ``scan_out``          446.5 ps     448.9 ps      15.8 ps     60.9 ps
-``mbist_done``, ``mbist_pass``                  292.9 ps                  115.6 ps
-asynchronous inputs (max delay)    1073.8 ps
+``noc0_*``                         35.5 ps      176.4 ps      18.1 ps     151.9 ps
+``noc1_*``                         39.3 ps      245.9 ps      17.5 ps     95.1 ps
+``noc2_*``                         13.7 ps      266.4 ps      17.5 ps     82.3 ps
+``noc3_*``                         142.0 ps     336.8 ps      17.5 ps     66.1 ps
+``noc4_*``                         112.6 ps     286.8 ps      17.8 ps     77.5 ps
+``noc5_*``                         62.6 ps      191.0 ps      17.6 ps     102.6 ps
+``d2d0_*``                         30.3 ps      227.6 ps      17.9 ps     69.7 ps
+``d2d1_*``                         46.0 ps      247.8 ps      19.1 ps     66.0 ps
+``axi_*``                          1010.5 ps    972.4 ps      7.4 ps      78.1 ps
+``reg_clk_en``                     23.2 ps                    406.0 ps
+``scan_in``, ``scan_out``          345.8 ps     436.5 ps      17.4 ps     85.8 ps
+``mbist_done``, ``mbist_pass``                  306.7 ps                  110.7 ps
+asynchronous inputs (max delay)    1029.1 ps
 =================================  ===========  ============  ==========  ===========
 
-The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only -5.5 to 10.1 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
+The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 17.5 to 19.1 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
 
 With no other traffic, a wakeup is on its port's response channel 11 cycles after the release that pays it was on the releasing port's request channel, and the response to a request that wakes nobody follows its request by the same 11 cycles, against a limit of 14. The plan derives the figure under Latency and throughput.
 
@@ -83,14 +83,14 @@ Supply
 
 The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_5``) and the top 1.46% on VDD and 1.44% on VSS (``top_route_10``), 2.09% and 2.09% in all against 2.5%.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases of release 1.2 the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_6``) and the top 1.35% on VDD and 1.20% on VSS (``top_route_13``), 1.98% and 1.85% in all against 2.5%.
 
 Test
 ----
 
 MBIST is run with ``mbist_mode`` high: start it with a rising edge of ``mbist_start`` or a write of ``MBIST_CTRL``, wait for ``mbist_done`` (5,411 cycles after the start reaches the controller), then read ``mbist_pass`` and ``MBIST_FAIL``, where bit 3s + m names macro m of slice s. The algorithm and its cycle count are in the plan. ``mbist_mode`` must be low in functional use, and the ports stay closed while it is high.
 
-Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of releases 1.0 and 1.1). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
+Scan has 56 chains on ``scan_in`` and ``scan_out``: bits 7 to 0 are the top's own chains, and bit 8 + 6s + c is chain c of slice s. No chain holds more than 1,000 flip-flops (923 at most, in the top's chains of releases 1.0 to 1.2). A chain of an odd number of flip-flops inverts, because the kit's scan flip-flop has only an inverted output, and the chain table of the test document gives each chain's length and inversion. Shift with ``test_mode`` and ``scan_en`` high at up to 100 MHz. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and are set long before use.
 
 Hand-off views
 --------------

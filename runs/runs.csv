@@ -77,3 +77,4 @@ top_route_11,bsu,trial: a fourth ECO round by hand on top_route_10's final datab
 top_route_12,bsu,trial: one ECO round by hand on top_route_11's final database with port nets untouched in hold repair and the core inputs' hold budget 12 ps lower (not built by make),,6059.6,,12.5,0.0,5.1,,,,0,top_route.rst
 slice_route_6,bsu_slice,routed and ECO (release 1.2),,3141.3,,18.7,0.0,6.6,,,,0,top_route.rst
 top_route_13,bsu,routed and ECO in four rounds with port nets untouched in hold repair and the core inputs' hold budget 12 ps lower (release 1.2),,5986.1,,-3.8,-5.7,5.9,,,,0,top_route.rst
+top_route_14,bsu,ECO rerun by make on release 1.2's route with the functional mode's test controls held and a 20 ps setup margin (four rounds; flow's timing; not signed off),,,,-3.1,-3.1,5.0,,3.5,,0,top_route.rst
