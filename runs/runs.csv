@@ -78,3 +78,5 @@ top_route_12,bsu,trial: one ECO round by hand on top_route_11's final database w
 slice_route_6,bsu_slice,routed and ECO (release 1.2),,3141.3,,18.7,0.0,6.6,,,,0,top_route.rst
 top_route_13,bsu,routed and ECO in four rounds with port nets untouched in hold repair and the core inputs' hold budget 12 ps lower (release 1.2),,5986.1,,-3.8,-5.7,5.9,,,,0,top_route.rst
 top_route_14,bsu,ECO rerun by make on release 1.2's route with the functional mode's test controls held and a 20 ps setup margin (four rounds; flow's timing; not signed off),,,,-3.1,-3.1,5.0,,3.5,,0,top_route.rst
+top_route_15,bsu,ECO rerun by make on release 1.2's route with wires over 30 ps on paths within the setup margin split; stopped in the second round's detailed route (DRT-1231),,,,,,,,,,,top_route.rst
+top_route_16,bsu,trial: one ECO round by hand with the wire split on top_route_14's third-round database (not built by make),,6001,,5.3,0.0,5.4,,,,0,top_route.rst
