@@ -21,7 +21,7 @@ Since release 1.2 the top's ECO (commits 9cd9d1d and 177ed05; runs/top_route.rst
 - times the functional mode with `test_mode`, `scan_en` and `mbist_mode` held at 0, as sign-off does, and frees them for `repair_design` alone, so that its setup repair and its count of misses no longer take in the scan-enable and `mbist_mode` paths that sign-off does not time; it sizes setup to a 20 ps margin (was 10);
 - splits, before each round's repairs, every wire of over 30 ps on a path within the setup margin halfway toward its load on the path. The setup repair judges the nets of the cells that it edits on the placement estimate, and 71.2 ps of the failing path lay in one 121 um wire after `u_slice_3`'s `req_ready`, which saw 214 ps of slew.
 
-Neither change is in a release, and neither has reached a whole recorded sign-off. Both were rebuilt by make in a clean clone with a copy of release 1.2's build/, so that only the top's ECO ran again. The first alone (run `top_route_14`) ended at -3.1 ps on the same endpoint in the flow's timing. With both (run `top_route_15`), the ECO stopped with DRT-1231 (a pin without an access point) in its second round's detailed route, after inserting 1,089 hold buffers, so **`make` at this commit is known to have stopped once at the top's ECO**, and the cause is not found. One round of the same ECO, run by hand on the third-round database of `top_route_14` (trial `top_route_16`), split that wire and needed no other setup edit. In signoff's unrecorded run of its result, every check passed (28) except slack, and slack failed only because the row `bsu:slack` then matched nothing: setup +5.3 ps at SS, hold +5.4 ps at FF; with the row taken out of a copy, `signoff run --only slack` said PASS. The own flat timing on it still fails setup by 0.9 ps at SS on the same path (was -9.7 ps), and skew passes at 82.7 ps (runs/reports/bsu_signoff_top_route_16_trial.txt, runs/top_route.rst). That database was made by hand and is not the project's.
+Neither change is in a release, and neither has reached a whole recorded sign-off. Each was rebuilt by make in a clean clone with a copy of release 1.2's build/, so that only the top's ECO ran again. The first alone (run `top_route_14`) ended at -3.1 ps on the same endpoint in the flow's timing. With both (run `top_route_15`), the ECO stopped with DRT-1231 (a pin without an access point) in its second round's detailed route, after inserting 1,089 hold buffers, so **`make` at this commit is known to have stopped once at the top's ECO**, and the cause is not found. One round of the same ECO, run by hand on the third-round database of `top_route_14` (trial `top_route_16`), split that wire and needed no other setup edit. In signoff's unrecorded run of its result, every check passed (28) except slack, and slack failed only because the row `bsu:slack` then matched nothing: setup +5.3 ps at SS, hold +5.4 ps at FF; with the row taken out of a copy, `signoff run --only slack` said PASS. The own flat timing on it still fails setup by 0.9 ps at SS on the same path (was -9.7 ps), and skew passes at 82.7 ps (runs/reports/bsu_signoff_top_route_16_trial.txt, runs/top_route.rst). That database was made by hand and is not the project's.
 
 Open, each in signoff/pending with its figure and cause:
 
