@@ -92,7 +92,9 @@ set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n mbist_start}]
 # asynchronous inputs have no hold relation to the clock
 set_false_path -hold -from [get_ports {core_rst_n mbist_start}]
-# asynchronous input, bound to one reg_clk period
+# asynchronous input, bound to one reg_clk period. It also gates the AXI ready outputs ahead of its
+# synchroniser, so that no access is taken at an edge at which it is low; the same bound, less the
+# output budget, makes a fall just after a reg_clk edge reach those outputs before the next one.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports reg_rst_n]
 # asynchronous input, no hold relation to the clock
 set_false_path -hold -from [get_ports reg_rst_n]

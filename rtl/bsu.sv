@@ -715,6 +715,7 @@ module bsu (
   bsu_regs u_regs (
     .reg_clk            (reg_clk),
     .core_clk           (core_clk),
+    .reg_rst_n          (reg_rst_n),
     .reg_rst            (reg_rst),
     .core_rst           (core_rst),
     .axi_awvalid        (axi_awvalid),

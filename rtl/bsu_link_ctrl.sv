@@ -29,7 +29,8 @@ module bsu_link_ctrl (
     PURGE_WAIT
   } purge_state_t;
 
-  logic         settled;
+  logic [1:0]   settled;
+  logic         lock_q;
   logic [7:0]   fell;
   logic [7:0]   pending;
   logic         open;
@@ -48,27 +49,31 @@ module bsu_link_ctrl (
     end
   end
 
-  // cleared is ignored in the first cycle after reset, because a one-cycle reset reaches
-  // the slices a cycle later and their flags are still high from before
+  // cleared is ignored in the first two cycles after reset, because a one-cycle reset reaches the
+  // slices' flags through the reset pipeline and their own reset register, so they fall only in
+  // the third cycle and are still high from the previous clear before that
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      settled <= 1'b0;
+      settled <= 2'b00;
       core_ready <= 1'b0;
     end else begin
-      settled <= 1'b1;
-      core_ready <= settled & (slice_cleared == 8'hff);
+      settled <= {settled[0], 1'b1};
+      core_ready <= settled[1] & (slice_cleared == 8'hff);
     end
   end
 
-  // ports stay closed after mbist until a core reset ends with mbist_mode low
+  // ports stay closed from the start of a run, or from a core reset with mbist_mode high, until a core
+  // reset ends with mbist_mode low. ran counts as soon as it rises, so no link opens between the start
+  // and the lock.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      mbist_locked <= mbist_locked & mbist_mode;
+      lock_q <= mbist_mode;
     end else begin
-      mbist_locked <= mbist_locked | mbist_ran;
+      lock_q <= lock_q | mbist_ran;
     end
   end
 
+  assign mbist_locked = lock_q | mbist_ran;
   assign open = core_ready & ~mbist_mode & ~mbist_locked;
 
   // credits and responses leave only in cycles in which link_up is high

@@ -1,6 +1,7 @@
 module bsu_regs (
   input  logic         reg_clk,
   input  logic         core_clk,
+  input  logic         reg_rst_n,
   input  logic         reg_rst,
   input  logic         core_rst,
 
@@ -90,12 +91,14 @@ module bsu_regs (
   logic        clear_seen;
 
   // handshakes
-  // the ready outputs follow the synchronised reset directly, so an access waiting at the
-  // end of a register reset is taken in the first reg_clk cycle after it. Holding the next
-  // address until the response is taken keeps one write outstanding, and its data may wait.
-  assign axi_awready = ~reg_rst & ~aw_held & ~axi_bvalid;
-  assign axi_wready = ~reg_rst & ~w_held;
-  assign axi_arready = ~reg_rst & ~ar_held & ~axi_rvalid;
+  // the ready outputs are also gated by the reset pin itself, because the synchronised reset
+  // rises two edges after the pin falls and an access taken in between would be cleared unanswered.
+  // They follow the synchronised reset at its end, so an access waiting then is taken in the first
+  // reg_clk cycle after it. Holding the next address until the response is taken keeps one write
+  // outstanding, and its data may wait.
+  assign axi_awready = reg_rst_n & ~reg_rst & ~aw_held & ~axi_bvalid;
+  assign axi_wready = reg_rst_n & ~reg_rst & ~w_held;
+  assign axi_arready = reg_rst_n & ~reg_rst & ~ar_held & ~axi_rvalid;
 
   assign aw_take = axi_awvalid & axi_awready;
   assign w_take = axi_wvalid & axi_wready;

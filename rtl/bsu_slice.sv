@@ -145,6 +145,8 @@ module bsu_slice #(
   logic        purge_removed;
   logic [6:0]  purge_next;
   logic        purge_is_tail;
+  logic        purge_carry;
+  logic        purge_paying;
   logic [7:0]  purge_ports_held;
   logic        purge_scan_busy;
   logic        purge_mark;
@@ -221,6 +223,7 @@ module bsu_slice #(
     .purge_pass_index      (purge_pass_index),
     .purge_pass_entry      (purge_pass_entry),
     .purge_pass_first      (purge_pass_first),
+    .purge_paying          (purge_paying),
     .purge_issue           (purge_issue),
     .s1_request            (s1_request),
     .s1_wake               (s1_wake),
@@ -343,7 +346,8 @@ module bsu_slice #(
     .purge_queue_valid     (purge_queue_valid),
     .purge_removed         (purge_removed),
     .purge_next            (purge_next),
-    .purge_is_tail         (purge_is_tail)
+    .purge_is_tail         (purge_is_tail),
+    .purge_carry           (purge_carry)
   );
 
   // semaphore banks
@@ -465,6 +469,8 @@ module bsu_slice #(
     .entry      (s2_entry),
     .next       (purge_next),
     .is_tail    (purge_is_tail),
+    .carry      (purge_carry),
+    .paying     (purge_paying),
     .ports      (purge_ports_held),
     .prev       (purge_prev),
     .prev_none  (purge_prev_none)

@@ -34,6 +34,7 @@ module bsu_slice_input
   input  logic [7:0]  purge_pass_index,
   input  logic [6:0]  purge_pass_entry,
   input  logic        purge_pass_first,
+  input  logic        purge_paying,
   output logic        purge_issue,
 
   // work in flight
@@ -116,7 +117,7 @@ module bsu_slice_input
   assign pass_wake_need = 7'(wake_count) + 7'(s2_wake) + 7'(s1_wake) + 7'(s0_wake) + 7'(req_ready) + 7'(ready_prev) + 7'd1;
 
   assign walk_issue = walk_has_pass & !req_valid & (pass_wake_need <= 7'(WAKE_FIFO_DEPTH));
-  assign purge_issue = purge_has_pass & !req_valid & !walk_has_pass;
+  assign purge_issue = purge_has_pass & !req_valid & !walk_has_pass & (!purge_paying | (pass_wake_need <= 7'(WAKE_FIFO_DEPTH)));
 
   always_comb begin
     ready_next = cleared & !core_rst & !mbist_mode;

@@ -23,6 +23,8 @@ module bsu_slice_purge (
   input  logic [6:0] entry,
   input  logic [6:0] next,
   input  logic       is_tail,
+  input  logic       carry,
+  output logic       paying,
 
   output logic [7:0] ports,
   output logic [6:0] prev,
@@ -78,6 +80,7 @@ module bsu_slice_purge (
       in_flight_q <= 1'b0;
       restart_q <= 1'b0;
       ports <= 8'd0;
+      paying <= 1'b0;
     end else begin
       busy <= scan_busy_next | draining_next;
       scan_busy <= scan_busy_next;
@@ -98,6 +101,8 @@ module bsu_slice_purge (
         restart_q <= 1'b0;
       else if (purge_start & running_q)
         restart_q <= 1'b1;
+      if (result)
+        paying <= carry & !word_done;
     end
   end
 

@@ -100,6 +100,7 @@ module bsu_slice_stage1
   logic        wait_overflow;
   logic        wait_grant;
   logic [15:0] wait_unpaid;
+  logic [15:0] wait_paid;
   logic [17:0] release_sum;
   logic        release_overflow;
   logic [15:0] arrive_count;
@@ -212,11 +213,15 @@ module bsu_slice_stage1
   assign pending = s1_q.list_pending | (s1_q.from_s2 & s2_complete);
   assign surplus_left = s1_q.from_s2 ? s2_surplus_left : (stored_word.surplus != 18'd0);
 
+  // a wait that parks on a positive count takes that count as paid at once
   always_comb begin
-    if (queued | word_in.count[15])
+    if (queued | word_in.count[15]) begin
       wait_unpaid = s1_q.amount[15:0];
-    else
+      wait_paid = 16'd0;
+    end else begin
       wait_unpaid = s1_q.amount[15:0] - word_in.count;
+      wait_paid = word_in.count;
+    end
   end
 
   // operation
@@ -343,6 +348,7 @@ module bsu_slice_stage1
     s2_next.complete = s1_q.request & (s1_q.op == OP_ARRIVE) & barrier & arrive_complete & queued;
     s2_next.pool_delta = pool_delta;
     s2_next.unpaid = (s1_q.op == OP_WAIT) ? wait_unpaid : 16'd0;
+    s2_next.paid = (s1_q.op == OP_WAIT) ? wait_paid : 16'd0;
     s2_next.port = s1_q.port;
     s2_next.engine = s1_q.engine;
     s2_next.tag = s1_q.tag;

@@ -79,7 +79,8 @@ module bsu_slice_stage2
   output logic        purge_queue_valid,
   output logic        purge_removed,
   output logic [6:0]  purge_next,
-  output logic        purge_is_tail
+  output logic        purge_is_tail,
+  output logic        purge_carry
 );
 
   stage2_t     s2_q;
@@ -99,7 +100,12 @@ module bsu_slice_stage2
   logic [18:0] surplus_plus_amount;
   logic [18:0] carried;
   logic        barrier;
+  logic        purge_live;
   logic        removed;
+  logic        purge_pay;
+  logic        purge_full;
+  logic        purge_partial;
+  logic        leaves;
   sem_word_t   purge_word;
   logic        purge_write_q;
   logic [7:0]  purge_index_q;
@@ -145,7 +151,7 @@ module bsu_slice_stage2
   assign s2_surplus_left = s2_q.pay ? (exceeded & !last) : (s2_q.word.surplus != 18'd0);
 
   // head entry, forwarded when the previous S2 wrote it on the read edge
-  assign entry = forward_hit_q ? forward_entry_q : waiter_t'(waiter_rdata[31:0]);
+  assign entry = forward_hit_q ? forward_entry_q : waiter_t'(waiter_rdata[47:0]);
 
   // payment from the surplus
   assign surplus = s2_q.word.surplus;
@@ -189,15 +195,30 @@ module bsu_slice_stage2
 
   // purge removes the entry when its port is listed
   assign barrier = s2_q.word.barrier;
-  assign removed = s2_q.purge & s2_q.word.valid & purge_ports[entry.port];
+  assign purge_live = s2_q.purge & s2_q.word.valid;
+  assign removed = purge_live & purge_ports[entry.port];
+
+  // a removed head gives back what it was paid, and the scan pays it on to the entries behind
+  assign purge_pay = purge_live & !removed & !barrier & (surplus != 18'd0);
+  assign purge_full = purge_pay & covered;
+  assign purge_partial = purge_pay & !covered;
+  assign leaves = removed | purge_full;
 
   always_comb begin
     purge_word = s2_q.word;
     if (removed) begin
-      if (barrier)
+      if (barrier) begin
         purge_word.count = s2_q.word.count - 16'd1;
-      else
-        purge_word.count = s2_q.word.count + entry.unpaid;
+      end else begin
+        purge_word.count = s2_q.word.count + entry.unpaid + entry.paid;
+        purge_word.surplus = surplus + {2'b00, entry.paid};
+      end
+    end
+    if (purge_full)
+      purge_word.surplus = remainder;
+    if (purge_partial)
+      purge_word.surplus = 18'd0;
+    if (leaves) begin
       if (purge_prev_none & !last)
         purge_word.head = s2_q.link;
       if (!purge_prev_none & last)
@@ -211,16 +232,17 @@ module bsu_slice_stage2
 
   assign purge_result = s2_q.purge;
   assign purge_queue_valid = s2_q.word.valid;
-  assign purge_removed = removed;
+  assign purge_removed = leaves;
   assign purge_next = s2_q.link;
   assign purge_is_tail = last;
+  assign purge_carry = purge_word.surplus != 18'd0;
 
   // a purge pass writes its word a cycle later from a register, which is free because purge passes run alone
   always_ff @(posedge clk) begin
     if (rst)
       purge_write_q <= 1'b0;
     else
-      purge_write_q <= removed;
+      purge_write_q <= removed | purge_pay;
   end
 
   always_ff @(posedge clk) begin
@@ -249,13 +271,15 @@ module bsu_slice_stage2
   assign parked.engine = agent_engines[5 * agent_port +: 5];
   assign parked.tag = agent_tags[8 * agent_port +: 8];
   assign parked.unpaid = s2_q.unpaid;
+  assign parked.paid = s2_q.paid;
   assign reduced.port = entry.port;
   assign reduced.engine = entry.engine;
   assign reduced.tag = entry.tag;
   assign reduced.unpaid = shortfall;
-  assign waiter_wen = s2_q.park | partial;
+  assign reduced.paid = entry.paid + surplus[15:0];
+  assign waiter_wen = s2_q.park | partial | purge_partial;
   assign waiter_waddr = s2_q.park ? cand : s2_q.entry;
-  assign waiter_wdata = {32'd0, s2_q.park ? parked : reduced};
+  assign waiter_wdata = {16'd0, s2_q.park ? parked : reduced};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -266,7 +290,7 @@ module bsu_slice_stage2
 
   always_ff @(posedge clk) begin
     forward_index_q <= waiter_waddr;
-    forward_entry_q <= waiter_t'(waiter_wdata[31:0]);
+    forward_entry_q <= waiter_t'(waiter_wdata[47:0]);
   end
 
   assign forward_busy = forward_hit_q;
@@ -278,9 +302,9 @@ module bsu_slice_stage2
   assign link_waddr = s2_q.park ? s2_q.word.tail : purge_prev;
   assign link_wdata = s2_q.park ? cand : s2_q.link;
   assign alloc = s2_q.park;
-  assign free_valid = full | s2_q.detach | removed;
+  assign free_valid = full | s2_q.detach | leaves;
   assign free_index = s2_q.entry;
-  assign wait_freed = full | (removed & !barrier);
+  assign wait_freed = full | purge_full | (removed & !barrier);
 
   // walk queue
   assign release_push = full & !last & exceeded;
@@ -290,7 +314,7 @@ module bsu_slice_stage2
   assign push_tail = s2_q.word.tail;
 
   // wakeup and response
-  assign wake_valid = full | s2_q.detach;
+  assign wake_valid = full | s2_q.detach | purge_full;
   assign wake_data.port = entry.port;
   assign wake_data.engine = entry.engine;
   assign wake_data.tag = entry.tag;
@@ -314,6 +338,13 @@ module bsu_slice_stage2
 
   purge_runs_alone: assert property (@(posedge clk) disable iff (rst)
     !s2_q.purge | !(s2_next.request | s2_next.walk | s2_next.purge));
+
+  // only a queue's head holds paid units, so the purge pays on from the head alone
+  paid_only_at_head: assert property (@(posedge clk) disable iff (rst)
+    !(removed & !barrier & (entry.paid != 16'd0)) | purge_prev_none);
+
+  purge_pays_head: assert property (@(posedge clk) disable iff (rst)
+    !purge_pay | purge_prev_none);
 
   purge_write_alone: assert property (@(posedge clk) disable iff (rst)
     !purge_write_q | !(s2_q.request | s2_q.walk));
