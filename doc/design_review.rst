@@ -86,8 +86,8 @@ Second review
    * - S4
      - The ports reopen after MBIST with test patterns in the semaphore memories.
      - major
-     - ``link_up`` is low while ``mbist_mode`` is high and after MBIST until a core reset with ``mbist_mode`` low has cleared the slices.
-     - ``+test=mbist_fault``
+     - ``link_up`` is low while ``mbist_mode`` is high, and after MBIST has run (from the cycle in which the run starts) or after a core reset with ``mbist_mode`` high, until a core reset has completed with ``mbist_mode`` low.
+     - ``+test=mbist``, ``+test=mbist_fault``
    * - S5
      - A completed barrier's entries are still held by its detached list when the next round's ARRIVE must park in the reservation.
      - major
@@ -102,7 +102,7 @@ Second review
 Review of the return buffer
 ---------------------------
 
-The return buffer (doc/plan.rst, Return path) changed the slice-to-top response interface after RTL freeze, because the routed top's timing showed a same-cycle path from one slice's ``rsp_valid`` through the return arbitration into another slice's ``rsp_accept`` (setup -34.0 ps at SS in the top's own run, -53.3 ps in the flat check). The change was reviewed from the requirements, the plan, the interface specification and the change alone, with a directed and random simulation of the two changed modules against the earlier ones, a k-induction proof of the entry and credit invariants (SymbiYosys, depth 10, seen to fail on two broken versions) and gate-level depth counts of a generic mapping. That simulation and proof were made for the review and are not kept in the repository, so rows that cite them (review simulation) rest on the review's own runs.
+The return buffer (the plan, Return path) changed the slice-to-top response interface after RTL freeze, because the routed top's timing showed a same-cycle path from one slice's ``rsp_valid`` through the return arbitration into another slice's ``rsp_accept`` (setup -34.0 ps at SS in the top's own run, -53.3 ps in the flat check). The change was reviewed from the requirements, the plan, the interface specification and the change alone, with a directed and random simulation of the two changed modules against the earlier ones, a k-induction proof of the entry and credit invariants (SymbiYosys, depth 10, seen to fail on two broken versions) and gate-level depth counts of a generic mapping. That simulation and proof were made for the review and are not kept in the repository, so rows that cite them (review simulation) rest on the review's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -151,5 +151,5 @@ The return buffer (doc/plan.rst, Return path) changed the slice-to-top response 
    * - B8
      - Not from this change: a WAIT that is removed by a purge after its semaphore has paid it in part keeps those units. A local waiter parked behind it can then wait for ever, because the semaphore's count never gets them back.
      - major
-     - Open. Returning them means opening the slice's RTL, which this change leaves as it is. The interface specification (Purge) states the behaviour.
-     - none yet
+     - Fixed. A removed WAIT is cancelled as a whole. The waiter entry records the units paid to it, the purge returns them to the count with its unpaid amount, and the scan pays them on to the waiters behind it in queue order, as a release does (the plan, Purge).
+     - ``+test=review`` (``purge_partly_paid_head``)

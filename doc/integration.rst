@@ -31,9 +31,9 @@ On the final databases of release 1.2 (runs ``top_route_13`` and ``slice_route_6
 Resets and link state
 ---------------------
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronised in two stages inside the block. They may be asserted and released independently. After ``core_rst_n`` rises the slices clear their memories for 128 cycles before ``_link_up`` rises. A core reset is also needed after MBIST, with ``mbist_mode`` low, before the ports open again. ``_link_up`` falls within three cycles of ``core_rst_n`` falling, and a request taken in those cycles is dropped by the reset. A register reset alone holds the AXI4-Lite ready outputs low and leaves the ports running.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronised in two stages inside the block. They may be asserted and released independently. Both act only at edges of their own clock, so ``reg_rst_n`` must be low across at least one ``reg_clk`` edge with ``reg_clk_en`` toggling, and a register block whose ``reg_clk`` starts late is reset after it starts. After ``core_rst_n`` rises the slices clear their memories for 128 cycles before ``_link_up`` rises. After MBIST has run, or after a core reset with ``mbist_mode`` high, a core reset with ``mbist_mode`` low is needed before the ports open again. ``_link_up`` falls within three cycles of ``core_rst_n`` falling, and a request taken in those cycles is dropped by the reset. A register reset alone holds the AXI4-Lite ready outputs low and leaves the ports running. The ready outputs are gated by the ``reg_rst_n`` pin as well as by its synchronised copy, so they fall with the pin.
 
-Each neighbour drives ``_peer_up`` low while its side of a port is in reset. At every edge at which it sees the link down (``_link_up`` or ``_peer_up`` low) it must zero its request credits and forget its outstanding requests, and once the link is up again it returns its full allowance of response credits. The block drops the port's buffered requests and responses at every fall of the link and then removes the port's parked waiters and arrivals from every slice (the purge). ``_link_up`` of that port stays low until the purge has ended and every response that a slice held at its end has left, which takes at most 1,532 cycles once the slices' pipelines have emptied, plus that drain. The drain can wait for other ports: a response for a port without response credits holds back the responses behind it in its slice, so a neighbour that withholds its credits can keep another port's link down. Requests from every other port are served meanwhile.
+Each neighbour drives ``_peer_up`` low while its side of a port is in reset. At every edge at which it sees the link down (``_link_up`` or ``_peer_up`` low) it must zero its request credits and forget its outstanding requests, and once the link is up again it returns its full allowance of response credits. The block drops the port's buffered requests and responses at every fall of the link and then removes the port's parked waiters and arrivals from every slice (the purge). ``_link_up`` of that port stays low until the purge has ended and every response that a slice held at its end has left, which takes at most 1,532 cycles once the slices' pipelines have emptied, plus that drain. Both can wait for other ports. A response for a port without response credits holds back the responses behind it in its slice, and a purge that pays units on to waiters waits for room in the slice's wakeup FIFO, so a neighbour that withholds its credits can keep another port's link down. Requests from every other port are served meanwhile.
 
 Port timing
 -----------

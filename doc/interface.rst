@@ -55,16 +55,16 @@ Request and response channels
 
 A request is transferred at a rising edge of ``core_clk`` at which ``_req_valid`` is high and the link is up (see below). Each transfer uses one request credit. The sender starts with no credits and must hold one for every request that it sends. The block returns a credit by driving ``_req_credit`` high for one cycle, once for each request that leaves its request buffer. A credit that is seen at an edge may be used for a request in the next cycle. The allowance is eight credits for every port, and the request buffer holds eight requests, which covers the credit loop (one cycle to return a credit, one for the sender to use it, one for the input register and one for the buffer), so that a port can send a request every cycle.
 
-A response is transferred in a cycle in which ``_rsp_valid`` is high. The block sends a response only while it holds a response credit, and each ``_rsp_credit`` pulse returns one. The neighbour's allowance must be between 1 and 31. A credit that is seen at an edge is used for a response that leaves the block three cycles later at the earliest, so with a neighbour that returns each credit in the cycle after the response, an allowance of five lets a port send a response every cycle.
+A response is transferred in a cycle in which ``_rsp_valid`` is high. The block sends a response only while it holds a response credit, and each ``_rsp_credit`` pulse returns one. The neighbour's allowance must be between 1 and 31. A credit pulsed in cycle t is first used by a response in cycle t + 4, so with a neighbour that returns each credit in the cycle after the response, an allowance of five lets a port send a response every cycle.
 
-Requests from one port are applied in the order in which the port sent them. Responses carry the engine and tag of the request that they answer, and their order on a port is free between requests, except that the responses of one semaphore leave in the order in which the block produced them (see Ordering).
+Requests from one port are applied in the order in which the port sent them. Responses carry the engine and tag of the request that they answer, and their order on a port is free between requests, except that the responses of one semaphore reach the ports in the order in which the block produced them, across all ports, and the parts of one response to several ports in any order among themselves (see Ordering).
 
 Link state
 ~~~~~~~~~~
 
-The link of a port is up while ``_link_up`` and ``_peer_up`` are both high. ``_link_up`` is low while the core is in reset, while the slices clear their memories after reset, while ``mbist_mode`` is high, after MBIST has run until a core reset has completed with ``mbist_mode`` low, and while the block removes the waiters of a port whose link fell (see Purge). ``_peer_up`` is low while the neighbour's side of the port is in reset.
+The link of a port is up while ``_link_up`` and ``_peer_up`` are both high. ``_link_up`` is low while the core is in reset, while the slices clear their memories after reset, while ``mbist_mode`` is high, and while the block removes the waiters of a port whose link fell (see Purge). It is also low after MBIST has run, or after a core reset with ``mbist_mode`` high, until a core reset has completed with ``mbist_mode`` low. A run sets this hold from the cycle in which it starts, and ``STATUS`` bit 4 shows it. ``_peer_up`` is low while the neighbour's side of the port is in reset.
 
-While the link is down the port accepts no request, sends no response and ignores ``_rsp_credit``. At every fall of the link the port drops its buffered requests and responses and zeroes both credit counts. ``_rsp_valid`` and ``_req_credit`` are low in every cycle that follows an edge at which ``_peer_up`` or ``_link_up`` was low.
+While the link is down the port accepts no request, sends no response and ignores ``_rsp_credit``. At every fall of the link the port drops its buffered requests and responses and zeroes both credit counts. The request at the head of the buffer may still leave at the edge at which the fall is first seen, and then applies. ``_rsp_valid`` and ``_req_credit`` are low in every cycle that follows an edge at which ``_peer_up`` or ``_link_up`` was low.
 
 When the link comes up, the block returns the port's full allowance of eight request credits, one a cycle, starting within two cycles, and the neighbour returns its allowance of response credits.
 
@@ -75,13 +75,13 @@ Request word
 bits     field       meaning
 =======  ==========  =============================================================
 63:61    op          0 WAIT, 1 RELEASE, 2 ARRIVE, 3 INIT, 4 QUERY, 5 to 7 reserved
-60       ack         RELEASE only: an acknowledgement is wanted
+60       ack         RELEASE only: an acknowledgement is wanted, ignored by the other ops
 59:56    reserved    ignored
 55:45    sem         semaphore identifier
 44:40    engine      requesting engine on this port, returned in the response
 39:32    tag         returned in the response
-31:16    amount      WAIT and RELEASE: amount, 1 to 32767. INIT: initial count
-15:8     target      INIT only: barrier target, 0 for a semaphore, 1 to 128 for a barrier
+31:16    amount      WAIT and RELEASE: amount, 1 to 32767. INIT: initial count. Ignored by the other ops
+15:8     target      INIT only: barrier target, 0 for a semaphore, 1 to 128 for a barrier, ignored by the other ops
 7:0      reserved    ignored
 =======  ==========  =============================================================
 
@@ -99,7 +99,7 @@ bits     field       meaning
 15:0     data        see below
 =======  ==========  =============================================================
 
-For GRANT, WAKE and ACK, data bits 10:0 hold the semaphore identifier and bits 15:11 are zero. For COUNT, data is the count in two's complement. For ERROR, bits 15:12 hold the cause and bits 10:0 the identifier. For RETRY, bits 15:12 are zero and bits 10:0 hold the identifier.
+For GRANT, WAKE and ACK, data bits 10:0 hold the semaphore identifier and bits 15:11 are zero. For COUNT, data is the count in two's complement. For ERROR, bits 15:12 hold the cause, bit 11 is zero and bits 10:0 the identifier. For RETRY, bits 15:11 are zero and bits 10:0 hold the identifier.
 
 =====  ================  ===========================================================================
 cause  name              reason
@@ -156,31 +156,31 @@ A WAKE paid in the release's own pass leaves the slice before the response to an
 Purge
 ~~~~~
 
-When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked, and until every response and wakeup that a slice held when it finished removing them has left the slice. A removed WAIT's unpaid amount is returned to its semaphore's count, and a removed arrival decreases its barrier's count by one. Units that were already paid to a removed WAIT in part are not returned. No response is sent for a removed entry. A response or wakeup for the port that leaves a slice while the link is down is dropped by the return crossbar, so a response held behind one for a port without response credits never reaches the port after its link has come back. The link of the purged port then stays down until those credits return. Requests from other ports are served while a slice waits for its output to drain.
+When the link of a port falls while the core is running, ``_link_up`` of that port stays low until every slice has removed the waiters and arrivals that the port had parked, and until every response and wakeup that a slice held when it finished removing them has left the slice. A removed WAIT is cancelled as a whole. Its unpaid amount returns to its semaphore's count without paying anyone. The units already paid to it, by releases or from the count when it parked, return to the count as well and are paid on to the waiters behind it in queue order, as a release pays them. A waiter paid in full in this way gets WAKE and leaves the queue, and one paid in part keeps the rest unpaid. A removed arrival decreases its barrier's count by one. No response is sent for a removed entry. A response or wakeup for the port that leaves a slice while the link is down is dropped by the return crossbar, so a response held behind one for a port without response credits never reaches the port after its link has come back. The link of the purged port then stays down until those credits return. Requests from other ports are served while a slice waits for its output to drain.
 
 Resets
 ------
 
-Both resets are asynchronous, active low, and synchronised to their own clock in two stages before use.
+Both resets are asynchronous, active low, and synchronised to their own clock in two stages before use. A ``core_rst_n`` that is low at one rising edge of ``core_clk`` is a full core reset, and a low of two cycles is always sampled.
 
-A core reset alone stops all traffic at once. It drops every buffered request and response, lowers ``_link_up`` on every port and zeroes the credit counts. When it ends the slices clear their memories in 128 cycles, during which the links stay down, and then ``_link_up`` rises on every port if ``mbist_mode`` is low. The register block keeps running through a core reset and answers accesses to every register but ``ID`` and ``STATUS`` with SLVERR until the core is out of reset and the slices are cleared. Counters, the error log and the MBIST results are cleared by a core reset.
+A core reset alone stops all traffic at once. It drops every buffered request and response, lowers ``_link_up`` on every port and zeroes the credit counts. When it ends the slices clear their memories in 128 cycles, and then ``_link_up`` rises on every port unless the ports are held closed for MBIST (see Link state). The links stay low through the reset and the clear and rise once. The register block keeps running through a core reset and answers accesses to every register but ``ID`` and ``STATUS`` with SLVERR until the core is out of reset and the slices are cleared. Counters, the error log and the MBIST results are cleared by a core reset.
 
-A register reset alone returns the register block to its reset state and holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low while it lasts, while traffic on the request ports goes on. An access that is waiting when the reset ends is accepted in the first ``reg_clk`` cycle after the reset has passed its synchroniser.
+A register reset alone returns the register block to its reset state, while traffic on the request ports goes on. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low at every ``reg_clk`` edge at which ``reg_rst_n`` is low, and until the reset has passed its synchroniser. An access that is waiting when the reset ends is accepted in the first ``reg_clk`` cycle after that. An access taken before ``reg_rst_n`` falls and not yet answered is lost, so the master must have none outstanding when a register reset starts.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned offsets. Writes to read-only registers are ignored with OKAY, reads of write-only registers return zero, and offsets that are not listed or not word-aligned answer DECERR. An error sent in the same cycle as a write of ``ERR_CLEAR`` is logged after the clear. ``axi_wstrb`` is ignored, and ``axi_awprot`` and ``axi_arprot`` are not checked.
+Registers are 32 bits wide at word-aligned offsets. Writes to read-only registers are ignored with OKAY, reads of write-only registers return zero, and offsets that are not listed or not word-aligned answer DECERR. A write of ``ERR_CLEAR`` acts one core cycle after the edge that raises ``axi_bvalid``, as a write of ``MBIST_CTRL`` does. An ERROR on its port in that cycle or later is logged after the clear, and one before it is cleared. ``axi_wstrb`` is ignored, and ``axi_awprot`` and ``axi_arprot`` are not checked.
 
 ======  ================  ======  ===================================================================
 offset  name              access  contents
 ======  ================  ======  ===================================================================
 0x000   ``ID``            RO      0x42530100
-0x004   ``STATUS``        RO      bit 0 core ready (out of reset and cleared), 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed after MBIST, bits 15:8 link up of ports 0 to 7
+0x004   ``STATUS``        RO      bit 0 core ready (out of reset and cleared), 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed until a core reset with ``mbist_mode`` low (after a run or a core reset with ``mbist_mode`` high), bits 15:8 ``_link_up`` of ports 0 to 7
 0x008   ``MBIST_CTRL``    WO      writing bit 0 as 1 starts MBIST, while ``mbist_mode`` is high and no test runs
 0x00C   ``MBIST_FAIL``    RO      bits 23:0, bit 3s + m set if macro m of slice s failed (m 0 and 1 the semaphore banks, 2 the waiter memory)
-0x010   ``MBIST_CYCLES``  RO      bits 15:0, core cycles from the start to the end of the last MBIST run
-0x014   ``ERR_INFO``      RO      first error since it was cleared: bit 31 valid, bits 19:16 cause, bits 14:12 port, bits 10:0 semaphore
+0x010   ``MBIST_CYCLES``  RO      bits 15:0, core cycles from the start to the end of the last MBIST run (during a run, the cycles so far)
+0x014   ``ERR_INFO``      RO      first error since it was cleared (of errors in one cycle, the lowest port's): bit 31 valid, bits 19:16 cause, bits 14:12 port, bits 10:0 semaphore
 0x018   ``ERR_COUNT``     RO      ERROR responses sent since it was cleared, saturating
 0x01C   ``ERR_CLEAR``     WO      any write clears ``ERR_INFO`` and ``ERR_COUNT``
 0x020   ``OPS_n``         RO      at 0x020 + 4n for port n (0 to 7): requests accepted, wrapping
@@ -190,7 +190,7 @@ offset  name              access  contents
 Memory test
 -----------
 
-MBIST runs only while ``mbist_mode`` is high. It starts on a rising edge of ``mbist_start`` or on a write of ``MBIST_CTRL``, tests all 24 macros in parallel, and ends with ``mbist_done`` high. ``mbist_pass`` and ``MBIST_FAIL`` then give the result, and both stay until the next start or core reset. The algorithm is March C- with seven data backgrounds (all zeros, and bit i equal to bit k of i for k from 0 to 5), and a run takes the number of cycles given in the plan. If ``mbist_mode`` falls during a run, the run stops without ``mbist_done``. After MBIST the slices must be reset with ``mbist_mode`` low before the ports open again.
+MBIST runs only while ``mbist_mode`` is high. It starts on a rising edge of ``mbist_start`` or on a write of ``MBIST_CTRL``, tests all 24 macros in parallel, and ends with ``mbist_done`` high. ``mbist_pass`` and ``MBIST_FAIL`` then give the result, and both stay until the next start or core reset. The algorithm is March C- with seven data backgrounds (all zeros, and bit i equal to bit k of i for k from 0 to 5), and a run takes the number of cycles given in the plan. If ``mbist_mode`` falls during a run, the run stops without ``mbist_done``, unless it is first low in the run's last cycle, whose ending edge raises ``mbist_done``. After MBIST the slices must be reset with ``mbist_mode`` low before the ports open again.
 
 Scan
 ----

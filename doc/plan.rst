@@ -14,7 +14,7 @@ unit                           function
 ingress (eight)                input register, request buffer of eight, request credits and the port's link state
 request crossbar               round-robin arbitration for each slice, combining of same-cycle releases with an adder tree, arbitration register and crossbar register
 return crossbar and egress     a return buffer entry for each slice, round-robin delivery to ports from a registered grant, multi-port acknowledgements, response credits, egress register
-link control                   ``link_up`` of each port, the lock after MBIST and the purge of a port whose link fell
+link control                   ``link_up`` of each port, the MBIST port lock and the purge of a port whose link fell
 register block                 AXI4-Lite slave on ``reg_clk``
 event log                      request, wakeup and error counters and the first error, in the core domain
 MBIST controller               March C- on all 24 macros in parallel over a broadcast command bus
@@ -201,7 +201,7 @@ bits     field        meaning
 
 The target is kept as ``barrier`` and ``limit`` so that S1 compares the count with the limit and reads the old reservation directly. The surplus grows only while a walk of its semaphore is pending, and ``req_ready`` is low during that time, so at most six requests reach the semaphore before the surplus is paid out. The first can add at most 65,535, the span of the count, and each later RELEASE at most what the WAITs between them took, so the surplus stays below 131,072 and 18 bits hold it. An assertion checks that it never carries out.
 
-A waiter entry takes bits 31:0 of its row: the port in bits 31:29, the engine in 28:24, the tag in 23:16 and the unpaid amount in 15:0. An arrival is parked with an unpaid amount of zero.
+A waiter entry takes bits 47:0 of its row, and bits 63:48 are written as zero. It holds the paid amount in bits 47:32, the port in 31:29, the engine in 28:24, the tag in 23:16 and the unpaid amount in 15:0. A WAIT parks with the part of its amount that the count covered as paid, and each part payment adds to it. An arrival is parked with both amounts zero.
 
 Errors
 ~~~~~~
@@ -270,14 +270,14 @@ The root clock gate is enabled by ``core_rst``, the reset flag, the sweep, ``mbi
 Purge
 ~~~~~
 
-A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until the last word has been visited. ``req_ready`` then follows its usual conditions again, while ``purge_busy`` stays high until the responses and wakeups held in the response buffer, the wakeup FIFO and the output register at that moment have left the slice. Both queues are in order, so two down-counters loaded at the end of the scan and the first cycle that frees the output register after they reach zero mark that point. The top drops what leaves for a port whose link is down and keeps ``_link_up`` low while any slice's ``purge_busy`` is high, so nothing reaches a purged port after its link returns (design review S6).
+A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. While the scan is paying units on (see below), a pass waits, as a walk pass does, until the wakeup FIFO has room for a wakeup, so a purge that pays on can be lengthened by wakeups for a port that withholds its response credits. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until the last word has been visited. ``req_ready`` then follows its usual conditions again, while ``purge_busy`` stays high until the responses and wakeups held in the response buffer, the wakeup FIFO and the output register at that moment have left the slice. Both queues are in order, so two down-counters loaded at the end of the scan and the first cycle that frees the output register after they reach zero mark that point. The wakeups of waiters that the purge paid are in the wakeup FIFO when the scan ends, so they too leave before ``purge_busy`` falls. The top drops what leaves for a port whose link is down and keeps ``_link_up`` low while any slice's ``purge_busy`` is high, so nothing reaches a purged port after its link returns (design review S6).
 
-A removed WAIT adds its unpaid amount to the count and leaves W, a removed arrival takes one from the count, and the queue is linked around the entry. Because no walk is pending when the purge runs, no queue holds a surplus, so the returned amount only lowers what the queue is owed and no waiter becomes payable. Units already paid to a removed WAIT are not returned. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
+A removed WAIT is cancelled as a whole and leaves W. Its unpaid amount is added to the count. Because no walk is pending when the purge runs, no queue holds a surplus, so that amount only lowers what the queue is owed and pays nobody (finding 3 under Model checking). Its paid amount is added to the count and to the surplus, and is paid on to the waiters behind it in queue order, as a release pays them. Only the head of a queue can hold paid units, and the scan visits the queue from the head, so it pays the waiters that follow the removed one in the same scan. A waiter paid in full is woken and leaves the queue, and one paid in part keeps the rest unpaid. A removed arrival takes one from the count. The queue is linked around every entry that leaves it. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
 
 Memory test collar
 ~~~~~~~~~~~~~~~~~~
 
-The collar registers the command at the slice edge, so the macro pins see it in cycle t + 1 for a command at the pins in cycle t. It registers the expected pattern with each read and compares it with the read data in t + 2, registers a mismatch for each macro in t + 3, and sets the sticky ``bist_fail`` flag, which is the output, in t + 4. Compares are made only while ``mbist_mode`` is high. ``bist_clear`` clears the flags one cycle after it is at the pins and wins over a mismatch in that cycle. A core reset also clears them.
+The collar registers the command at the slice edge, so the macro pins see it in cycle t + 1 for a command at the pins in cycle t. It registers the expected pattern with each read and compares it with the read data in t + 2, registers a mismatch for each macro in t + 3, and sets the sticky ``bist_fail`` flag, which is the output, in t + 4. Compares are made only while ``mbist_mode`` is high. ``bist_clear`` at the pins in cycle t clears the flags at the end of t + 1, so they read zero from t + 2, and it wins over the mismatch registered in t + 1 (that of a read at the pins in t - 2). A core reset also clears them.
 
 Memory test
 -----------
@@ -312,7 +312,7 @@ fail flags captured for ``MBIST_FAIL``                 5,410
 
 A run therefore takes exactly 5,411 cycles, 6.8 us at 800 MHz and 27% of the limit of 20,000, and ``MBIST_CYCLES`` reads 5,411 after it. A write of ``MBIST_CTRL`` reaches the controller one core cycle after the edge that raises ``axi_bvalid``, and ``mbist_start`` reaches it two or three cycles after the pin rises. The capture cycle rests on the four-cycle latency of the slice's fail flags, so the top must not add registers to the command bus or to ``bist_fail``.
 
-A start is taken only while ``mbist_mode`` is high and no run is in progress. If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``. ``mbist_done``, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_CYCLES`` hold their values until the next start or core reset.
+A start is taken only while ``mbist_mode`` is high and no run is in progress. If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``. ``mbist_mode`` low in cycle 5,410 no longer stops the run, which completes as usual (``mbist_done`` and ``mbist_pass`` valid, ``MBIST_CYCLES`` 5,411). ``mbist_done``, ``mbist_pass``, ``MBIST_FAIL`` and ``MBIST_CYCLES`` hold their values until the next start or core reset.
 
 Own checks
 ----------
@@ -332,9 +332,9 @@ check-flat-timing   setup and hold slack of the flat top, each slice's netlist a
 check-skew          spread of ``core_clk`` arrival (midway between early and late) over the       100 ps
                     registers on both sides of every slice pin but the clock, ``func`` mode at
                     the slow and fast corners
-check-macro-slack   worst setup slack into every ``fakeregfile_128x64`` (address, data, mask and     60 ps each way, every
-                    enables, each behind its BIST multiplexer) and out of it, slice alone and     input timed or held
-                    flat, ``func`` mode at the slow corner                                        constant
+check-macro-slack   worst setup slack into every ``fakeregfile_128x64`` (address, data, mask      60 ps each way, every
+                    and enables, each behind its BIST multiplexer) and out of it, slice alone     input timed or held
+                    and flat, ``func`` mode at the slow corner                                    constant
 check-slvt          SLVT cells over all standard cells of both netlists, the slice's counted      25%
                     eight times
 check-outline       cells and macros of the slice's scan netlist over its core as built,          52%, and at least 51%
@@ -413,7 +413,7 @@ The neighbour takes any response that it does not expect as an error: a code tha
 - A slice's count is minus the sum of its unpaid amounts while its queue is not empty, and zero or above while it is empty.
 - From any state the neighbours may stop sending, and the block must then drain, or the run reports a deadlock.
 
-The model leaves out barriers, INIT and QUERY, RELEASEs without an ACK, more than one semaphore in a slice, the slice pipeline and its walks, the order of a RELEASE's ACK and the WAKEs it paid (the model sends the WAKEs first), the sizes of the response buffer and the wakeup FIFO, the look-ahead of the return arbitration (the model grants from an entry with the credits held at the same edge), the register block, and more than two ports.
+The model leaves out barriers, INIT and QUERY, RELEASEs without an ACK, more than one semaphore in a slice, the slice pipeline and its walks, the order of a RELEASE's ACK and the WAKEs it paid (the model sends the WAKEs first), the sizes of the response buffer and the wakeup FIFO, the look-ahead of the return arbitration (the model grants from an entry with the credits held at the same edge), the register block, more than two ports, and the paid units of a removed WAIT, which the model neither returns nor pays on.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -446,9 +446,9 @@ Findings
 
 Each finding below was shown by a counterexample of a model in which the mechanism named was missing or followed an earlier wording. The models pass with the design as specified now.
 
-#. Stale response after a link fall. A RELEASE with ACK from port 1 is in flight when its neighbour resets. The purge finds no waiter of port 1, and the link comes up again while the ACK still waits in the slice output behind a WAKE for port 0, which has no response credit. The restarted neighbour then receives an ACK that it never asked for. ``link_up`` of a port must therefore stay low until no response or wakeup addressed to the port is left in any slice, and the return crossbar takes and drops everything for a port whose link is down. Purge in the interface specification does not yet say so.
+#. Stale response after a link fall. A RELEASE with ACK from port 1 is in flight when its neighbour resets. The purge finds no waiter of port 1, and the link comes up again while the ACK still waits in the slice output behind a WAKE for port 0, which has no response credit. The restarted neighbour then receives an ACK that it never asked for. ``link_up`` of a port must therefore stay low until no response or wakeup addressed to the port is left in any slice, and the return crossbar takes and drops everything for a port whose link is down, as Purge in the interface specification states.
 #. Stale waiter after a purge. A WAIT from port 1 is between the buffer and the slice when its neighbour resets, and a purge that starts at once lets it park afterwards. The purge must start only once no request can still arrive and the pipeline is empty, as Purge above states.
-#. Purge that pays on. Port 0's WAIT(1) is at the head, port 1's WAIT(1) is behind it and the count is -2, and port 0's link falls. The rule in the interface specification returns the unpaid unit to the count and pays it to the waiter behind, which is woken although nothing was released, and the count is left at -1 with an empty queue. A removed WAIT returns only its unpaid amount and nothing is paid on, as Purge above states, and the sentence in the interface specification must be corrected.
+#. Purge that pays on. Port 0's WAIT(1) is at the head, port 1's WAIT(1) is behind it and the count is -2, and port 0's link falls. A purge that returns the unpaid unit to the count and pays it to the waiter behind wakes that waiter although nothing was released, and leaves the count at -1 with an empty queue. The unpaid amount of a removed WAIT returns to the count and pays nobody, as Purge above states. Only units that were paid to the removed WAIT are paid on.
 #. Requests kept in the buffer across a link fall make the credits exceed the allowance once the link returns, which confirms that every fall drops the buffer.
 #. Word read on the edge that writes it. Two RELEASE(1) of one semaphore that reach the slice one cycle apart, or RELEASEs of X, Y and X back to back, make the last one read the word on the edge at which the first writes it, when the first has already left S2. The S3 register of Bypasses closes this, and a single bypass from S2 is not enough.
 #. Waiter entry read on the edge that writes it. Without the forward register, a part payment followed by a RELEASE of the same semaphore reads the entry on the edge that writes it, as in R1 of the design review.
@@ -467,7 +467,7 @@ The models rest on the following decisions where the documents were silent or di
 - An ARRIVE or INIT that meets the pass freeing a barrier's last detached entry in S2 gets RETRY, although the entry is free one edge later.
 - The WAKE of a waiter paid by a walk pass can leave after the responses to requests that the slice applied before that pass. The rule in Ordering of the interface specification holds only for waiters paid in the release's own pass and must be qualified in the same way.
 - The GRANT of the ARRIVE that completes a barrier leaves before the WAKEs of its parked arrivals, which follow in park order.
-- ``link_up`` is low in the cycle after every edge at which the link was seen down, and no request leaves the buffer at that edge. Letting the head leave is also safe, because the purge waits for it.
+- ``link_up`` is low in the cycle after every edge at which the link was seen down. The request at the head of the buffer may still leave at the edge at which the fall is first seen, and then applies, which is safe because the purge waits for it.
 - A neighbour zeroes its request credits and forgets its outstanding requests at every edge at which it sees the link down, and after the link comes up it returns its response allowance one credit a cycle.
 
 Test plan
@@ -478,7 +478,7 @@ The counterexamples give the following cases of the testbench run ``+test=review
 - ``+test=review`` ``stale_ack_after_link_fall``: park a WAIT(1) of noc0 in slice k and wake it while noc0's response credits are withheld, so that its WAKE waits in slice k's return buffer entry. Then send a RELEASE(1) with ACK to another semaphore of slice k from d2d0 and pull ``d2d0_peer_up`` low for one cycle as it leaves the buffer. ``d2d0_link_up`` must stay low until noc0's credits return and the ACK has been dropped, and d2d0 must receive no response to its earlier tags.
 - ``+test=review`` ``wait_in_flight_at_link_fall``: send a WAIT(1) from d2d0 to a semaphore with a count of zero and pull ``d2d0_peer_up`` low for one cycle while the WAIT is between the request buffer and the slice. Once the link is up again, a RELEASE(1) from noc0 must produce no WAKE on d2d0, and QUERY must read 1.
 - ``+test=review`` ``purge_head_with_waiter_behind``: with a count of zero, park a WAIT(1) of noc1 and then a WAIT(1) of d2d0 on one semaphore and reset noc1's neighbour. d2d0 must not be woken, QUERY must read -1, and a RELEASE(1) must then wake d2d0.
-- ``+test=review`` ``purge_partly_paid_head``: with a count of 1, park a WAIT(2) of d2d0, which is paid one unit, and a WAIT(1) of noc0 behind it, and reset d2d0's neighbour. noc0 must not be woken and QUERY must read -1, because the unit already paid is not returned.
+- ``+test=review`` ``purge_partly_paid_head``: with a count of 1, park a WAIT(2) of d2d0, which is paid one unit, and a WAIT(1) of noc0 behind it, and reset d2d0's neighbour. noc0 must get WAKE, paid with the unit paid on, and QUERY must read 0. The count was 1 - 2 - 1 = -2, the purge returns d2d0's unpaid unit and its paid unit, and paying noc0 leaves the count as it is.
 - ``+test=review`` ``link_fall_with_full_buffer``: keep d2d0's target slice busy so that its buffer holds eight requests, pull ``d2d0_peer_up`` low for one cycle, and check that exactly eight request credits come back and that d2d0 then sends a request every cycle with no overflow assertion.
 - ``+test=review`` ``same_semaphore_one_cycle_apart``: send two RELEASE(1) of one semaphore that reach the slice one cycle apart, and then RELEASE(1) of semaphores s, s + 16 and s back to back. Every count must rise by the sum of its releases, and a WAIT(2) parked before the first pair must be woken exactly once.
 - ``+test=review`` ``append_then_release``: with A(1) and B(1) parked and a count of -2, send RELEASE(1), WAIT(1) from C and RELEASE(1) back to back, then one more RELEASE(1). A, B and C must be woken in that order and the count must end at 0.

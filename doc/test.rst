@@ -174,7 +174,7 @@ Registers
 ======  ================  ======  ===========================================================================
 offset  name              access  contents for the memory test
 ======  ================  ======  ===========================================================================
-0x004   ``STATUS``        RO      bit 0 core ready, 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed after MBIST, bits 15:8 link up of ports 0 to 7
+0x004   ``STATUS``        RO      bit 0 core ready, 1 MBIST running, 2 MBIST done, 3 MBIST passed, 4 ports held closed until a core reset with ``mbist_mode`` low (after a run or a core reset with ``mbist_mode`` high), bits 15:8 ``_link_up`` of ports 0 to 7
 0x008   ``MBIST_CTRL``    WO      writing bit 0 as 1 starts a run while ``mbist_mode`` is high and no run is in progress
 0x00C   ``MBIST_FAIL``    RO      bits 23:0, bit 3s + m set when macro m of slice s failed
 0x010   ``MBIST_CYCLES``  RO      bits 15:0, core cycles from the start to the end of the last run
@@ -212,9 +212,9 @@ step  access  register          data             expected
 6     read    ``MBIST_CYCLES``                   5,411
 ====  ======  ================  ===============  =================================================================
 
-The test leaves its patterns in the semaphore and waiter memories, so the ports stay closed after a run (``STATUS`` bit 4) until a core reset with ``mbist_mode`` low has cleared the slices. That reset clears the results as well, so they are read first. ``mbist_mode`` is then lowered and ``core_rst_n`` held low for at least ten ``core_clk`` cycles, the length that the testbench verifies. After ``core_rst_n`` rises the slices clear their memories for 128 cycles, the link of every port whose neighbour is up rises within 160 cycles, and ``STATUS`` reads ``0x0000FF01`` when all eight neighbours are up. Lowering ``mbist_mode`` alone opens no port, and a core reset with ``mbist_mode`` still high leaves the ports closed.
+The test leaves its patterns in the semaphore and waiter memories, so every ``_link_up`` stays low after MBIST has run, or after a core reset with ``mbist_mode`` high, until a core reset has completed with ``mbist_mode`` low (``STATUS`` bit 4). A run sets this hold from the cycle in which it starts. The core reset that ends it clears the results as well, so they are read first. ``mbist_mode`` is then lowered and ``core_rst_n`` held low for at least ten ``core_clk`` cycles, the length that the testbench verifies. After ``core_rst_n`` rises the slices clear their memories for 128 cycles, the link of every port whose neighbour is up rises within 160 cycles, and ``STATUS`` reads ``0x0000FF01`` when all eight neighbours are up. Lowering ``mbist_mode`` alone opens no port.
 
-A start is taken only while ``mbist_mode`` is high and no run is in progress, so a second start during a run is ignored (a write of ``MBIST_CTRL`` then still answers OKAY). If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``, ``MBIST_CYCLES`` holds the cycles up to the edge that saw ``mbist_mode`` low, and the ports stay closed as after a complete run.
+A start is taken only while ``mbist_mode`` is high and no run is in progress, so a second start during a run is ignored (a write of ``MBIST_CTRL`` then still answers OKAY). If ``mbist_mode`` falls during a run, the run stops without raising ``mbist_done``, ``MBIST_CYCLES`` holds the cycles up to the edge that saw ``mbist_mode`` low, and the ports stay closed as after a complete run. ``mbist_mode`` low in cycle 5,410 no longer stops the run, which completes with ``mbist_done`` high and ``MBIST_CYCLES`` at 5,411.
 
 Verification
 ------------
