@@ -18,7 +18,7 @@ signoff_step() {
 # sources: both levels side by side, four cores each
 signoff_step bsu_function signoff/bsu.toml --only lock,design,bench,coverage,mutants -j 4 &
 top_function=$!
-signoff_step bsu_slice_function signoff/bsu_slice.toml --only lock,design,bench,mutants -j 4 &
+signoff_step bsu_slice_function signoff/bsu_slice.toml --only lock,design,bench,coverage,mutants -j 4 &
 slice_function=$!
 
 # the slice through global placement, with its checks, beside them
@@ -48,7 +48,7 @@ count "early constraints of bsu on its synthesised netlist" $?
 wait $top_function
 count "lock, design, bench, coverage and mutants of bsu" $?
 wait $slice_function
-count "lock, design, bench and mutants of bsu_slice" $?
+count "lock, design, bench, coverage and mutants of bsu_slice" $?
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
