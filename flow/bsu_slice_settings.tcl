@@ -11,8 +11,9 @@ set scan_chain_limit 1000
 # floorplan
 set utilisation 0.52
 set die_height 98.0
-# widths in steps of the site width and the M5 pitch keep every copy's pins on the top's tracks
-set die_width_step 0.432
+# The outline was fixed at RTL freeze, from the netlist at 52% in steps of 0.432 um (the site width and
+# the M5 pitch, so that every copy's pins are on the top's tracks). A later netlist keeps it.
+set die_width 72.144
 set core_margin 0.54
 set macro_master fakeregfile_128x64
 set bank_pattern {u_sem_bank_*}

@@ -5,7 +5,7 @@ read_db $out/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the utilisation of the scan netlist, at a fixed height
+# fixed outline, which the scan netlist must not fill beyond the utilisation
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -19,11 +19,13 @@ set row_height 0.27
 set rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set core_width [expr {$cell_area / $utilisation / $core_height}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $die_width_step) * $die_width_step}]
 set core_width [expr {$die_width - 2 * $core_margin}]
+set used [expr {$cell_area / ($core_width * $core_height)}]
 puts [format "floorplan: %.1f um2 of cells and macros, die %.3f x %.3f um, utilisation %.1f%%" \
-  $cell_area $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+  $cell_area $die_width $die_height [expr {100.0 * $used}]]
+if {$used > $utilisation} {
+  error [format "floorplan: the netlist fills %.1f%% of the fixed outline, over %.0f%%" [expr {100.0 * $used}] [expr {100.0 * $utilisation}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

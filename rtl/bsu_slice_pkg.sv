@@ -15,9 +15,8 @@ package bsu_slice_pkg;
     logic [15:0] count;
   } sem_word_t;
 
-  // waiter entry, bits 47:0 of a waiter row
+  // waiter entry, bits 31:0 of a waiter row
   typedef struct packed {
-    logic [15:0] paid;
     logic [2:0]  port;
     logic [4:0]  engine;
     logic [7:0]  tag;
@@ -66,7 +65,6 @@ package bsu_slice_pkg;
     logic        complete;
     logic [8:0]  pool_delta;
     logic [15:0] unpaid;
-    logic [15:0] paid;
     logic [2:0]  port;
     logic [39:0] engine;
     logic [63:0] tag;

@@ -99,8 +99,6 @@ module bsu_slice_stage1
   logic [16:0] wait_diff;
   logic        wait_overflow;
   logic        wait_grant;
-  logic [15:0] wait_unpaid;
-  logic [15:0] wait_paid;
   logic [17:0] release_sum;
   logic        release_overflow;
   logic [15:0] arrive_count;
@@ -213,17 +211,6 @@ module bsu_slice_stage1
   assign pending = s1_q.list_pending | (s1_q.from_s2 & s2_complete);
   assign surplus_left = s1_q.from_s2 ? s2_surplus_left : (stored_word.surplus != 18'd0);
 
-  // a wait that parks on a positive count takes that count as paid at once
-  always_comb begin
-    if (queued | word_in.count[15]) begin
-      wait_unpaid = s1_q.amount[15:0];
-      wait_paid = 16'd0;
-    end else begin
-      wait_unpaid = s1_q.amount[15:0] - word_in.count;
-      wait_paid = word_in.count;
-    end
-  end
-
   // operation
   always_comb begin
     cause = 4'd0;
@@ -254,6 +241,9 @@ module bsu_slice_stage1
               grant = wait_grant;
               park = !wait_grant;
               pool_delta = {8'd0, !wait_grant};
+              // the count that a wait finds in an empty queue is paid to it at once and held as the surplus
+              if (!wait_grant & !queued)
+                word_out.surplus = {2'b00, word_in.count[15] ? 16'd0 : word_in.count};
             end
           end
           OP_RELEASE: begin
@@ -347,8 +337,7 @@ module bsu_slice_stage1
     s2_next.park_empty = park & !queued;
     s2_next.complete = s1_q.request & (s1_q.op == OP_ARRIVE) & barrier & arrive_complete & queued;
     s2_next.pool_delta = pool_delta;
-    s2_next.unpaid = (s1_q.op == OP_WAIT) ? wait_unpaid : 16'd0;
-    s2_next.paid = (s1_q.op == OP_WAIT) ? wait_paid : 16'd0;
+    s2_next.unpaid = (s1_q.op == OP_WAIT) ? s1_q.amount[15:0] : 16'd0;
     s2_next.port = s1_q.port;
     s2_next.engine = s1_q.engine;
     s2_next.tag = s1_q.tag;

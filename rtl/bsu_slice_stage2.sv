@@ -93,10 +93,8 @@ module bsu_slice_stage2
   logic        covered;
   logic        exceeded;
   logic [17:0] remainder;
-  logic [15:0] shortfall;
   logic        last;
   logic        full;
-  logic        partial;
   logic [18:0] surplus_plus_amount;
   logic [18:0] carried;
   logic        barrier;
@@ -104,7 +102,6 @@ module bsu_slice_stage2
   logic        removed;
   logic        purge_pay;
   logic        purge_full;
-  logic        purge_partial;
   logic        leaves;
   sem_word_t   purge_word;
   logic        purge_write_q;
@@ -117,7 +114,6 @@ module bsu_slice_stage2
   logic [39:0] agent_engines;
   logic [63:0] agent_tags;
   waiter_t     parked;
-  waiter_t     reduced;
   logic        append;
   logic        unlink;
 
@@ -148,10 +144,10 @@ module bsu_slice_stage2
   assign s2_advance = full;
   assign s2_append_one = s2_q.park & !s2_q.park_empty & (s2_q.word.head == s2_q.word.tail);
   assign s2_head_held = (s2_q.park & s2_q.park_empty) ? cand : s2_q.word.head;
-  assign s2_surplus_left = s2_q.pay ? (exceeded & !last) : (s2_q.word.surplus != 18'd0);
+  assign s2_surplus_left = s2_q.pay ? ((exceeded & !last) | !covered) : (s2_q.word.surplus != 18'd0);
 
   // head entry, forwarded when the previous S2 wrote it on the read edge
-  assign entry = forward_hit_q ? forward_entry_q : waiter_t'(waiter_rdata[47:0]);
+  assign entry = forward_hit_q ? forward_entry_q : waiter_t'(waiter_rdata[31:0]);
 
   // payment from the surplus
   assign surplus = s2_q.word.surplus;
@@ -159,10 +155,8 @@ module bsu_slice_stage2
   assign covered = (|surplus[17:16]) | (surplus[15:0] >= entry.unpaid);
   assign exceeded = (|surplus[17:16]) | (surplus[15:0] > entry.unpaid);
   assign remainder = surplus - unpaid_ext;
-  assign shortfall = entry.unpaid - surplus[15:0];
   assign last = s2_q.entry == s2_q.word.tail;
   assign full = s2_q.pay & covered;
-  assign partial = s2_q.pay & !covered;
 
   // S1 adds its own amount to the surplus left here, so only one adder follows the macro
   assign surplus_plus_amount = {1'b0, surplus} + {1'b0, s1_amount};
@@ -171,20 +165,20 @@ module bsu_slice_stage2
   always_comb begin
     if (full & !last)
       s2_surplus_plus_amount = carried;
-    else if (s2_q.pay)
+    else if (full)
       s2_surplus_plus_amount = {1'b0, s1_amount};
     else
       s2_surplus_plus_amount = surplus_plus_amount;
   end
 
-  // word after payment and park, seen by the next S1
+  // word after payment and park, seen by the next S1. A head that is not covered stays unpaid, and the
+  // surplus is held in the word until it covers the head, so that a purge can pay it on.
   always_comb begin
     s2_word = s2_q.word;
-    if (s2_q.pay) begin
-      s2_word.surplus = (covered & !last) ? remainder : 18'd0;
-      s2_word.valid = !(covered & last);
-      if (covered)
-        s2_word.head = s2_q.link;
+    if (full) begin
+      s2_word.surplus = last ? 18'd0 : remainder;
+      s2_word.valid = !last;
+      s2_word.head = s2_q.link;
     end
     if (s2_q.park) begin
       s2_word.tail = cand;
@@ -198,26 +192,21 @@ module bsu_slice_stage2
   assign purge_live = s2_q.purge & s2_q.word.valid;
   assign removed = purge_live & purge_ports[entry.port];
 
-  // a removed head gives back what it was paid, and the scan pays it on to the entries behind
-  assign purge_pay = purge_live & !removed & !barrier & (surplus != 18'd0);
+  // the surplus held for a removed head passes to the next entry, which the scan pays in full or leaves
+  assign purge_pay = purge_live & !removed & !barrier & purge_prev_none & (surplus != 18'd0);
   assign purge_full = purge_pay & covered;
-  assign purge_partial = purge_pay & !covered;
   assign leaves = removed | purge_full;
 
   always_comb begin
     purge_word = s2_q.word;
     if (removed) begin
-      if (barrier) begin
+      if (barrier)
         purge_word.count = s2_q.word.count - 16'd1;
-      end else begin
-        purge_word.count = s2_q.word.count + entry.unpaid + entry.paid;
-        purge_word.surplus = surplus + {2'b00, entry.paid};
-      end
+      else
+        purge_word.count = s2_q.word.count + entry.unpaid;
     end
     if (purge_full)
       purge_word.surplus = remainder;
-    if (purge_partial)
-      purge_word.surplus = 18'd0;
     if (leaves) begin
       if (purge_prev_none & !last)
         purge_word.head = s2_q.link;
@@ -235,14 +224,14 @@ module bsu_slice_stage2
   assign purge_removed = leaves;
   assign purge_next = s2_q.link;
   assign purge_is_tail = last;
-  assign purge_carry = purge_word.surplus != 18'd0;
+  assign purge_carry = leaves & purge_prev_none & (purge_word.surplus != 18'd0);
 
   // a purge pass writes its word a cycle later from a register, which is free because purge passes run alone
   always_ff @(posedge clk) begin
     if (rst)
       purge_write_q <= 1'b0;
     else
-      purge_write_q <= removed | purge_pay;
+      purge_write_q <= leaves;
   end
 
   always_ff @(posedge clk) begin
@@ -263,7 +252,7 @@ module bsu_slice_stage2
     s3_word <= write_word;
   end
 
-  // waiter entry write: a new park, or what a partial payment leaves
+  // waiter entry write for a new park
   assign agent_port = s2_q.port;
   assign agent_engines = s2_q.engine;
   assign agent_tags = s2_q.tag;
@@ -271,26 +260,20 @@ module bsu_slice_stage2
   assign parked.engine = agent_engines[5 * agent_port +: 5];
   assign parked.tag = agent_tags[8 * agent_port +: 8];
   assign parked.unpaid = s2_q.unpaid;
-  assign parked.paid = s2_q.paid;
-  assign reduced.port = entry.port;
-  assign reduced.engine = entry.engine;
-  assign reduced.tag = entry.tag;
-  assign reduced.unpaid = shortfall;
-  assign reduced.paid = entry.paid + surplus[15:0];
-  assign waiter_wen = s2_q.park | partial | purge_partial;
-  assign waiter_waddr = s2_q.park ? cand : s2_q.entry;
-  assign waiter_wdata = {16'd0, s2_q.park ? parked : reduced};
+  assign waiter_wen = s2_q.park;
+  assign waiter_waddr = cand;
+  assign waiter_wdata = {32'd0, parked};
 
   always_ff @(posedge clk) begin
     if (rst)
       forward_hit_q <= 1'b0;
     else
-      forward_hit_q <= s1_head_from_s2 & (partial | (s2_q.park & s2_q.park_empty));
+      forward_hit_q <= s1_head_from_s2 & s2_q.park & s2_q.park_empty;
   end
 
   always_ff @(posedge clk) begin
     forward_index_q <= waiter_waddr;
-    forward_entry_q <= waiter_t'(waiter_wdata[47:0]);
+    forward_entry_q <= waiter_t'(waiter_wdata[31:0]);
   end
 
   assign forward_busy = forward_hit_q;
@@ -338,13 +321,6 @@ module bsu_slice_stage2
 
   purge_runs_alone: assert property (@(posedge clk) disable iff (rst)
     !s2_q.purge | !(s2_next.request | s2_next.walk | s2_next.purge));
-
-  // only a queue's head holds paid units, so the purge pays on from the head alone
-  paid_only_at_head: assert property (@(posedge clk) disable iff (rst)
-    !(removed & !barrier & (entry.paid != 16'd0)) | purge_prev_none);
-
-  purge_pays_head: assert property (@(posedge clk) disable iff (rst)
-    !purge_pay | purge_prev_none);
 
   purge_write_alone: assert property (@(posedge clk) disable iff (rst)
     !purge_write_q | !(s2_q.request | s2_q.walk));
