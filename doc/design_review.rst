@@ -151,5 +151,5 @@ The return buffer (the plan, Return path) changed the slice-to-top response inte
    * - B8
      - Not from this change: a WAIT that is removed by a purge after its semaphore has paid it in part keeps those units. A local waiter parked behind it can then wait for ever, because the semaphore's count never gets them back.
      - major
-     - Fixed. A removed WAIT is cancelled as a whole. The waiter entry records the units paid to it, the purge returns them to the count with its unpaid amount, and the scan pays them on to the waiters behind it in queue order, as a release does (the plan, Purge).
+     - Fixed. A removed WAIT is cancelled as a whole. What a queue's head has been paid is held in the word's surplus, the purge returns the removed waiter's whole amount to the count, and the scan pays the surplus on to the waiters behind it in queue order, as a release does (the plan, Purge).
      - ``+test=review`` (``purge_partly_paid_head``)

@@ -95,11 +95,11 @@ mode       clocks                      case analysis
 Floorplan
 ---------
 
-The slice is sized at 52% utilisation, counted as the standard cells and macros of the synthesised netlist with scan over the core area. With the 24-entry wakeup FIFO and the purge drain it is 72.144 by 97.74 um at 51.9% (run ``slice_place_5``). The height stays near the plan's 98 um and a larger slice grows wider, because in the 5:4 top the spine is 0.8 (4w + 36) - 2h um high for a slice of w by h with 12 um channels. The two semaphore banks are stacked against the west edge and the waiter memory stands against the east edge, each with its pins facing inward, and the pipeline lies between them. Every signal pin is on the south edge, which faces the spine, on M4 and M5, and the supply pins are on M6. The slice routes on M1 to M6.
+The slice is sized at 52% utilisation, counted as the standard cells and macros of the synthesised netlist with scan over the core area. With the 24-entry wakeup FIFO and the purge drain it is 72.144 by 97.74 um at 51.9% (run ``slice_place_5``). That outline has been fixed since RTL freeze, and the floorplan stops if a netlist fills it beyond 52%. The height stays near the plan's 98 um and a larger slice grows wider, because in the 5:4 top the spine is 0.8 (4w + 36) - 2h um high for a slice of w by h with 12 um channels. The two semaphore banks are stacked against the west edge and the waiter memory stands against the east edge, each with its pins facing inward, and the pipeline lies between them. Every signal pin is on the south edge, which faces the spine, on M4 and M5, and the supply pins are on M6. The slice routes on M1 to M6.
 
 The top is 330.48 by 264.33 um around that slice (run ``top_place_10``), with a strip of 5.4 um and no rows between the north row and the north edge, where NoC nets turn along the slices to their pins, and an edge margin of 3.456 um at the west and east edges that keeps the outline 5:4. Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 63.45 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
 
-RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. Two changes were made after freeze, both inside the top and leaving the slice as it was. The ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst). The return buffer (Return path) takes the slice-to-slice path out of the return arbitration, for the setup miss of the routed top's timing report.
+RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. Two changes were made after freeze inside the top alone. The ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst). The return buffer (Return path) takes the slice-to-slice path out of the return arbitration, for the setup miss of the routed top's timing report. Four defects found by failing cases were then mended in one change (commits c1afcd1 and cc03e43): the purge pays a removed head's units on (the slice, whose netlist now fills 51.3% of its outline), the AXI ready outputs follow ``reg_rst_n`` at once, the MBIST port lock is set by a core reset with ``mbist_mode`` high and from a run's start, and the link control ignores the slices' flags for two cycles after a core reset.
 
 
 Slice interface
@@ -171,7 +171,7 @@ Each semaphore word holds the count, the target, a surplus, the queue's head and
 Pipeline
 ~~~~~~~~
 
-In S0 the request is in the slice's input register and the read address of its bank is driven. In S1 the word arrives, the bypass replaces it with a newer value from S2, and the new count, target, surplus and tail are computed. A RELEASE (or a walk pass) on a non-empty queue with a surplus drives the head entry's read address at the end of S1. In S2 the head entry arrives, is paid from the surplus, and if it is paid in full its wakeup is written to the wakeup FIFO, its entry is freed and the head moves to its link. The word and any waiter entry are written at the end of S2, and both are forwarded to the next request in S1 (the word) and in S2 (the waiter entry), because a read of the row written on the same edge is undefined in the macro.
+In S0 the request is in the slice's input register and the read address of its bank is driven. In S1 the word arrives, the bypass replaces it with a newer value from S2, and the new count, target, surplus and tail are computed. A RELEASE (or a walk pass) on a non-empty queue with a surplus drives the head entry's read address at the end of S1. In S2 the head entry arrives and is paid from the surplus if the surplus covers its unpaid amount. Its wakeup is then written to the wakeup FIFO, its entry is freed and the head moves to its link. A surplus that does not cover the head stays in the word, and the entry is left as it is. The word and any new waiter entry are written at the end of S2, and both are forwarded to the next request in S1 (the word) and in S2 (the waiter entry), because a read of the row written on the same edge is undefined in the macro.
 
 A park writes the new waiter entry into the waiter memory and the old tail's link into the link table, which is a set of 128 registers, in the same cycle.
 
@@ -199,9 +199,9 @@ bits     field        meaning
 56       ``valid``    the queue is not empty
 =======  ===========  ==========================================
 
-The target is kept as ``barrier`` and ``limit`` so that S1 compares the count with the limit and reads the old reservation directly. The surplus grows only while a walk of its semaphore is pending, and ``req_ready`` is low during that time, so at most six requests reach the semaphore before the surplus is paid out. The first can add at most 65,535, the span of the count, and each later RELEASE at most what the WAITs between them took, so the surplus stays below 131,072 and 18 bits hold it. An assertion checks that it never carries out.
+The target is kept as ``barrier`` and ``limit`` so that S1 compares the count with the limit and reads the old reservation directly. Between walks the surplus is below the head's unpaid amount, at most 32,767. It grows beyond that only while a walk of its semaphore is pending, and ``req_ready`` is low during that time, so at most six requests reach the semaphore before the surplus is paid out. The first leaves at most 65,534, and each later RELEASE adds at most what the WAITs between them took, so the surplus stays below 131,072 and 18 bits hold it. An assertion checks that it never carries out.
 
-A waiter entry takes bits 47:0 of its row, and bits 63:48 are written as zero. It holds the paid amount in bits 47:32, the port in 31:29, the engine in 28:24, the tag in 23:16 and the unpaid amount in 15:0. A WAIT parks with the part of its amount that the count covered as paid, and each part payment adds to it. An arrival is parked with both amounts zero.
+A waiter entry takes bits 31:0 of its row: the port in bits 31:29, the engine in 28:24, the tag in 23:16 and the unpaid amount in 15:0. A WAIT is parked with its whole amount unpaid. What the head of a queue has been paid, by releases or by a positive count that the WAIT found in an empty queue, is held in the word's surplus until it covers the head. An arrival is parked with an unpaid amount of zero.
 
 Errors
 ~~~~~~
@@ -272,7 +272,7 @@ Purge
 
 A purge starts once no request can still arrive (``req_ready`` low for two cycles and none at the pins), the pipeline is empty and the walk queue is empty. It then visits the 256 words in index order, one pass at a time so that no pass needs a bypass. A pass reads the word and, when its queue is not empty, one waiter entry from the head onwards, and the next pass starts when its result has left S2, four cycles later. A purge therefore takes four cycles for each word and four for each parked entry after the first of its queue, 1,532 cycles at most once the pipeline has emptied. While the scan is paying units on (see below), a pass waits, as a walk pass does, until the wakeup FIFO has room for a wakeup, so a purge that pays on can be lengthened by wakeups for a port that withholds its response credits. ``req_ready`` is low and ``purge_busy`` high from the cycle after ``purge_start`` until the last word has been visited. ``req_ready`` then follows its usual conditions again, while ``purge_busy`` stays high until the responses and wakeups held in the response buffer, the wakeup FIFO and the output register at that moment have left the slice. Both queues are in order, so two down-counters loaded at the end of the scan and the first cycle that frees the output register after they reach zero mark that point. The wakeups of waiters that the purge paid are in the wakeup FIFO when the scan ends, so they too leave before ``purge_busy`` falls. The top drops what leaves for a port whose link is down and keeps ``_link_up`` low while any slice's ``purge_busy`` is high, so nothing reaches a purged port after its link returns (design review S6).
 
-A removed WAIT is cancelled as a whole and leaves W. Its unpaid amount is added to the count. Because no walk is pending when the purge runs, no queue holds a surplus, so that amount only lowers what the queue is owed and pays nobody (finding 3 under Model checking). Its paid amount is added to the count and to the surplus, and is paid on to the waiters behind it in queue order, as a release pays them. Only the head of a queue can hold paid units, and the scan visits the queue from the head, so it pays the waiters that follow the removed one in the same scan. A waiter paid in full is woken and leaves the queue, and one paid in part keeps the rest unpaid. A removed arrival takes one from the count. The queue is linked around every entry that leaves it. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
+A removed WAIT is cancelled as a whole and leaves W. Its whole amount is added to the count, which returns what it was owed and what it had been paid. Because no walk is pending when the purge runs, only the head of a queue has been paid anything, and that is held in the surplus, so the amount of a removed waiter behind the head pays nobody (finding 3 under Model checking). When the head is removed, its surplus passes to the next entry, and the scan, which visits the queue from the head, pays that entry in full if the surplus covers it: the entry is woken, leaves the queue, and the rest passes on in the same way. An entry that the surplus does not cover becomes the head and keeps it. A removed arrival takes one from the count. The queue is linked around every entry that leaves it. A ``purge_start`` during a purge adds its ports, and the scan starts again at word 0 once the current word is done.
 
 Memory test collar
 ~~~~~~~~~~~~~~~~~~
@@ -353,7 +353,7 @@ check-idle-power    standard-cell power of the flat netlist at the typical corne
                     parasitics, an idle window against the workload's                             of the pins annotated
 ==================  ============================================================================  ==========================
 
-The utilisation may lie one point below the target because the floorplan rounds the slice's width up to a step of 0.432 um. The skew check needs a built tree and fails without one.
+The utilisation may lie one point below the target because the slice's outline is fixed at its freeze size. The skew check needs a built tree and fails without one.
 
 The flat timing reads each level's parasitics as extracted alone, so coupling between the top's wires over a slice and the slice's own wires is left out. The macros are timed by their typical view with the derate of the constraints, so every figure on a macro path is an estimate.
 
