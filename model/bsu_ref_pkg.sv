@@ -61,6 +61,7 @@ package bsu_ref_pkg;
     bit [4:0]  engine;
     bit [7:0]  tag;
     int        unpaid;
+    int        paid;
     bit        arrival;
   } waiter_t;
 
@@ -243,6 +244,7 @@ package bsu_ref_pkg;
           woken++;
         end else begin
           queue[sem][0].unpaid -= units;
+          queue[sem][0].paid += units;
           units = 0;
         end
       end
@@ -295,6 +297,7 @@ package bsu_ref_pkg;
             waiter.tag = request.tag;
             waiter.arrival = 0;
             waiter.unpaid = queue[sem].size() == 0 ? amount - (count[sem] > 0 ? count[sem] : 0) : amount;
+            waiter.paid = amount - waiter.unpaid;
             queue[sem].push_back(waiter);
             count[sem] -= amount;
             parked_waits[slice]++;
@@ -337,6 +340,7 @@ package bsu_ref_pkg;
             waiter.tag = request.tag;
             waiter.arrival = 1;
             waiter.unpaid = 0;
+            waiter.paid = 0;
             queue[sem].push_back(waiter);
             count[sem]++;
             parked = 1;
@@ -395,20 +399,28 @@ package bsu_ref_pkg;
       reserved[slice] = reserved[slice] + reservation(sem);
     endfunction
 
-    // remove the parked entries of one port, as the block does when its link falls
+    // remove the parked entries of one port, as the block does when its link falls. A removed
+    // WAIT gives its whole amount back to the count, and the part already paid to it is paid on
+    // to the waiters behind, so that units released once are never lost. The wakeups are left in
+    // responses.
     function void purge(int port);
+      responses.delete();
       for (int sem = 0; sem < SEMAPHORES; sem++) begin
+        int refund = 0;
         for (int i = queue[sem].size() - 1; i >= 0; i--) begin
           if (queue[sem][i].port == port) begin
             if (queue[sem][i].arrival)
               count[sem]--;
             else begin
-              count[sem] += queue[sem][i].unpaid;
+              count[sem] += queue[sem][i].unpaid + queue[sem][i].paid;
+              refund += queue[sem][i].paid;
               parked_waits[slice_of(sem)]--;
             end
             queue[sem].delete(i);
           end
         end
+        if (refund > 0)
+          pay(sem, refund);
       end
     endfunction
 

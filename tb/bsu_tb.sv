@@ -248,6 +248,10 @@ module bsu_tb;
   longint first_sent_after_rise [PORTS];
   int     starved [PORTS];
   bit     watch_starve [PORTS];
+  int     link_rises [PORTS];
+  longint link_rise_at [PORTS];
+  bit     link_high [PORTS];
+  int     rises_mark [PORTS];
 
   // traffic
   int     traffic_mode [PORTS];
@@ -293,9 +297,11 @@ module bsu_tb;
   int        axi_accept_edge;
   longint    last_write_edge;
   longint    last_response_edge;
-  bit [37:0] axi_outputs;
+  bit [40:0] axi_outputs;
   bit        axi_outputs_known;
   int        axi_wait_edges;
+  int        ready_in_reset;
+  int        taken_in_reset;
 
   // mbist timing
   longint mbist_start_edge;
@@ -745,6 +751,13 @@ module bsu_tb;
       peer_up[p] = peer_ctl[p];
       up = checks_on && link_up[p] === 1'b1 && peer_up[p];
 
+      // rises of link_up itself, whatever the neighbour
+      if (link_up[p] === 1'b1 && !link_high[p]) begin
+        link_rises[p]++;
+        link_rise_at[p] = cycle;
+      end
+      link_high[p] = link_up[p] === 1'b1;
+
       if (checks_on && !flushing) begin
         if (!core_rst_n && cycle - core_reset_at > 5)
           check(link_up[p] === 1'b0, $sformatf("port %0d: link_up high during core reset", p));
@@ -874,10 +887,19 @@ module bsu_tb;
 
   // AXI outputs are registers on reg_clk, so they hold across a core_clk edge without reg_clk
   task automatic check_axi_timing();
-    bit [37:0] now;
+    bit [40:0] now;
+    bit [40:0] moved;
     now = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
-    if (checks_on && axi_outputs_known && !reg_clk_en && now != axi_outputs)
-      fail("AXI outputs changed at a core_clk edge without a reg_clk edge");
+    moved = now ^ axi_outputs;
+
+    // the ready outputs may fall with the reset pin, between reg_clk edges
+    if (!reg_rst_n) begin
+      moved[40] &= now[40];
+      moved[39] &= now[39];
+      moved[35] &= now[35];
+    end
+    if (checks_on && axi_outputs_known && !reg_clk_en && moved != '0)
+      fail($sformatf("AXI outputs changed at a core_clk edge without a reg_clk edge (bits 0x%011h)", moved));
     axi_outputs = now;
     axi_outputs_known = checks_on;
   endtask
@@ -954,10 +976,16 @@ module bsu_tb;
     if (handshake_ar) begin
       ar_open = 0;
       axi_accept_edge = axi_wait_edges;
-      if (!reg_released && reg_rst_n) begin
-        accept_after_release = reg_edges_since_release;
-        reg_released = 1;
-      end
+    end
+    if ((handshake_ar || handshake_aw) && !reg_released && reg_rst_n) begin
+      accept_after_release = reg_edges_since_release;
+      reg_released = 1;
+    end
+    if (!reg_rst_n) begin
+      if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
+        ready_in_reset++;
+      if (handshake_aw || handshake_w || handshake_ar)
+        taken_in_reset++;
     end
     if (handshake_aw)
       axi_accept_edge = axi_wait_edges;
@@ -1446,6 +1474,7 @@ module bsu_tb;
     cycles(200);
     for (int p = 0; p < PORTS; p++)
       check(link_up[p] === 1'b0, "link_up high with mbist_mode high");
+    case_mbist_lock_power_up(0);
 
     // MBIST_CYCLES counts from the start at the controller to the edge that sees mbist_mode low,
     // which is within a cycle of what the bench counts from the rise of the start pin to the fall
@@ -1489,6 +1518,192 @@ module bsu_tb;
     mbist_second_start = 0;
     $display("FIGURE mbist_cycles %0d", mbist_done_edge - mbist_start_edge);
     leave_mbist();
+
+    case_mbist_lock_core_reset();
+    case_mbist_lock_run_cut_at_start(0);
+    case_mbist_lock_power_up(1);
+    core_reset_in_mode(0);
+    check_traffic_after_mbist();
+  endtask
+
+  // a core reset in which mbist_mode is set, the way the memory test is entered
+  task automatic core_reset_in_mode(bit mode);
+    start_core_reset();
+    cycles(2);
+    off_edge();
+    mbist_mode = mode;
+    cycles(12);
+    end_core_reset();
+    if (!mode)
+      wait_links();
+  endtask
+
+  task automatic mark_links();
+    foreach (rises_mark[p])
+      rises_mark[p] = link_rises[p];
+  endtask
+
+  // no link_up has been high since mark_links
+  function automatic void check_closed(string name);
+    bit [PORTS-1:0] opened;
+    for (int p = 0; p < PORTS; p++)
+      opened[p] = link_rises[p] != rises_mark[p] || link_high[p];
+    check(opened == '0, $sformatf("%s: link_up rose on ports 0x%02h while the ports were held closed", name, opened));
+  endfunction
+
+  task automatic check_held_closed(string name);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(REG_STATUS, data, resp);
+    check(resp == OKAY && data[4] && data[15:8] == 8'h00,
+          $sformatf("%s: STATUS reads 0x%08h with the ports held closed", name, data));
+    check_closed(name);
+  endtask
+
+  // mbist_mode is high through the power-up reset and falls with no run. The bench starts every
+  // register at zero, which leaves a lock that keeps its power-up value open. A start from random
+  // values or all ones, as in gate simulation, can pass the first part whatever the RTL. The second
+  // part opens the lock first with a functional reset and then repeats the power-up sequence, with
+  // mbist_mode raised one cycle into both resets, so it rests on no start value. Neither can show
+  // which value an unreset lock takes.
+  task automatic case_mbist_lock_power_up(bit opened_first);
+    string name;
+    name = "mbist_lock_power_up";
+    if (opened_first)
+      name = "mbist_lock_power_up_after_open";
+    begin_case(name);
+    if (opened_first) begin
+      start_core_reset();
+      reg_rst_n = 1'b0;
+      off_edge();
+      mbist_mode = 1'b1;
+      cycles(12);
+      off_edge();
+      core_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      core_release_at = cycle;
+    end
+    mark_links();
+    cycles(300);
+    check_held_closed(name);
+    off_edge();
+    mbist_mode = 1'b0;
+    cycles(300);
+    check_held_closed(name);
+    off_edge();
+    mbist_mode = 1'b1;
+    cycles(20);
+    check_closed(name);
+  endtask
+
+  // a core reset with mbist_mode high and no run must hold the ports closed, and the core reset with
+  // mbist_mode low that follows must leave every semaphore as after power-up
+  task automatic case_mbist_lock_core_reset();
+    int released [$];
+    int parked [$];
+    int wakes;
+    string name;
+    name = "mbist_lock_core_reset";
+    begin_case(name);
+    for (int i = 0; i < 16; i++) begin
+      released.push_back(sem_id(i % SLICES, 220 + i / SLICES));
+      push(i % 6, OP_RELEASE, released[i], 80 + i, 0, 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      parked.push_back(sem_id(i, 222));
+      push(i, OP_WAIT, parked[i], 1 + i);
+    end
+    wait_idle(20);
+    check(sb.parked_total() == 8, $sformatf("%s: %0d of 8 WAITs parked before the reset", name, sb.parked_total()));
+
+    core_reset_in_mode(1);
+    mark_links();
+    cycles(300);
+    check_held_closed(name);
+    off_edge();
+    mbist_mode = 1'b0;
+    cycles(300);
+    check_held_closed(name);
+
+    core_reset_in_mode(0);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    foreach (released[i])
+      push(i % 6, OP_QUERY, released[i]);
+    foreach (parked[i])
+      push(i, OP_QUERY, parked[i]);
+    wait_idle(20);
+    foreach (released[i])
+      check(sb.last_count_seen(released[i]) == 0,
+            $sformatf("%s: QUERY of semaphore %0d gave %0d after the reset, expected 0", name, released[i],
+                      sb.last_count_seen(released[i])));
+    foreach (parked[i])
+      check(sb.last_count_seen(parked[i]) == 0,
+            $sformatf("%s: QUERY of semaphore %0d gave %0d after the reset, expected 0", name, parked[i],
+                      sb.last_count_seen(parked[i])));
+
+    // the waiters parked before the reset are gone, so a RELEASE wakes nobody
+    wakes = sb.wakes_total();
+    foreach (parked[i])
+      push((i + 1) % PORTS, OP_RELEASE, parked[i], 1, 0, 1);
+    wait_idle(20);
+    check(sb.wakes_total() == wakes, $sformatf("%s: %0d wakeups from RELEASEs after the reset", name, sb.wakes_total() - wakes));
+    foreach (parked[i])
+      push(i, OP_WAIT, parked[i], 1);
+    wait_idle(20);
+    foreach (parked[i]) begin
+      check(sb.by_code[parked[i]][RSP_ACK] == 1 && sb.by_code[parked[i]][RSP_GRANT] == 1,
+            $sformatf("%s: RELEASE(1) and WAIT(1) of semaphore %0d were not answered ACK and GRANT", name, parked[i]));
+      query(i, parked[i], 0);
+    end
+  endtask
+
+  // mbist_mode falls a few cycles after a start pin, and one of the lengths stops the run in its
+  // first cycle (MBIST_CYCLES 2). After a core reset with mbist_mode high the ports are held closed
+  // before the run, so the second part raises mbist_mode with no reset, and only the run holds them.
+  // The memory test never enters that way. The links fall when mbist_mode rises, and the purge of
+  // every port then runs on the macros' test side, so the second part stays out of the mbist run.
+  task automatic case_mbist_lock_run_cut_at_start(bit raised_alone);
+    string name;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit first_cycle;
+    name = "mbist_lock_run_cut_at_start";
+    if (raised_alone)
+      name = "mbist_lock_run_cut_at_start_without_reset";
+    begin_case(name);
+    first_cycle = 0;
+    for (int length = raised_alone ? 3 : 1; length <= 5; length++) begin
+      core_reset_in_mode(0);
+      if (raised_alone) begin
+        off_edge();
+        mbist_mode = 1'b1;
+        cycles(2000);
+      end else
+        core_reset_in_mode(1);
+      cycles(200);
+      mark_links();
+      off_edge();
+      mbist_start = 1'b1;
+      for (int i = 1; i <= 12; i++) begin
+        off_edge();
+        if (i == length)
+          mbist_mode = 1'b0;
+        if (i == 6)
+          mbist_start = 1'b0;
+      end
+      cycles(200);
+      axi_read(REG_MBIST_CYCLES, data, resp);
+      $display("%s: mbist_mode low %0d cycles after the start pin, MBIST_CYCLES %0d", name, length, data);
+      if (resp == OKAY && data == 2)
+        first_cycle = 1;
+      if (raised_alone)
+        check(resp == OKAY && data >= 2, $sformatf("%s: no run started for a cut %0d cycles after the start pin", name, length));
+      check(mbist_done === 1'b0, $sformatf("%s: mbist_done high after a run cut %0d cycles after the start pin", name, length));
+      check_held_closed($sformatf("%s (mbist_mode low %0d cycles after the start pin)", name, length));
+    end
+    check(first_cycle, $sformatf("%s: no length stopped a run in its first cycle", name));
+    core_reset_in_mode(0);
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
   endtask
 
   task automatic plant(int slice, int macro, int bit_index, bit value);
@@ -2189,11 +2404,15 @@ module bsu_tb;
 
   // a purge takes at most 1,532 cycles once the pipeline is empty, so the link is back within 2,000
   task automatic link_cycle(int p);
-    longint fell;
     peer_ctl[p] = 0;
-    fell = cycle;
     cycles(20);
     peer_ctl[p] = 1;
+    link_cycle_end(p);
+  endtask
+
+  task automatic link_cycle_end(int p);
+    longint fell;
+    fell = last_fall[p];
     while (!was_up[p] && cycle - fell < 2000)
       @(posedge core_clk);
     check(was_up[p], $sformatf("port %0d: link not back up 2000 cycles after it fell", p));
@@ -2420,6 +2639,8 @@ module bsu_tb;
     query(2, sem, 0);
   endtask
 
+  // d2d0's WAIT(2) parks on a count of 1, so it holds one unit when it is purged, and that unit
+  // pays noc0's WAIT(1) behind it
   task automatic case_purge_partly_paid_head();
     int sem;
     sem = sem_id(5, 134);
@@ -2431,12 +2652,78 @@ module bsu_tb;
     wait_idle(20);
     query(PORT_D2D0, sem, -2);
     link_cycle(PORT_D2D0);
-    check(sb.by_code[sem][RSP_WAKE] == 0, "purge_partly_paid_head: noc0 was woken by the purge of d2d0's WAIT");
-    query(0, sem, -1);
-    push(1, OP_RELEASE, sem, 1);
     wait_idle(20);
-    check(sb.by_code[sem][RSP_WAKE] == 1 && sb.last_wake_sem[0] == sem, "purge_partly_paid_head: RELEASE(1) did not wake noc0");
+    check(sb.by_code[sem][RSP_WAKE] == 1 && sb.last_wake_sem[0] == sem,
+          "purge_partly_paid_head: noc0 was not woken by the unit paid on from d2d0's WAIT");
     query(0, sem, 0);
+    check(sb.last_count_seen(sem) == 0,
+          $sformatf("purge_partly_paid_head: count %0d after the purge, expected 0", sb.last_count_seen(sem)));
+    push(1, OP_RELEASE, sem, 1, 0, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_WAKE] == 1, "purge_partly_paid_head: RELEASE(1) with no waiter parked woke a port");
+    query(0, sem, 1);
+  endtask
+
+  // The head's units come from a RELEASE. In the second part they pay one waiter in full and the
+  // next in part, which a walk of the slice finishes.
+  task automatic case_purge_head_paid_by_release();
+    int sem;
+    int wakes [PORTS];
+    sem = sem_id(3, 143);
+    begin_case("purge_head_paid_by_release");
+    fresh(sem);
+    push(0, OP_WAIT, sem, 3);
+    query(0, sem, -3);
+    push(1, OP_WAIT, sem, 2);
+    query(1, sem, -5);
+    sb.clear_tallies();
+    push(2, OP_RELEASE, sem, 2, 0, 1);
+    wait_idle(20);
+    check(sb.by_code[sem][RSP_ACK] == 1 && sb.by_code[sem][RSP_WAKE] == 0,
+          "purge_head_paid_by_release: RELEASE(2) was not acknowledged alone");
+    query(2, sem, -3);
+    foreach (wakes[p])
+      wakes[p] = sb.wakes_seen[p];
+    peer_ctl[0] = 0;
+    cycles(10);
+    peer_ctl[0] = 1;
+    link_cycle_end(0);
+    wait_idle(20);
+    check(sb.wakes_seen[1] == wakes[1] + 1 && sb.last_wake_sem[1] == sem,
+          "purge_head_paid_by_release: noc1's WAIT(2) was not woken by the 2 units paid on from noc0's WAIT(3)");
+    check(sb.wakes_seen[0] == wakes[0], "purge_head_paid_by_release: noc0 got a wakeup for its purged WAIT");
+    query(2, sem, 0);
+    check(sb.last_count_seen(sem) == 0,
+          $sformatf("purge_head_paid_by_release: count %0d after the purge, expected 0", sb.last_count_seen(sem)));
+
+    sem = sem_id(2, 144);
+    fresh(sem);
+    push(0, OP_WAIT, sem, 4);
+    query(0, sem, -4);
+    push(1, OP_WAIT, sem, 1);
+    query(1, sem, -5);
+    push(3, OP_WAIT, sem, 3);
+    query(3, sem, -8);
+    push(2, OP_RELEASE, sem, 3, 0, 1);
+    wait_idle(20);
+    query(2, sem, -5);
+    foreach (wakes[p])
+      wakes[p] = sb.wakes_seen[p];
+    peer_ctl[0] = 0;
+    cycles(10);
+    peer_ctl[0] = 1;
+    link_cycle_end(0);
+    wait_idle(20);
+    check(sb.wakes_seen[1] == wakes[1] + 1 && sb.wakes_seen[3] == wakes[3],
+          "purge_head_paid_by_release: 3 units paid on did not wake noc1's WAIT(1) alone");
+    query(2, sem, -1);
+    check(sb.last_count_seen(sem) == -1,
+          $sformatf("purge_head_paid_by_release: count %0d after the second purge, expected -1", sb.last_count_seen(sem)));
+    push(2, OP_RELEASE, sem, 1, 0, 1);
+    wait_idle(20);
+    check(sb.wakes_seen[3] == wakes[3] + 1 && sb.last_wake_sem[3] == sem,
+          "purge_head_paid_by_release: RELEASE(1) did not wake noc3's WAIT(3), paid 2 by the purge");
+    query(2, sem, 0);
   endtask
 
   // wakeups for noc2, which keeps its response credits, fill slice 6's FIFO and hold its walk
@@ -3001,6 +3288,7 @@ module bsu_tb;
     case_wait_in_flight_at_link_fall();
     case_purge_head_with_waiter_behind();
     case_purge_partly_paid_head();
+    case_purge_head_paid_by_release();
     case_link_fall_with_full_buffer();
     case_same_semaphore_one_cycle_apart();
     case_append_then_release();
@@ -3451,15 +3739,109 @@ module bsu_tb;
     read_expect(REG_ID, ID_VALUE);
     $display("read issued three reg_clk cycles after a register reset accepted after %0d reg_clk edges", axi_accept_edge);
     check(axi_accept_edge <= 2, "read issued after a register reset accepted late");
+    for (int delay = 0; delay < 4; delay++) begin
+      case_register_reset_access(0, delay);
+      case_register_reset_access(1, delay);
+    end
     stop_traffic();
     drain_parked();
     read_expect(REG_ERR_COUNT, 32'h0);
+
+    case_short_core_reset(1);
+    case_short_core_reset(2);
   endtask
 
   task automatic wait_axi_edge();
     @(posedge core_clk);
     while (reg_clk_en)
       @(posedge core_clk);
+  endtask
+
+  // reg_rst_n falls just after a reg_clk edge, and a read or a write is raised for the edge that
+  // comes `delay` reg_clk edges later
+  task automatic case_register_reset_access(bit write, int delay);
+    string name;
+    longint released;
+    if (write)
+      name = $sformatf("register_reset_write_%0d", delay);
+    else
+      name = $sformatf("register_reset_read_%0d", delay);
+    begin_case(name);
+    while (axi_busy || axi_queue.size() > 0)
+      @(posedge core_clk);
+    axi_done = 0;
+    do
+      @(posedge core_clk);
+    while (!reg_clk_en);
+    #(period_ns / 4.0);
+    reg_rst_n = 1'b0;
+    ready_in_reset = 0;
+    taken_in_reset = 0;
+    accept_after_release = -1;
+    repeat (delay) begin
+      @(posedge core_clk);
+      while (!reg_clk_en)
+        @(posedge core_clk);
+    end
+    axi_queue.push_back('{write, write ? REG_ERR_CLEAR : REG_ID, 32'h1});
+    cycles(20);
+    off_edge();
+    reg_rst_n = 1'b1;
+    released = cycle;
+    while (!axi_done && cycle - released < 200)
+      @(posedge core_clk);
+
+    check(ready_in_reset == 0, $sformatf("%s: a ready output high at %0d reg_clk edges with reg_rst_n low", name, ready_in_reset));
+    check(taken_in_reset == 0, $sformatf("%s: the access was taken at a reg_clk edge with reg_rst_n low", name));
+    check(axi_done, $sformatf("%s: the access was not answered within 200 cycles of the reset ending", name));
+    if (axi_done) begin
+      axi_done = 0;
+      check(axi_result_resp == OKAY && (write || axi_result == ID_VALUE),
+            $sformatf("%s: answered 0x%08h with response %0d", name, axi_result, axi_result_resp));
+      check(accept_after_release >= 0 && accept_after_release <= 4,
+            $sformatf("%s: taken %0d reg_clk edges after the reset ended, expected at most 4", name, accept_after_release));
+    end else begin
+      axi_queue.delete();
+      axi_busy = 0;
+      {aw_open, w_open, ar_open, b_open, r_open} = '0;
+      {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = '0;
+      {handshake_aw, handshake_w, handshake_ar, handshake_b, handshake_r} = '0;
+      axi_wait_edges = 0;
+    end
+    cycles(10);
+    read_expect(REG_ID, ID_VALUE);
+  endtask
+
+  // core_rst_n low at one or two rising edges of core_clk in mid-traffic. The links must fall, stay
+  // low through the clear, and rise once.
+  task automatic case_short_core_reset(int edges);
+    string name;
+    int rises_before [PORTS];
+    name = $sformatf("core_reset_of_%0d_edges", edges);
+    begin_case(name);
+    start_traffic(TRAFFIC_DIAGONAL);
+    cycles(300);
+    foreach (rises_before[p])
+      rises_before[p] = link_rises[p];
+    start_core_reset();
+    cycles(edges - 1);
+    end_core_reset();
+    while (cycle - core_release_at < 2000)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      check(link_rises[p] - rises_before[p] == 1 && link_high[p],
+            $sformatf("%s: port %0d link_up rose %0d times in 2,000 cycles after the reset, expected once", name, p,
+                      link_rises[p] - rises_before[p]));
+      check(link_rise_at[p] - core_release_at >= 128 && link_rise_at[p] - core_release_at <= 160,
+            $sformatf("%s: port %0d link_up last rose %0d cycles after the reset ended, expected 128 to 160", name, p,
+                      link_rise_at[p] - core_release_at));
+    end
+    wait_links();
+    read_expect(REG_STATUS, 32'h0000_FF01, STATUS_MASK);
+    start_traffic(TRAFFIC_DIAGONAL);
+    cycles(200);
+    stop_traffic();
+    drain_parked();
   endtask
 
   // the wakeups go to noc2, which returns no response credit until each stream has stalled. Six
@@ -4057,6 +4439,8 @@ module bsu_tb;
     r_open = 0;
     axi_accept_edge = -1;
     axi_wait_edges = 0;
+    ready_in_reset = 0;
+    taken_in_reset = 0;
     last_write_edge = -1;
     last_response_edge = -1;
     axi_outputs = '0;
@@ -4087,6 +4471,10 @@ module bsu_tb;
       first_sent_after_rise[p] = -1;
       starved[p] = 0;
       watch_starve[p] = 0;
+      link_rises[p] = 0;
+      link_rise_at[p] = -1;
+      link_high[p] = 0;
+      rises_mark[p] = 0;
       traffic_mode[p] = TRAFFIC_NONE;
       traffic_on[p] = 0;
       workload_epoch[p] = 0;
@@ -4134,6 +4522,45 @@ module bsu_tb;
       "return_buffer": begin
         cycle_limit = 150000;
         run_return_buffer();
+      end
+      "purge_paid": begin
+        cycle_limit = 150000;
+        power_on(0);
+        case_purge_head_with_waiter_behind();
+        case_purge_head_paid_by_release();
+        case_purge_partly_paid_head();
+      end
+      "register_reset_access": begin
+        power_on(0);
+        start_traffic(TRAFFIC_DIAGONAL);
+        for (int delay = 0; delay < 4; delay++) begin
+          case_register_reset_access(0, delay);
+          case_register_reset_access(1, delay);
+        end
+        stop_traffic();
+        drain_parked();
+      end
+      "short_core_reset": begin
+        power_on(0);
+        case_short_core_reset(1);
+        case_short_core_reset(2);
+      end
+      "mbist_lock_power_up": begin
+        power_on(1);
+        cycles(200);
+        case_mbist_lock_power_up(0);
+        core_reset_in_mode(0);
+        case_mbist_lock_power_up(1);
+        core_reset_in_mode(0);
+      end
+      "mbist_lock_core_reset": begin
+        power_on(0);
+        case_mbist_lock_core_reset();
+      end
+      "mbist_lock_run_cut": begin
+        power_on(0);
+        case_mbist_lock_run_cut_at_start(0);
+        case_mbist_lock_run_cut_at_start(1);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -521,6 +521,14 @@ package bsu_tb_pkg;
         due_bound[sem] = 0;
       end
       model.purge(port);
+
+      // waiters paid on by the purge are woken later, by a walk of their slice
+      foreach (model.responses[i]) begin
+        int sem;
+        sem = model.responses[i].data[10:0];
+        wake_expected(model.responses[i], sem, 1, -1, -1);
+        due_bound[sem]++;
+      end
     endfunction
 
     function void report_outstanding(int limit);
