@@ -38,11 +38,12 @@ ports                                       direction  budget                  r
 ``scan_in``, ``scan_out``                   in, out    20%                     the test access port at the die's edge
 ``mbist_done``, ``mbist_pass``              out        50%                     registered status for the test controller
 ``core_rst_n``, ``mbist_start``             in         1.25 ns maximum         asynchronous, into a synchroniser
-``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
+``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser and the
+                                                                               AXI ready outputs
 ==========================================  =========  ======================  =========================================
 
 ``_rsp_credit`` and ``_peer_up`` do not reach the return arbitration in the cycle in which they arrive. The egress tells the look-ahead arbiter of a credit for the next cycle from its credit count alone, which is zero after any cycle with the link down, so both inputs end at the egress's own registers. A credit is therefore first granted two cycles after it arrives, one cycle later than a credit register read in the same cycle would allow, and a port sends a response every cycle when the neighbour's allowance covers that loop (Brixham-BSU interface, Request and response channels). A grant in the cycle after the link falls is dropped at the egress register, as is any response while the link is down.
 
 Sign-off holds ``test_mode``, ``scan_en`` and ``mbist_mode`` constant in every mode. The flow leaves ``scan_en`` and ``test_mode`` free so that their nets are buffered, and the small budget then leaves room for each slice's own buffer tree of about 400 ps behind its pin.
 
-The asynchronous inputs keep a maximum delay to the first synchroniser stage, counted without clock latency, and have no hold check. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. The hand-off views of the slice are written without the driving cells, because the timing model would otherwise count the clock port's driver into every arc.
+The asynchronous inputs keep a maximum delay to the first synchroniser stage, counted without clock latency, and have no hold check. ``reg_rst_n`` also gates ``axi_awready``, ``axi_wready`` and ``axi_arready`` directly, and the same bound less the outputs' 1.0 ns budget leaves that path 1.5 ns, so a fall just after a ``reg_clk`` edge holds the readies low at the next one. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF at both levels. The hand-off views of the slice are written without the driving cells, because the timing model would otherwise count the clock port's driver into every arc.

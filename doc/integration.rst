@@ -51,7 +51,8 @@ ports                                       direction  budget                  r
 ``scan_in``, ``scan_out``                   in, out    250 ps                  the test access port at the die's edge
 ``mbist_done``, ``mbist_pass``              out        625 ps                  registered status for the test controller
 ``core_rst_n``, ``mbist_start``             in         1.25 ns maximum         asynchronous, into a synchroniser
-``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser
+``reg_rst_n``                               in         2.5 ns maximum          asynchronous, into a synchroniser and the
+                                                                               AXI ready outputs (1.5 ns)
 ==========================================  =========  ======================  =========================================
 
 On the final database of release 1.2 (run ``top_route_13``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):

@@ -45,7 +45,7 @@ The testbench drives every finding and test-plan entry of the two Murphi models 
 | random-target operations per cycle | reported | 4.946 | bench `+test=random_targets` |
 | slice setup slack, routed | not negative | +18.7 ps at SS, worst of the three modes | slice whole run, `slack` |
 | slice hold slack, routed | not negative | +6.6 ps, worst of the three modes | slice whole run, `slack` |
-| slack on macro paths, SS | at least 60 ps | 193.5 ps into a macro, 106.5 ps out of one (slice alone) | own check |
+| slack on macro paths, SS | at least 60 ps | estimate: 193.5 ps into a macro, 106.5 ps out of one (slice alone), on the macro's typical view with the constraints' 10% derate, since `fakeregfile_128x64` has no slow or fast view | own check |
 | SLVT share | at most 25% | 6.3% of both levels together | own check |
 | slice utilisation | 52% | 51.8% (72.144 by 97.74 um) | own check |
 | outline (locked goals) | slice at most 7,052 um2, top at most 87,356 um2 | 7,051.4 and 87,355.8 um2 | both whole runs, `goals` |
