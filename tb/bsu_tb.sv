@@ -1299,6 +1299,7 @@ module bsu_tb;
     end
     case_last_credit();
     case_admission_near_full_fifo();
+    case_purge_pay_on_into_full_fifo();
     $display("FIGURE wakeup_latency_cycles %0d", worst);
   endtask
 
@@ -1377,6 +1378,86 @@ module bsu_tb;
               $sformatf("admission: slice %0d woke %0d of %0d and %0d of %0d", slice, sb.by_code[woken][RSP_WAKE], held,
                         sb.by_code[parked][RSP_WAKE], STREAM));
       end
+  endtask
+
+  // d2d0's WAIT(5) parks on a count of 4 in every slice, with five WAIT(1) of noc1 behind it, and
+  // every wakeup FIFO is full of wakeups for noc2, which holds no response credit. When d2d0's link
+  // falls the purge can pay noc1 only once noc2 takes its wakeups.
+  task automatic case_purge_pay_on_into_full_fifo();
+    localparam int HELD = WAKE_FIFO_DEPTH + HELD_AHEAD_OF_FIFO;
+    localparam int PAID = 4;
+    int filled [SLICES];
+    int paid_on [SLICES];
+    int wakes [PORTS];
+    longint returned;
+    begin_case("purge paying units on while noc2's wakeups fill the wakeup FIFO, in every slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      filled[slice] = sem_id(slice, 196);
+      paid_on[slice] = sem_id(slice, 197);
+      fresh(filled[slice]);
+      fresh(paid_on[slice], PAID);
+    end
+
+    // waiters
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < HELD; i++)
+        push(2, OP_WAIT, filled[slice], 1);
+      push(PORT_D2D0, OP_WAIT, paid_on[slice], PAID + 1);
+    end
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int i = 0; i <= PAID; i++)
+        push(1, OP_WAIT, paid_on[slice], 1);
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++)
+      query(PORT_D2D0, paid_on[slice], -PAID - 2);
+    foreach (wakes[p])
+      wakes[p] = sb.wakes_seen[p];
+
+    // fill every wakeup FIFO
+    use_up_response_credits(2, sem_id(0, 252));
+    for (int slice = 0; slice < SLICES; slice++)
+      push(3, OP_RELEASE, filled[slice], HELD);
+    cycles(4 * HELD + 40);
+
+    // purge of d2d0, held until noc2 takes its wakeups
+    peer_ctl[PORT_D2D0] = 0;
+    cycles(20);
+    peer_ctl[PORT_D2D0] = 1;
+    cycles(2000);
+    check(!was_up[PORT_D2D0], "purge into a full FIFO: d2d0's link came back while noc2's wakeups were still held");
+    withhold[2] = 0;
+    returned = cycle;
+    while (!was_up[PORT_D2D0] && cycle - returned < 2000)
+      @(posedge core_clk);
+    check(was_up[PORT_D2D0], "purge into a full FIFO: d2d0's link not back 2000 cycles after noc2's credits returned");
+    $display("port %0d: link back up %0d cycles after noc2's response credits returned", PORT_D2D0, cycle - returned);
+    cycles(5);
+    wait_idle(20);
+
+    // every paid waiter woken once
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.by_code[filled[slice]][RSP_WAKE] == HELD,
+            $sformatf("purge into a full FIFO: slice %0d sent %0d of %0d wakeups for noc2", slice,
+                      sb.by_code[filled[slice]][RSP_WAKE], HELD));
+      check(sb.by_code[paid_on[slice]][RSP_WAKE] == PAID,
+            $sformatf("purge into a full FIFO: slice %0d woke %0d of noc1's WAITs, expected the %0d paid by the purge", slice,
+                      sb.by_code[paid_on[slice]][RSP_WAKE], PAID));
+      query(3, paid_on[slice], -1);
+    end
+    check(sb.wakes_seen[1] == wakes[1] + SLICES * PAID && sb.wakes_seen[PORT_D2D0] == wakes[PORT_D2D0],
+          $sformatf("purge into a full FIFO: %0d wakeups for noc1 and %0d for d2d0, expected %0d and none",
+                    sb.wakes_seen[1] - wakes[1], sb.wakes_seen[PORT_D2D0] - wakes[PORT_D2D0], SLICES * PAID));
+
+    // the waiter left unpaid
+    for (int slice = 0; slice < SLICES; slice++)
+      push(3, OP_RELEASE, paid_on[slice], 1);
+    wait_idle(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check(sb.by_code[paid_on[slice]][RSP_WAKE] == PAID + 1,
+            $sformatf("purge into a full FIFO: RELEASE(1) did not wake noc1's last WAIT in slice %0d", slice));
+      query(3, paid_on[slice], 0);
+    end
   endtask
 
   task automatic check_traffic_after_mbist();
@@ -4300,6 +4381,59 @@ module bsu_tb;
     read_expect(REG_ERR_INFO, 32'h0, 32'h8000_0000);
     read_expect(REG_MBIST_FAIL, 32'h0);
     read_expect(REG_MBIST_CYCLES, 32'h0);
+
+    case_kind_ahead_of_walk();
+  endtask
+
+  // Two RELEASEs pay A and B, and the first leaves a walk pass behind the next three requests: an INIT
+  // that makes the semaphore a barrier, a WAIT that gets KIND and an ARRIVE that parks. The pass then
+  // meets the parked arrival and must find no surplus in the word that the WAIT wrote back.
+  task automatic case_kind_ahead_of_walk();
+    begin_case("WAIT refused with KIND between an INIT and a release walk, in every slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int sem;
+      bit [63:0] burst [$];
+      longint first;
+      sem = sem_id(slice, 231);
+      fresh(sem);
+      push(1, OP_WAIT, sem, 1);
+      wait_idle(20);
+      push(2, OP_WAIT, sem, 1);
+      query(2, sem, -2);
+      sb.clear_tallies();
+
+      start_log();
+      burst.push_back(send(0, OP_RELEASE, sem, 2));
+      burst.push_back(send(0, OP_RELEASE, sem, 1));
+      burst.push_back(send(0, OP_INIT, sem, 0, 3));
+      burst.push_back(send(0, OP_WAIT, sem, 1));
+      burst.push_back(send(0, OP_ARRIVE, sem));
+      wait_idle(20);
+      logging = 0;
+      first = left_buffer(0, burst[0]);
+      foreach (burst[i])
+        check(first >= 0 && left_buffer(0, burst[i]) == first + i,
+              $sformatf("KIND ahead of a walk: slice %0d, request %0d did not leave noc0's buffer one cycle after the one before",
+                        slice, i));
+      check(sb.by_code[sem][RSP_WAKE] == 2 && sb.by_code[sem][RSP_ACK] == 1 && sb.by_code[sem][RSP_ERROR] == 1 &&
+            sb.last_error_cause(sem) == ERR_KIND,
+            $sformatf("KIND ahead of a walk: slice %0d gave %0d WAKE, %0d ACK and %0d ERROR, expected 2, 1 and 1 (KIND)", slice,
+                      sb.by_code[sem][RSP_WAKE], sb.by_code[sem][RSP_ACK], sb.by_code[sem][RSP_ERROR]));
+      query(3, sem, 1);
+
+      // two more arrivals complete the round
+      push(3, OP_ARRIVE, sem);
+      wait_idle(20);
+      push(4, OP_ARRIVE, sem);
+      wait_idle(20);
+      check(sb.by_code[sem][RSP_WAKE] == 4 && sb.by_code[sem][RSP_GRANT] == 1,
+            $sformatf("KIND ahead of a walk: slice %0d's barrier gave %0d WAKE and %0d GRANT, expected 4 and 1", slice,
+                      sb.by_code[sem][RSP_WAKE], sb.by_code[sem][RSP_GRANT]));
+      query(3, sem, 0);
+      cycles(20);
+      push(0, OP_INIT, sem, 0, 0);
+      wait_idle(20);
+    end
   endtask
 
   // random mixed traffic
