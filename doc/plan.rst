@@ -479,6 +479,8 @@ The counterexamples give the following cases of the testbench run ``+test=review
 - ``+test=review`` ``wait_in_flight_at_link_fall``: send a WAIT(1) from d2d0 to a semaphore with a count of zero and pull ``d2d0_peer_up`` low for one cycle while the WAIT is between the request buffer and the slice. Once the link is up again, a RELEASE(1) from noc0 must produce no WAKE on d2d0, and QUERY must read 1.
 - ``+test=review`` ``purge_head_with_waiter_behind``: with a count of zero, park a WAIT(1) of noc1 and then a WAIT(1) of d2d0 on one semaphore and reset noc1's neighbour. d2d0 must not be woken, QUERY must read -1, and a RELEASE(1) must then wake d2d0.
 - ``+test=review`` ``purge_partly_paid_head``: with a count of 1, park a WAIT(2) of d2d0, which is paid one unit, and a WAIT(1) of noc0 behind it, and reset d2d0's neighbour. noc0 must get WAKE, paid with the unit paid on, and QUERY must read 0. The count was 1 - 2 - 1 = -2, the purge returns d2d0's unpaid unit and its paid unit, and paying noc0 leaves the count as it is.
+- ``+test=review`` ``purge_head_paid_by_release``: with a count of zero, park a WAIT(3) of noc0 and a WAIT(2) of noc1, send RELEASE(2) with ACK from noc2, and hold ``noc0_peer_up`` low for 10 cycles. noc1 must get WAKE and QUERY must read 0. In a second part the head's units pay one waiter behind it in full and the next in part.
+- ``+test=latency``, case "purge paying units on while noc2's wakeups fill the wakeup FIFO, in every slice": in every slice, fill the wakeup FIFO, the output register and the return buffer entry with wakeups for noc2, whose response credits are withheld, and purge a head whose surplus must pay four waiters on. The purged link must stay down until noc2's credits return, and every wakeup must arrive exactly once.
 - ``+test=review`` ``link_fall_with_full_buffer``: keep d2d0's target slice busy so that its buffer holds eight requests, pull ``d2d0_peer_up`` low for one cycle, and check that exactly eight request credits come back and that d2d0 then sends a request every cycle with no overflow assertion.
 - ``+test=review`` ``same_semaphore_one_cycle_apart``: send two RELEASE(1) of one semaphore that reach the slice one cycle apart, and then RELEASE(1) of semaphores s, s + 16 and s back to back. Every count must rise by the sum of its releases, and a WAIT(2) parked before the first pair must be woken exactly once.
 - ``+test=review`` ``append_then_release``: with A(1) and B(1) parked and a count of -2, send RELEASE(1), WAIT(1) from C and RELEASE(1) back to back, then one more RELEASE(1). A, B and C must be woken in that order and the count must end at 0.

@@ -221,6 +221,8 @@ Verification
 
 The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` after 1,000 and 1,001 cycles and checks ``MBIST_CYCLES`` and the closed ports after each. It then starts a full run with ``mbist_start``, starts it again by the pin and by a register write during the run, and checks ``mbist_pass``, ``STATUS``, ``MBIST_FAIL``, ``MBIST_CYCLES`` and the count at the pins, the ports held closed until the core reset, and traffic afterwards. The run ``+test=mbist_fault`` plants a stuck bit in one macro model at a time: bit 41 of slice 5's waiter memory stuck at one with a register start, then bit 63 of slice 0's second bank stuck at zero with a pin start and no reset between, then, after a core reset, bit 5 of slice 7's first bank stuck at one. Each run must end with ``mbist_pass`` low and ``MBIST_FAIL`` holding that macro's bit alone (17, 1 and 21).
 
+``+test=mbist`` also checks the port lock. With ``mbist_mode`` raised during a core reset, after traffic that left counts and parked waiters, and lowered 300 cycles later without a run, every ``_link_up`` must stay low with ``STATUS`` bit 4 set, and after a core reset with ``mbist_mode`` low every semaphore must read a count of zero and behave as after reset. The same must hold with ``mbist_mode`` high through the power-up reset, and when ``mbist_mode`` falls one to five cycles after ``mbist_start`` rises, which stops one of those runs in its first cycle (``MBIST_CYCLES`` 2). A counter of rises of every ``_link_up`` fails the case on any single high cycle. The power-up case cannot show the value with which an unreset lock powers up, because the testbench starts every register at zero.
+
 ``make mbist-routed`` runs both on the routed netlists of both levels together, signoff's layout netlists of its whole runs (``build/signoff/bsu/layout/final.v`` with ``build/signoff/bsu_slice/layout/final.v``). ``make mbist-routed-slice`` runs both on the slice's routed netlist inside the top's RTL, for use before the top is routed. Each prints a PASS or FAIL line for each run, and a missing netlist fails. The gate-level runs take their cells from the kit's Liberty without delays and annotate no SDF, so the memory test's timing at 800 MHz rests on the mbist mode's static timing with extracted parasitics.
 
 .. list-table::

@@ -80,3 +80,4 @@ top_route_13,bsu,routed and ECO in four rounds with port nets untouched in hold 
 top_route_14,bsu,ECO rerun by make on release 1.2's route with the functional mode's test controls held and a 20 ps setup margin (four rounds; flow's timing; not signed off),,,,-3.1,-3.1,5.0,,3.5,,0,top_route.rst
 top_route_15,bsu,ECO rerun by make on release 1.2's route with wires over 30 ps on paths within the setup margin split; stopped in the second round's detailed route (DRT-1231),,,,,,,,,,,top_route.rst
 top_route_16,bsu,trial: one ECO round by hand with the wire split on top_route_14's third-round database (not built by make),,6001,,5.3,0.0,5.4,,,,0,top_route.rst
+slice_route_7,bsu_slice,routed and ECO with the purge's pay-on (release 1.3),,3118.4,,8.3,0.0,3.6,,,,0,slice_route.rst

@@ -181,3 +181,43 @@ wire length             120,430 um          119,620 um
 workload power          22.46 mW            22.45 mW
 verdict                 PASS (28 checks)    PASS (27 checks; lock not applicable)
 =====================  ==================  ==================
+
+Release 1.3 (slice_route_7)
+---------------------------
+
+The slice's RTL changed for the purge's pay-on (commits c1afcd1 and cc03e43). The first form recorded each waiter's paid units in its entry and carried them through S2, which took the scan netlist from 3,558.0 to 3,575.4 um2 and the derived outline from 72.144 to 72.576 um, so the die (7,093.6 um2) would have broken the 7,052 um2 goal. A trial synthesis of each form, ``make bsu_slice-floorplan`` into a scratch build (about 45 s each), gave:
+
+=============================================  ===============  ==========
+form                                            scan netlist     derived width
+=============================================  ===============  ==========
+6b27941 (release 1.2)                           3,558.0 um2      72.144 um
+paid units in the entry, carried in S2          3,575.4 um2      72.576 um
+paid units in S2's response data field          3,588.9 um2      72.576 um
+WAIT's amount in the entry                      3,593.2 um2      72.576 um
+part payment held in the word's surplus         3,525.1 um2      71.280 um
+=============================================  ===============  ==========
+
+The last form writes no waiter entry on a part payment, which is why it is smaller than release 1.2's. The outline is now fixed at its freeze size (72.144 by 97.74 um) in flow/bsu_slice_settings.tcl, so a netlist no longer moves it, and the floorplan stops if a netlist fills it beyond 52% (51.3% now).
+
+A clean clone of cc03e43 with an empty build/ ran ``make -j2 gds THREADS_bsu_slice=10 THREADS_bsu=11 THREADS=4``. Global route estimated -4.6 ps at SS on ``rsp_accept[4]`` into ``u_output.marked_wakes_q[4]``; the detailed route took 1,725 s to reach no violations, and the ECO found nothing to repair::
+
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
+    eco: nothing to repair, the design is left unchanged
+
+Signoff's whole run in the clone, fast-forwarded to 32df5af (bench cases only), says (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``)::
+
+    PASS  slack        54 of 54 items passed, 503 s
+    PASS  mutants      2 of 2 items passed, 1049 s
+    SIGNOFF PASS bsu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==================  ==================
+figure                  slice_route_6       slice_route_7
+=====================  ==================  ==================
+setup slack, SS         +18.7 ps            +8.3 ps
+hold slack, all modes   +6.6 ps             +3.6 ps
+cell area               3,141.3 um2         3,118.4 um2
+wire length             120,427 um          120,279 um
+workload power          22.46 mW            22.52 mW
+IR drop, VDD / VSS      0.63% / 0.65%       0.62% / 0.65%
+verdict                 PASS (27 checks)    PASS (27 checks; lock not applicable)
+=====================  ==================  ==================
