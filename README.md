@@ -30,7 +30,7 @@ Open, each in signoff/pending with its figure and cause:
 - the flow's own timing of release 1.2 frees the static test controls in the functional mode and reads setup misses at the scan-enable and `mbist_mode` pins that sign-off's modes do not time (the ECO at this commit holds them, the earlier stages still free them);
 - the ECO's stop with DRT-1231 in run `top_route_15` (not in signoff/pending, since no sign-off ran on it).
 
-A removed WAIT's partly paid units are still not returned on a purge (doc/interface.rst, Purge), because the slice's RTL was not opened.
+Since release 1.2 the RTL has four mends (commits c1afcd1 and cc03e43). A purge now cancels a removed WAIT as a whole and pays what a queue's head had been paid on to the waiters behind it, the AXI ready outputs are low at every `reg_clk` edge at which `reg_rst_n` is low, the MBIST port lock is set by a core reset with `mbist_mode` high and from a run's start, and a core reset sampled at one edge no longer opens the links during the clear. The slice's outline is fixed at its freeze size. The layout figures below are release 1.2's, of the RTL before these mends, until the layout of the mended RTL is recorded.
 
 Release 1.1 is commit 9381c91 (runs/reports/release_1.1.txt): its slice is the current one, and its top (`top_route_8`) said SIGNOFF OPEN with 25 checks passed and slack, electrical and ir open. Release 1.0 is commit 0dd8531, built in the same way (runs/reports/release_1.0.txt); its top said SIGNOFF OPEN with routing, lvs, clocks and electrical open. Release 1.1's slice is not byte-identical to release 1.0's (cell area 3,138.9 against 3,141.3 um2), so the slice's placement does not always repeat on a new machine.
 
