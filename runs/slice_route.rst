@@ -204,10 +204,10 @@ A clean clone of cc03e43 with an empty build/ ran ``make -j2 gds THREADS_bsu_sli
     before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
     eco: nothing to repair, the design is left unchanged
 
-Signoff's whole run in the clone, fast-forwarded to 32df5af (bench cases only), says (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``)::
+Signoff's whole run in the clone, fast-forwarded to 32df5af (bench cases only), said SIGNOFF PASS with 27 passed, and so did the same run after the clone was fast-forwarded to 397811d (two more bench cases), which is the recorded one (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``)::
 
-    PASS  slack        54 of 54 items passed, 503 s
-    PASS  mutants      2 of 2 items passed, 1049 s
+    PASS  slack        54 of 54 items passed, 641 s
+    PASS  mutants      2 of 2 items passed, 1214 s
     SIGNOFF PASS bsu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 =====================  ==================  ==================
