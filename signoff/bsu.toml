@@ -90,7 +90,13 @@ reason = "the chip's core reset is asynchronous and reaches the core only throug
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_clock_reset.u_reg_rst_sync.stage"]
-reason = "the chip's register reset is asynchronous and reaches the register interface only through a two-stage synchroniser on reg_clk"
+reason = "the chip's register reset is asynchronous and reaches the register block's state through a two-stage synchroniser on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_regs.ar_held", "u_regs.aw_held", "u_regs.w_held", "u_regs.w_start", "clknet_*.ENA"]
+reason = "reg_rst_n also lowers the AXI ready outputs at once, so that no access is taken at an edge at which it is low, and the handshake registers and the clock gates of the address and data registers see it through the ready terms. Only its fall can reach them: at its rise the synchronised reset still holds every ready low for two reg_clk edges. A flop that resolves late after a fall at an edge only decides whether the access at that edge was taken, and the synchronised reset clears the register block two edges later, which loses an access outstanding at a register reset as the interface specification (Resets) allows"
 
 [[crossing]]
 scheme = "synchroniser"
