@@ -26,7 +26,7 @@ Clocks
 
 The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
-On the final databases of release 1.2 (runs ``top_route_13`` and ``slice_route_6``), with extracted parasitics and clocks propagated across both levels, the 6,218 registers on both sides of the slices' pins are clocked 82.8 ps apart at SS (820.2 to 903.0 ps) and 64.6 ps apart at FF (495.7 to 560.3 ps), within the 100 ps target, and the means of the two levels' registers there lie 25.9 ps apart at SS and 18.0 ps at FF (own check ``check-skew``).
+On the final databases of release 1.3 (runs ``top_route_17`` and ``slice_route_7``), with extracted parasitics and clocks propagated across both levels, the 6,218 registers on both sides of the slices' pins are clocked 86.6 ps apart at SS (839.3 to 925.9 ps) and 61.4 ps apart at FF (497.5 to 558.9 ps), within the 100 ps target, and the means of the two levels' registers there lie 27.2 ps apart at SS and 18.5 ps at FF (own check ``check-skew``).
 
 Resets and link state
 ---------------------
@@ -55,24 +55,24 @@ ports                                       direction  budget                  r
                                                                                AXI ready outputs (1.5 ns)
 ==========================================  =========  ======================  =========================================
 
-On the final database of release 1.2 (run ``top_route_13``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+On the final database of release 1.3 (run ``top_route_17``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
 
 =================================  ===========  ============  ==========  ===========
 ports                              setup in     setup out     hold in     hold out
 =================================  ===========  ============  ==========  ===========
-``noc0_*``                         35.5 ps      176.4 ps      18.1 ps     151.9 ps
-``noc1_*``                         39.3 ps      245.9 ps      17.5 ps     95.1 ps
-``noc2_*``                         13.7 ps      266.4 ps      17.5 ps     82.3 ps
-``noc3_*``                         142.0 ps     336.8 ps      17.5 ps     66.1 ps
-``noc4_*``                         112.6 ps     286.8 ps      17.8 ps     77.5 ps
-``noc5_*``                         62.6 ps      191.0 ps      17.6 ps     102.6 ps
-``d2d0_*``                         30.3 ps      227.6 ps      17.9 ps     69.7 ps
-``d2d1_*``                         46.0 ps      247.8 ps      19.1 ps     66.0 ps
-``axi_*``                          1010.5 ps    972.4 ps      7.4 ps      78.1 ps
-``reg_clk_en``                     23.2 ps                    406.0 ps
-``scan_in``, ``scan_out``          345.8 ps     436.5 ps      17.4 ps     85.8 ps
-``mbist_done``, ``mbist_pass``                  306.7 ps                  110.7 ps
-asynchronous inputs (max delay)    1029.1 ps
+``noc0_*``                         51.8 ps      266.6 ps      18.4 ps     112.0 ps
+``noc1_*``                         108.0 ps     292.3 ps      18.1 ps     76.8 ps
+``noc2_*``                         119.3 ps     214.0 ps      18.0 ps     56.3 ps
+``noc3_*``                         138.1 ps     427.0 ps      20.0 ps     63.2 ps
+``noc4_*``                         107.4 ps     244.1 ps      18.1 ps     90.8 ps
+``noc5_*``                         33.0 ps      233.8 ps      19.1 ps     104.6 ps
+``d2d0_*``                         43.3 ps      136.5 ps      17.6 ps     58.1 ps
+``d2d1_*``                         28.9 ps      195.2 ps      18.3 ps     72.7 ps
+``axi_*``                          900.8 ps     982.0 ps      5.2 ps      65.8 ps
+``reg_clk_en``                     32.2 ps                    403.6 ps
+``scan_in``, ``scan_out``          458.8 ps     474.4 ps      18.0 ps     71.3 ps
+``mbist_done``, ``mbist_pass``                  336.2 ps                  91.3 ps
+asynchronous inputs (max delay)    1002.8 ps
 =================================  ===========  ============  ==========  ===========
 
 The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 17.5 to 19.1 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
@@ -84,7 +84,7 @@ Supply
 
 The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases of release 1.2 the slice drops 0.63% on VDD and 0.65% on VSS (``slice_route_6``) and the top 1.35% on VDD and 1.20% on VSS (``top_route_13``), 1.98% and 1.85% in all against 2.5%.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases of release 1.3 the slice drops 0.62% on VDD and 0.65% on VSS (``slice_route_7``) and the top 1.60% on VDD and 1.50% on VSS (``top_route_17``), over its 1.5% share, 2.22% and 2.15% in all against 2.5%.
 
 Test
 ----

@@ -94,7 +94,7 @@ bit  level          instance       chain  length  clock         inversion
 55   ``bsu_slice``  ``u_slice_7``  5      600     ``core_clk``  none
 ===  =============  =============  =====  ======  ============  =========
 
-The lengths are those of the final databases of releases 1.0 (runs ``top_route_4`` and ``slice_route_4``), 1.1 (runs ``top_route_8`` and ``slice_route_5``) and 1.2 (runs ``top_route_13`` and ``slice_route_6``) and of run ``top_route_10``, which are the same (for release 1.2 compared chain by chain with its chain list), in which the top holds 7,381 flip-flops (its return buffer included) and each slice 3,598, 36,165 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
+The lengths are those of the final databases of releases 1.0 to 1.2 and of run ``top_route_10``, which are the same. Release 1.3 (runs ``top_route_17`` and ``slice_route_7``) again has 56 chains with the longest at 923, and its chains were not compared one by one with the table. In release 1.3 the top holds 7,382 flip-flops (its return buffer included) and each slice 3,599, 36,174 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
 
 ``make handoff`` writes the order of every chain to ``build/handoff/bsu/bsu.scan_chains.tsv`` (and the slice's own to ``build/handoff/bsu_slice/bsu_slice.scan_chains.tsv``), with every flip-flop by instance name. Because the chains follow placement, the list must come from the same build as the netlist that the patterns are generated for.
 
@@ -237,16 +237,16 @@ The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` af
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411
    * - ``+test=mbist``, ``+test=mbist_fault``
      - each level's final netlist with the other level's RTL, no delays
-     - pass at both levels (signoff's gate simulation in the whole runs of ``slice_route_6`` and ``top_route_13``)
+     - pass at both levels (signoff's gate simulation in the whole runs of ``slice_route_7`` and ``top_route_17``)
    * - ``+test=mbist``
-     - final netlists of ``slice_route_6`` and ``top_route_13`` together, no delays
+     - final netlists of ``slice_route_7`` and ``top_route_17`` together, no delays
      - pass, 5,413 cycles at the pins (own check ``check-mbist``)
    * - ``make mbist-routed``
-     - routed netlists of both levels together (signoff's layout netlists of ``slice_route_6`` and ``top_route_13``), no delays
+     - routed netlists of both levels together (signoff's layout netlists of ``slice_route_7`` and ``top_route_17``), no delays
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411; each of three stuck bits fails with only its own macro's bit of ``MBIST_FAIL`` (17, 1 and 21)
    * - mbist mode, static timing
-     - ``slice_route_6`` and ``top_route_13`` with extracted parasitics
-     - slice met in every corner. The top's own run meets hold in mbist mode and misses setup by 3.8 ps at SS on two clock-gate enables of the ports' request heads from ``u_slice_3``'s ``req_ready``; flat across both levels the mbist mode misses setup by 9.7 ps at SS on the same path and meets hold, as the functional mode does. These paths lie behind ports that the test keeps closed.
+     - ``slice_route_7`` and ``top_route_17`` with extracted parasitics
+     - slice met in every corner. The top's own run meets hold in mbist mode and misses setup by 18.0 ps at SS on one clock-gate enable of a port's request head from ``u_slice_3``'s ``req_ready``; flat across both levels the mbist mode misses setup by 19.8 ps at SS on the same path and hold by 0.7 ps at FF, as the functional mode does. These paths lie behind ports that the test keeps closed.
    * - shift through every chain
-     - final netlists of ``slice_route_6`` and ``top_route_13``, no delays
-     - 56 of 56 chains, longest 923, 36,165 of 36,165 flip-flops on chains (own check ``check-scan``)
+     - final netlists of ``slice_route_7`` and ``top_route_17``, no delays
+     - 56 of 56 chains, longest 923, 36,174 of 36,174 flip-flops on chains (own check ``check-scan``)

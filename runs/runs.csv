@@ -81,3 +81,4 @@ top_route_14,bsu,ECO rerun by make on release 1.2's route with the functional mo
 top_route_15,bsu,ECO rerun by make on release 1.2's route with wires over 30 ps on paths within the setup margin split; stopped in the second round's detailed route (DRT-1231),,,,,,,,,,,top_route.rst
 top_route_16,bsu,trial: one ECO round by hand with the wire split on top_route_14's third-round database (not built by make),,6001,,5.3,0.0,5.4,,,,0,top_route.rst
 slice_route_7,bsu_slice,routed and ECO with the purge's pay-on (release 1.3),,3118.4,,8.3,0.0,3.6,,,,0,slice_route.rst
+top_route_17,bsu,routed and ECO in four rounds on the mended RTL (release 1.3),,6095.4,,-18.0,-18.0,4.7,,,0,0,top_route.rst

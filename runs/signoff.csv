@@ -4,33 +4,33 @@ bsu,bench_ops_per_cycle,8
 bsu,bench_random_ops_per_cycle,4.946
 bsu,bench_same_semaphore_ops_per_cycle,1
 bsu,bench_wakeup_latency_cycles,11
-bsu,cell_area_um2,5986.07
+bsu,cell_area_um2,6095.42
 bsu,core_area_um2,86714.6
 bsu,die_area_um2,87355.8
-bsu,excepted_endpoints,18
+bsu,excepted_endpoints,72
 bsu,exceptions,12
-bsu,hold_slack_ns,0.005872
+bsu,hold_slack_ns,0.004739
 bsu,max_delays_ns,33.75
 bsu,period_ns,1.25
-bsu,power_mw,194.447
-bsu,setup_slack_ns,-0.003751
-bsu,synth_cells,26724
-bsu,timed_endpoints,50694
-bsu,wire_length_um,598901
+bsu,power_mw,196.6
+bsu,setup_slack_ns,-0.017998
+bsu,synth_cells,26713
+bsu,timed_endpoints,50700
+bsu,wire_length_um,580323
 bsu_slice,bench_mbist_cycles,5413
 bsu_slice,bench_ops_per_cycle,8
 bsu_slice,bench_random_ops_per_cycle,4.946
 bsu_slice,bench_same_semaphore_ops_per_cycle,1
 bsu_slice,bench_wakeup_latency_cycles,11
-bsu_slice,cell_area_um2,3141.33
+bsu_slice,cell_area_um2,3118.37
 bsu_slice,core_area_um2,6869.05
 bsu_slice,die_area_um2,7051.35
 bsu_slice,excepted_endpoints,0
 bsu_slice,exceptions,8
-bsu_slice,hold_slack_ns,0.006626
+bsu_slice,hold_slack_ns,0.003561
 bsu_slice,period_ns,1.25
-bsu_slice,power_mw,22.4555
-bsu_slice,setup_slack_ns,0.018744
-bsu_slice,synth_cells,18435
-bsu_slice,timed_endpoints,23210
-bsu_slice,wire_length_um,120427
+bsu_slice,power_mw,22.52
+bsu_slice,setup_slack_ns,0.008317
+bsu_slice,synth_cells,18111
+bsu_slice,timed_endpoints,23216
+bsu_slice,wire_length_um,120279
