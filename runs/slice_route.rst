@@ -210,6 +210,8 @@ Signoff's whole run in the clone, fast-forwarded to 32df5af (bench cases only), 
     PASS  mutants      2 of 2 items passed, 1214 s
     SIGNOFF PASS bsu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The clone's runs/signoff.csv, which ``--record`` writes, was reset by mistake before it was copied, so the slice's rows of runs/signoff.csv were written from the figures of that run's report (build/signoff/bsu_slice/report.json), which the run marks as recorded.
+
 =====================  ==================  ==================
 figure                  slice_route_6       slice_route_7
 =====================  ==================  ==================
