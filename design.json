@@ -13,6 +13,7 @@
     "rtl/bsu_link_ctrl.sv",
     "rtl/bsu_mbist_ctrl.sv",
     "rtl/bsu_regs.sv",
+    "rtl/bsu_request_grant.sv",
     "rtl/bsu_request_merge.sv",
     "rtl/bsu_request_xbar.sv",
     "rtl/bsu_return_xbar.sv",

@@ -450,13 +450,40 @@ proc derate_slices {} {
   }
   set_timing_derate -early -cell_delay $::eco_slice_early_derate $slices
 }
-# each reading of the constraints, the first and each mode's, takes the derate and the ports' hold budget
-# (below) again after it
+
+# The slices' timing views also read hold into a slice's inputs better than the flat netlist does: on release
+# 1.3's databases (top_route_17 with slice_route_7) the top's reading at FF of the path from
+# u_request_xbar.g_merge[6].u_merge.req_amount[13] into u_slice_6/req_amount[13] was +8.9 ps, and the flat
+# timing of the same path, into u_slice_6/u_input.s0[148], -0.7 ps. So the ECO repairs hold into the slices'
+# inputs to a budget slice_input_hold_extra above the constraints' one. The budget is a hold uncertainty on
+# the slices' clock pins: it replaces the clock's own there, for the checks that a slice's clock pin captures,
+# and so it is the clock's hold uncertainty, as constraints/bsu.sdc gives it, with the extra added. Sign-off
+# reads the constraints as they are.
+set slice_input_hold_extra 10
+proc slice_input_hold_budget {} {
+  set file [open constraints/bsu.sdc]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) \[get_clocks core_clk\]$} $text]
+  if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]]} {
+    fail "eco: constraints/bsu.sdc gives core_clk no one hold uncertainty to add the slices' input budget to"
+  }
+  set uncertainty [lindex $found 1]
+  set pins [get_pins -quiet $::slice_pattern/core_clk]
+  if {[llength $pins] != 8} {
+    fail "eco: [llength $pins] slice clock pins found for the input hold budget, not 8"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::slice_input_hold_extra}] $pins
+}
+
+# each reading of the constraints, the first and each mode's, takes the derate and the hold budgets of the
+# ports and of the slices' inputs (below) again after it
 rename read_sdc flow_read_sdc
 proc read_sdc {args} {
   flow_read_sdc {*}$args
   derate_slices
   port_hold_budget [expr {-$::port_hold_extra}]
+  slice_input_hold_budget
   hold_scan_controls_in_func [lindex $args end]
 }
 

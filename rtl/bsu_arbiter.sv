@@ -2,6 +2,8 @@ module bsu_arbiter (
   input  logic       core_clk,
   input  logic       core_rst,
   input  logic [7:0] request,
+  // the grant is taken in this cycle, so the priority moves on
+  input  logic       advance,
   output logic [7:0] grant
 );
 
@@ -23,7 +25,7 @@ module bsu_arbiter (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       after_last <= 8'd0;
-    end else if (request != 8'd0) begin
+    end else if (advance && request != 8'd0) begin
       after_last <= after_grant;
     end
   end

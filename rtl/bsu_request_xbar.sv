@@ -34,7 +34,8 @@ module bsu_request_xbar (
   logic [7:0][7:0]   winner;
   logic [7:0][7:0]   joined;
   logic [7:0][7:0]   taken;
-  logic [7:0][7:0]   taken_by_port;
+  logic [7:0]        has_winner;
+  logic [7:0]        slice_go;
 
   logic [7:0]        issue_valid;
   logic [7:0][7:0]   issue_winner;
@@ -57,13 +58,6 @@ module bsu_request_xbar (
       assign same_sem[p][q] = head_sem[p] == head_sem[q];
     end
 
-    // the head leaves to at most one slice, the one it names
-    for (genvar s = 0; s < 8; s++) begin : g_taken
-      assign taken_by_port[p][s] = taken[s][p];
-    end
-
-    assign head_taken[p] = taken_by_port[p] != 8'd0;
-
     // heads as they were at arbitration
     always_ff @(posedge core_clk) begin
       if (head_valid[p]) begin
@@ -78,16 +72,20 @@ module bsu_request_xbar (
     end
   end
 
+  // Each slice's arbitration and combining below assume that the slice is ready; its req_ready, which
+  // leaves the slice late, gates only their outcome, in u_grant.
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    // ports asking this slice while it is ready
+    // ports asking this slice
     for (genvar p = 0; p < 8; p++) begin : g_port
-      assign request[s][p] = head_valid[p] & (head_sem[p][2:0] == 3'(s)) & slice_ready[s];
+      assign request[s][p] = head_valid[p] & (head_sem[p][2:0] == 3'(s));
     end
 
+    // the priority moves on only when the slice takes the winner
     bsu_arbiter u_arbiter (
       .core_clk(core_clk),
       .core_rst(core_rst),
       .request (request[s]),
+      .advance (slice_ready[s]),
       .grant   (winner[s])
     );
 
@@ -97,23 +95,33 @@ module bsu_request_xbar (
     end
 
     assign taken[s] = winner[s] | joined[s];
+    assign has_winner[s] = winner[s] != 8'd0;
 
     // arbitration register
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         issue_valid[s] <= 1'b0;
       end else begin
-        issue_valid[s] <= winner[s] != 8'd0;
+        issue_valid[s] <= slice_go[s];
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (winner[s] != 8'd0) begin
+      if (slice_go[s]) begin
         issue_winner[s] <= winner[s];
         issue_ports[s] <= taken[s];
       end
     end
   end
+
+  // the ready slices' outcome
+  bsu_request_grant u_grant (
+    .slice_ready    (slice_ready),
+    .taken_if_ready (taken),
+    .winner_if_ready(has_winner),
+    .head_taken     (head_taken),
+    .slice_go       (slice_go)
+  );
 
   // engine and tag go to every slice from one register for each port, because a slice
   // reads only the fields of its contributing ports

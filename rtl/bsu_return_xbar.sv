@@ -105,6 +105,7 @@ module bsu_return_xbar (
       .core_clk(core_clk),
       .core_rst(core_rst),
       .request (request_next[p]),
+      .advance (1'b1),
       .grant   (grant_next[p])
     );
 
