@@ -38,19 +38,25 @@ set supply_pin_layer M9
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.0}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-set strap_m7 {width 0.544 spacing 0.096 pitch 21.6 offset 4.0}
+# The static drop of release 1.3 (1.60% VDD, 1.50% VSS against 1.5%) spread over the spine between the bump
+# rows, worst where the gated trees' root buffers sit in its middle. The grid was rebuilt on that routed top
+# and the drop solved as sign-off does, with its powers and sources: M7 at half the pitch gave 1.31% VDD,
+# twice the M8 straps or five M9 straps a bump column 1.49% each, and all three 1.17% on both rails
+# (runs/top_route.rst, Static drop). M8 and M9 carry no signals, and the extra M7 straps lie only outside
+# the slices, which keep their own M7 below.
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 4.0}
 # The static drop of the earlier grid (2.74% VDD, 2.81% VSS against 1.5%) lay in the M8 and M9 mesh and in
 # the slices' M6 between their pins and the nearest M7 strap (runs/top_route.rst, Static drop). So each slice
 # gets M7 of its own, laid out from its origin: a VDD and VSS pair on each side edge and one on its centre line.
 set strap_m7_slice {width 0.544 spacing 0.096 pitch 35.2 offset 0.3}
 # M8 at 1.8 um stays under the 1.805 um above which its vias need two cuts, twice as dense as before, and
 # apart by the technology's 1.0 um for wide parallel runs
-set strap_m8 {width 1.8 spacing 1.0 pitch 12.5 offset 6.0}
+set strap_m8 {width 1.8 spacing 1.0 pitch 6.25 offset 6.0}
 # M9 runs under the bump columns (pitch and offset from the bumps); its deck's largest width is 2 um, so a
-# column gets a group of straps within the 16 um pad; pdngen left out a group's middle or outer straps when
-# they stood 3.0 um apart on a trial grid, and drew all three at 4.0
+# column gets a group of straps across the 16 um pad, the outer ones centred on its edges; pdngen left out a
+# group's middle or outer straps when they stood 3.0 or 3.6 um apart on trial grids, and drew them all at 4.0
 set strap_m9 {width 1.8 spacing 0.4 pitch 25.0 offset 6.0}
-set m9_group 3
+set m9_group 5
 set m9_group_step 4.0
 set bump_pitch 50.0
 set bump_pad 16.0
