@@ -42,6 +42,9 @@ module bsu_ingress (
   logic [RING-1:0][ENTRY_BITS-1:0] ring_masked;
   logic [ENTRY_BITS-1:0]           ring_oldest;
   logic [3:0]                      owed;
+  logic                            ring_step;
+  logic                            head_step;
+  logic [ENTRY_BITS-1:0]           head_next;
 
   // input register
   always_ff @(posedge core_clk) begin
@@ -66,21 +69,37 @@ module bsu_ingress (
   assign from_input = head_free & (ring_count == 3'd0) & in_valid;
   assign to_ring = in_valid & ~from_input;
 
+  // head_taken comes from the end of the request arbitration, late in the cycle, so it selects data and
+  // never enables a clock: a register that moves only when the head is taken or free is clocked whenever
+  // it may move, by an enable of registered state alone, and head_taken picks between its next and present
+  // value. The picks are written as AND-OR terms, since synthesis folds a multiplexer that feeds a register
+  // its own value into the register's enable, and so into its clock gate.
+  assign ring_step = ring_count != 3'd0;
+  assign head_step = ring_step | in_valid;
+
   always_ff @(posedge core_clk) begin
     if (core_rst || !link_now) begin
       head_valid <= 1'b0;
       ring_count <= 3'd0;
-      ring_write <= RING'(1);
-      ring_read <= RING'(1);
     end else begin
       head_valid <= (head_valid & ~head_taken) | from_ring | from_input;
       ring_count <= ring_count + 3'(to_ring) - 3'(from_ring);
-      if (to_ring) begin
-        ring_write <= {ring_write[RING-2:0], ring_write[RING-1]};
-      end
-      if (from_ring) begin
-        ring_read <= {ring_read[RING-2:0], ring_read[RING-1]};
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !link_now) begin
+      ring_write <= RING'(1);
+    end else if (in_valid) begin
+      ring_write <= ({ring_write[RING-2:0], ring_write[RING-1]} & {RING{to_ring}}) | (ring_write & {RING{~to_ring}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !link_now) begin
+      ring_read <= RING'(1);
+    end else if (ring_step) begin
+      ring_read <= ({ring_read[RING-2:0], ring_read[RING-1]} & {RING{from_ring}}) | (ring_read & {RING{~from_ring}});
     end
   end
 
@@ -106,9 +125,11 @@ module bsu_ingress (
   end
 
   // the head loads from the ring whenever the ring holds an entry, so its data select waits for no head_taken
+  assign head_next = ring_step ? ring_oldest : in_entry;
+
   always_ff @(posedge core_clk) begin
-    if (from_ring || from_input) begin
-      head_entry <= (ring_count != 3'd0) ? ring_oldest : in_entry;
+    if (head_step) begin
+      head_entry <= (head_next & {ENTRY_BITS{head_free}}) | (head_entry & {ENTRY_BITS{~head_free}});
     end
   end
 
@@ -127,8 +148,8 @@ module bsu_ingress (
       req_credit <= 1'b0;
     end else begin
       req_credit <= link_up_next & ((owed != 4'd0) | head_taken);
-      if (owed != 4'd0 && !head_taken) begin
-        owed <= owed - 4'd1;
+      if (owed != 4'd0) begin
+        owed <= ((owed - 4'd1) & {4{~head_taken}}) | (owed & {4{head_taken}});
       end
     end
   end

@@ -36,6 +36,7 @@ module bsu_request_xbar (
   logic [7:0][7:0]   taken;
   logic [7:0]        has_winner;
   logic [7:0]        slice_go;
+  logic              any_head;
 
   logic [7:0]        issue_valid;
   logic [7:0][7:0]   issue_winner;
@@ -72,6 +73,8 @@ module bsu_request_xbar (
     end
   end
 
+  assign any_head = head_valid != 8'd0;
+
   // Each slice's arbitration and combining below assume that the slice is ready; its req_ready, which
   // leaves the slice late, gates only their outcome, in u_grant.
   for (genvar s = 0; s < 8; s++) begin : g_slice
@@ -106,10 +109,15 @@ module bsu_request_xbar (
       end
     end
 
+    // clocked whenever any port holds a head; the slice's go, which comes from the end of the arbitration
+    // and from the slice's ready, selects data and never enables the clock (AND-OR terms, since synthesis
+    // folds a multiplexer that feeds a register its own value into the register's enable). The enable is
+    // not the slice's own request, which equals its arbiter's has-a-winner, since mapping then shares the
+    // arbiter's deeper form of it.
     always_ff @(posedge core_clk) begin
-      if (slice_go[s]) begin
-        issue_winner[s] <= winner[s];
-        issue_ports[s] <= taken[s];
+      if (any_head) begin
+        issue_winner[s] <= (winner[s] & {8{slice_go[s]}}) | (issue_winner[s] & {8{~slice_go[s]}});
+        issue_ports[s] <= (taken[s] & {8{slice_go[s]}}) | (issue_ports[s] & {8{~slice_go[s]}});
       end
     end
   end
