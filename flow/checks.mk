@@ -285,3 +285,25 @@ own-checks-bad:
 	@failed=0; for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; echo "bad inputs: $$failed of $(words $(OWN_CHECKS)) passed a check that should have failed"; test $$failed -eq 0
+
+# the request path against release 1.3's form, and two bad copies of the RTL that it must reject
+.PHONY: check-request-path check-request-path-bad
+check-request-path:
+	@scripts/checks/request_path_equiv.sh
+
+check-request-path-bad:
+	@rm -rf $(CASES)/request_path
+	@mkdir -p $(CASES)/request_path/advance $(CASES)/request_path/hold
+	@cp rtl/*.sv $(CASES)/request_path/advance
+	@cp rtl/*.sv $(CASES)/request_path/hold
+	@sed -i "s/\.advance (slice_ready\[s\])/.advance (1'b1)/" $(CASES)/request_path/advance/bsu_request_xbar.sv
+	@grep -q "advance (1'b1)" $(CASES)/request_path/advance/bsu_request_xbar.sv
+	@sed -i 's/(head_entry & {ENTRY_BITS{~head_free}})/(head_entry \& {ENTRY_BITS{~head_valid}})/' \
+	  $(CASES)/request_path/hold/bsu_ingress.sv
+	@grep -q "ENTRY_BITS{~head_valid}" $(CASES)/request_path/hold/bsu_ingress.sv
+	@failed=0; \
+	$(EXPECT_FAIL) "request path: bsu_request_xbar of .*advance is not proved" \
+	  scripts/checks/request_path_equiv.sh $(CASES)/request_path/advance || failed=$$((failed + 1)); \
+	$(EXPECT_FAIL) "request path: bsu_ingress of .*hold is not proved" \
+	  scripts/checks/request_path_equiv.sh $(CASES)/request_path/hold || failed=$$((failed + 1)); \
+	echo "request path: $$failed of 2 bad copies passed"; test $$failed -eq 0

@@ -160,6 +160,14 @@ $(HANDOFF_CHECKS)/bsu/gds.pass: $(TOP_HANDOFF)/bsu.gds $(SLICE_HANDOFF)/bsu_slic
   $(HANDOFF_CHECKS)/bsu/masters.txt $(HANDOFF_CHECKS)/bsu_slice/masters.txt scripts/handoff/check_gds.py
 	$(call handoff_check,$(HANDOFF_LOGS)/bsu/check_gds.log,$(call check_gds,bsu,$<,$(HANDOFF_CHECKS)/bsu/masters.txt $(HANDOFF_CHECKS)/bsu_slice/masters.txt,bsu_slice,$(SLICE_HANDOFF)/bsu_slice.gds))
 
+# the test document's chain table against both levels' chain lists, chain by chain
+CHAIN_LISTS := $(TOP_HANDOFF)/bsu.scan_chains.tsv $(SLICE_HANDOFF)/bsu_slice.scan_chains.tsv
+check_chain_table = python3 scripts/handoff/chain_table.py --top $(TOP_HANDOFF)/bsu.scan_chains.tsv \
+  --slice $(SLICE_HANDOFF)/bsu_slice.scan_chains.tsv --check $(1)
+$(HANDOFF_CHECKS)/bsu/chain_table.pass: $(CHAIN_LISTS) doc/test.rst scripts/handoff/chain_table.py
+	$(call handoff_check,$(HANDOFF_LOGS)/bsu/chain_table.log,$(call check_chain_table,doc/test.rst))
+bsu_CHECKS += $(HANDOFF_CHECKS)/bsu/chain_table.pass
+
 # what was built, from which commit and databases, with each file's size and hash
 HANDOFF_SOURCES := $(foreach level,bsu_slice bsu,$(foreach file,final.odb final.spef final.v final.gds final.stamp gds.stamp,$(BUILD)/$(level)/$(file)))
 $(HANDOFF)/manifest.txt: $(bsu_slice_HANDOFF) $(bsu_HANDOFF) $(bsu_slice_CHECKS) $(bsu_CHECKS) scripts/handoff/manifest.sh
@@ -174,7 +182,7 @@ handoff: $(HANDOFF)/manifest.txt
 # every read-back must reject a damaged view with the FAIL line that names the fault
 HANDOFF_DAMAGE := python3 tests/cases/handoff/damage.py
 BAD_VIEWS := $(HANDOFF_CASES)/views
-handoff-bad: $(bsu_slice_HANDOFF) $(HANDOFF_CHECKS)/bsu_slice/wrapper.v $(HANDOFF_CHECKS)/bsu_slice/masters.txt
+handoff-bad: $(bsu_slice_HANDOFF) $(HANDOFF_CHECKS)/bsu_slice/wrapper.v $(HANDOFF_CHECKS)/bsu_slice/masters.txt $(CHAIN_LISTS)
 	@rm -rf $(HANDOFF_CASES)
 	@mkdir -p $(BAD_VIEWS)/truncated $(BAD_VIEWS)/merged $(BAD_VIEWS)/empty
 	@cp $(bsu_slice_VIEWS) $(BAD_VIEWS)/truncated
@@ -187,6 +195,7 @@ handoff-bad: $(bsu_slice_HANDOFF) $(HANDOFF_CHECKS)/bsu_slice/wrapper.v $(HANDOF
 	@$(HANDOFF_DAMAGE) unannotate $(SLICE_HANDOFF)/bsu_slice.spef $(HANDOFF_CASES)/bsu_slice.spef 3
 	@$(HANDOFF_DAMAGE) drop $(SLICE_HANDOFF)/bsu_slice.scan_chains.tsv $(HANDOFF_CASES)/bsu_slice.scan_chains.tsv 100
 	@cat $(SLICE_HANDOFF)/bsu_slice.func.sdc tests/cases/handoff/unknown_port.sdc > $(HANDOFF_CASES)/bsu_slice.func.sdc
+	@$(HANDOFF_DAMAGE) lengthen doc/test.rst $(HANDOFF_CASES)/test.rst
 	@mkdir -p $(HANDOFF_CASES)/tree
 	@cp -a $(SLICE_HANDOFF) $(HANDOFF_STAMPS) $(HANDOFF_CHECKS) $(HANDOFF_CASES)/tree
 	@$(HANDOFF_DAMAGE) truncate $(SLICE_HANDOFF)/bsu_slice_fast.lib $(HANDOFF_CASES)/tree/bsu_slice/bsu_slice_fast.lib
@@ -208,7 +217,9 @@ handoff-bad: $(bsu_slice_HANDOFF) $(HANDOFF_CHECKS)/bsu_slice/wrapper.v $(HANDOF
 	  env $(call check_sdc,bsu_slice,$(SLICE_HANDOFF)/bsu_slice.v,$(HANDOFF_CASES)/bsu_slice.func.sdc,func); \
 	run "the slice's target on a truncated fast Liberty" "cannot read" \
 	  $(MAKE) --no-print-directory handoff-slice HANDOFF=$(HANDOFF_CASES)/tree; \
-	echo "bad views: $$failed of 8 passed a read-back that should have failed"; test $$failed -eq 0
+	run "a chain table with one flip-flop too many in chain 0" "differs from the chain lists at table line 4" \
+	  env $(call check_chain_table,$(HANDOFF_CASES)/test.rst); \
+	echo "bad views: $$failed of 9 passed a read-back that should have failed"; test $$failed -eq 0
 
 # worst setup and hold slack at the top's port groups on the final database and its parasitics, one
 # session a corner; not part of make handoff

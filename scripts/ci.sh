@@ -45,6 +45,11 @@ count "early constraints of bsu_slice on its placed database" $?
 make bsu-synth > build/ci/bsu_synth.log 2>&1 && signoff_step bsu_early signoff/bsu.toml --early build/flow/bsu/synth.v -j 4
 count "early constraints of bsu on its synthesised netlist" $?
 
+{ make --no-print-directory check-request-path && make --no-print-directory check-request-path-bad; } > build/ci/request_path.log 2>&1
+status=$?
+grep -E "^(PASS|FAIL|rejected)" build/ci/request_path.log
+count "request path proved equal to release 1.3's, and two bad copies rejected" $status
+
 wait $top_function
 count "lock, design, bench, coverage and mutants of bsu" $?
 wait $slice_function

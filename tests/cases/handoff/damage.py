@@ -41,5 +41,17 @@ elif action == "drop":
     with open(target, "w") as handle:
         handle.writelines(lines)
 
+# the first row of a document's chain table gets one flip-flop more
+elif action == "lengthen":
+    source, target = arguments
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(r"^(0 +``bsu`` +top level +0 +)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 1),
+                          text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"damage: no chain table row for bit 0 in {source}")
+    with open(target, "w") as handle:
+        handle.write(text)
+
 else:
     sys.exit(f"damage: unknown action {action}")
