@@ -99,7 +99,7 @@ The slice is sized at 52% utilisation, counted as the standard cells and macros 
 
 The top is 330.48 by 264.33 um around that slice (run ``top_place_10``), with a strip of 5.4 um and no rows between the north row and the north edge, where NoC nets turn along the slices to their pins, and an edge margin of 3.456 um at the west and east edges that keeps the outline 5:4. Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, and the south row is the north row mirrored about the x axis, so every slice has its pins on the spine. The channels between slices are 11.664 um, so that every copy's pins fall on the top's tracks, and the spine is 63.45 um high. The six NoC ports are on the north edge on M7 in port order, the two die-to-die ports on the east edge, and the AXI4-Lite, scan, MBIST, clock, clock enable and reset pins on the west edge, all within the spine's height. The top routes signals on M1 to M7, with its power mesh on M8 and M9. The static IR drop limit of 2.5% is shared as 1.0% in the slice and 1.5% at the top, each counted with 2 mW for each macro.
 
-RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. Two changes were made after freeze inside the top alone. The ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst). The return buffer (Return path) takes the slice-to-slice path out of the return arbitration, for the setup miss of the routed top's timing report. Four defects found by failing cases were then mended in one change (commits c1afcd1 and cc03e43): the purge pays a removed head's units on (the slice, whose netlist now fills 51.3% of its outline), the AXI ready outputs follow ``reg_rst_n`` at once, the MBIST port lock is set by a core reset with ``mbist_mode`` high and from a run's start, and the link control ignores the slices' flags for two cycles after a core reset.
+RTL freeze is declared with these outlines: the slice at 72.144 by 97.74 um is fixed, and the top was 323.568 by 258.93 um at freeze and grew to 330.48 by 264.33 um with the north strip, a change of the floorplan alone. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its commit, and a change that moves the slice's utilisation by more than one point reopens the floorplan. Two changes were made after freeze inside the top alone. The ingress ring's slots are written whenever a request arrives, so that their clock-gate enables no longer wait for ``head_taken`` (commit d4524d6, for the top's clock-tree report in runs/top_route.rst). The return buffer (Return path) takes the slice-to-slice path out of the return arbitration, for the setup miss of the routed top's timing report. Four defects found by failing cases were then mended in one change (commits c1afcd1 and cc03e43): the purge pays a removed head's units on (the slice, whose netlist now fills 51.3% of its outline), the AXI ready outputs follow ``reg_rst_n`` at once, the MBIST port lock is set by a core reset with ``mbist_mode`` high and from a run's start, and the link control ignores the slices' flags for two cycles after a core reset. The request arbitration was then restructured without a change of behaviour (commits de0f318 and cd5e324), for the top's setup miss from a slice's ``req_ready`` through the arbitration into a request head's clock-gate enable: each slice's arbitration is worked out as if the slice were ready, and its ``req_ready`` only gates the outcome, in ``bsu_request_grant``; and every register that the outcome moves (a port's head, ring pointers and owed count, and the arbitration registers) is clocked by an enable of registered state, while the outcome selects its next or present value. ``make check-request-path`` proves the new crossbar and ingress equal to the earlier ones at every output and register.
 
 
 Slice interface
