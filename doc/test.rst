@@ -38,63 +38,63 @@ bit  level          instance       chain  length  clock         inversion
 ===  =============  =============  =====  ======  ============  =========
 0    ``bsu``        top level      0      922     ``core_clk``  none
 1    ``bsu``        top level      1      923     ``core_clk``  inverted
-2    ``bsu``        top level      2      922     ``core_clk``  none
+2    ``bsu``        top level      2      923     ``core_clk``  inverted
 3    ``bsu``        top level      3      923     ``core_clk``  inverted
-4    ``bsu``        top level      4      923     ``core_clk``  inverted
-5    ``bsu``        top level      5      922     ``core_clk``  none
+4    ``bsu``        top level      4      922     ``core_clk``  none
+5    ``bsu``        top level      5      923     ``core_clk``  inverted
 6    ``bsu``        top level      6      923     ``core_clk``  inverted
 7    ``bsu``        top level      7      923     ``core_clk``  inverted
 8    ``bsu_slice``  ``u_slice_0``  0      599     ``core_clk``  inverted
 9    ``bsu_slice``  ``u_slice_0``  1      600     ``core_clk``  none
 10   ``bsu_slice``  ``u_slice_0``  2      600     ``core_clk``  none
-11   ``bsu_slice``  ``u_slice_0``  3      599     ``core_clk``  inverted
+11   ``bsu_slice``  ``u_slice_0``  3      600     ``core_clk``  none
 12   ``bsu_slice``  ``u_slice_0``  4      600     ``core_clk``  none
 13   ``bsu_slice``  ``u_slice_0``  5      600     ``core_clk``  none
 14   ``bsu_slice``  ``u_slice_1``  0      599     ``core_clk``  inverted
 15   ``bsu_slice``  ``u_slice_1``  1      600     ``core_clk``  none
 16   ``bsu_slice``  ``u_slice_1``  2      600     ``core_clk``  none
-17   ``bsu_slice``  ``u_slice_1``  3      599     ``core_clk``  inverted
+17   ``bsu_slice``  ``u_slice_1``  3      600     ``core_clk``  none
 18   ``bsu_slice``  ``u_slice_1``  4      600     ``core_clk``  none
 19   ``bsu_slice``  ``u_slice_1``  5      600     ``core_clk``  none
 20   ``bsu_slice``  ``u_slice_2``  0      599     ``core_clk``  inverted
 21   ``bsu_slice``  ``u_slice_2``  1      600     ``core_clk``  none
 22   ``bsu_slice``  ``u_slice_2``  2      600     ``core_clk``  none
-23   ``bsu_slice``  ``u_slice_2``  3      599     ``core_clk``  inverted
+23   ``bsu_slice``  ``u_slice_2``  3      600     ``core_clk``  none
 24   ``bsu_slice``  ``u_slice_2``  4      600     ``core_clk``  none
 25   ``bsu_slice``  ``u_slice_2``  5      600     ``core_clk``  none
 26   ``bsu_slice``  ``u_slice_3``  0      599     ``core_clk``  inverted
 27   ``bsu_slice``  ``u_slice_3``  1      600     ``core_clk``  none
 28   ``bsu_slice``  ``u_slice_3``  2      600     ``core_clk``  none
-29   ``bsu_slice``  ``u_slice_3``  3      599     ``core_clk``  inverted
+29   ``bsu_slice``  ``u_slice_3``  3      600     ``core_clk``  none
 30   ``bsu_slice``  ``u_slice_3``  4      600     ``core_clk``  none
 31   ``bsu_slice``  ``u_slice_3``  5      600     ``core_clk``  none
 32   ``bsu_slice``  ``u_slice_4``  0      599     ``core_clk``  inverted
 33   ``bsu_slice``  ``u_slice_4``  1      600     ``core_clk``  none
 34   ``bsu_slice``  ``u_slice_4``  2      600     ``core_clk``  none
-35   ``bsu_slice``  ``u_slice_4``  3      599     ``core_clk``  inverted
+35   ``bsu_slice``  ``u_slice_4``  3      600     ``core_clk``  none
 36   ``bsu_slice``  ``u_slice_4``  4      600     ``core_clk``  none
 37   ``bsu_slice``  ``u_slice_4``  5      600     ``core_clk``  none
 38   ``bsu_slice``  ``u_slice_5``  0      599     ``core_clk``  inverted
 39   ``bsu_slice``  ``u_slice_5``  1      600     ``core_clk``  none
 40   ``bsu_slice``  ``u_slice_5``  2      600     ``core_clk``  none
-41   ``bsu_slice``  ``u_slice_5``  3      599     ``core_clk``  inverted
+41   ``bsu_slice``  ``u_slice_5``  3      600     ``core_clk``  none
 42   ``bsu_slice``  ``u_slice_5``  4      600     ``core_clk``  none
 43   ``bsu_slice``  ``u_slice_5``  5      600     ``core_clk``  none
 44   ``bsu_slice``  ``u_slice_6``  0      599     ``core_clk``  inverted
 45   ``bsu_slice``  ``u_slice_6``  1      600     ``core_clk``  none
 46   ``bsu_slice``  ``u_slice_6``  2      600     ``core_clk``  none
-47   ``bsu_slice``  ``u_slice_6``  3      599     ``core_clk``  inverted
+47   ``bsu_slice``  ``u_slice_6``  3      600     ``core_clk``  none
 48   ``bsu_slice``  ``u_slice_6``  4      600     ``core_clk``  none
 49   ``bsu_slice``  ``u_slice_6``  5      600     ``core_clk``  none
 50   ``bsu_slice``  ``u_slice_7``  0      599     ``core_clk``  inverted
 51   ``bsu_slice``  ``u_slice_7``  1      600     ``core_clk``  none
 52   ``bsu_slice``  ``u_slice_7``  2      600     ``core_clk``  none
-53   ``bsu_slice``  ``u_slice_7``  3      599     ``core_clk``  inverted
+53   ``bsu_slice``  ``u_slice_7``  3      600     ``core_clk``  none
 54   ``bsu_slice``  ``u_slice_7``  4      600     ``core_clk``  none
 55   ``bsu_slice``  ``u_slice_7``  5      600     ``core_clk``  none
 ===  =============  =============  =====  ======  ============  =========
 
-The lengths are those of the final databases of releases 1.0 to 1.2 and of run ``top_route_10``, which are the same. Release 1.3 (runs ``top_route_17`` and ``slice_route_7``) again has 56 chains with the longest at 923, and its chains were not compared one by one with the table. In release 1.3 the top holds 7,382 flip-flops (its return buffer included) and each slice 3,599, 36,174 in all, as the chain list of ``make handoff`` counts them from the final netlists. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output.
+The table is written by ``scripts/handoff/chain_table.py`` from the chain lists of ``make handoff`` on the final databases of release 1.4 (runs ``top_route_18`` and ``slice_route_7``), and ``make handoff`` reads it back against those lists chain by chain (``chain_table.pass``), each slice chain flip-flop by flip-flop against the slice's own list. The top holds 7,382 flip-flops (its return buffer included) and each slice 3,599, 36,174 in all. A chain of an odd number of flip-flops inverts, since every scan flip-flop drives the next from its inverting output. Releases 1.0 to 1.2 had other lengths in chains 2, 4 and 5 of the top and in chain 3 of each slice, so the chains must be taken from the build whose netlist the patterns are generated for.
 
 ``make handoff`` writes the order of every chain to ``build/handoff/bsu/bsu.scan_chains.tsv`` (and the slice's own to ``build/handoff/bsu_slice/bsu_slice.scan_chains.tsv``), with every flip-flop by instance name. Because the chains follow placement, the list must come from the same build as the netlist that the patterns are generated for.
 
