@@ -26,7 +26,7 @@ Clocks
 
 The top's clock tree is built so that its registers and the registers of the slices behind their root clock gates are clocked within 100 ps of each other. The slice's Liberty view carries the slice's own clock latency, which the top's tree allows for. Every port budget counts from the mean ``core_clk`` arrival at the block's registers, so the chip's timing of a port adds the block's insertion delay from the ``core_clk`` pin to those registers.
 
-On the final databases of release 1.3 (runs ``top_route_17`` and ``slice_route_7``), with extracted parasitics and clocks propagated across both levels, the 6,218 registers on both sides of the slices' pins are clocked 86.6 ps apart at SS (839.3 to 925.9 ps) and 61.4 ps apart at FF (497.5 to 558.9 ps), within the 100 ps target, and the means of the two levels' registers there lie 27.2 ps apart at SS and 18.5 ps at FF (own check ``check-skew``).
+On the final databases of release 1.4 (runs ``top_route_18`` and ``slice_route_7``), with extracted parasitics and clocks propagated across both levels, the 6,634 registers on both sides of the slices' pins are clocked 92.2 ps apart at SS (792.8 to 885.0 ps) and 72.8 ps apart at FF (473.0 to 545.8 ps), within the 100 ps target, and the means of the two levels' registers there lie 22.5 ps apart at SS and 11.8 ps at FF (own check ``check-skew``).
 
 Resets and link state
 ---------------------
@@ -55,36 +55,36 @@ ports                                       direction  budget                  r
                                                                                AXI ready outputs (1.5 ns)
 ==========================================  =========  ======================  =========================================
 
-On the final database of release 1.3 (run ``top_route_17``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
+On the final database of release 1.4 (run ``top_route_18``) with its extraction, every port group meets its budget. The worst slack of each group against the budget above, setup at SS and hold at FF, in the functional mode (``make port-slack``, runs/reports/port_slack.txt):
 
 =================================  ===========  ============  ==========  ===========
 ports                              setup in     setup out     hold in     hold out
 =================================  ===========  ============  ==========  ===========
-``noc0_*``                         51.8 ps      266.6 ps      18.4 ps     112.0 ps
-``noc1_*``                         108.0 ps     292.3 ps      18.1 ps     76.8 ps
-``noc2_*``                         119.3 ps     214.0 ps      18.0 ps     56.3 ps
-``noc3_*``                         138.1 ps     427.0 ps      20.0 ps     63.2 ps
-``noc4_*``                         107.4 ps     244.1 ps      18.1 ps     90.8 ps
-``noc5_*``                         33.0 ps      233.8 ps      19.1 ps     104.6 ps
-``d2d0_*``                         43.3 ps      136.5 ps      17.6 ps     58.1 ps
-``d2d1_*``                         28.9 ps      195.2 ps      18.3 ps     72.7 ps
-``axi_*``                          900.8 ps     982.0 ps      5.2 ps      65.8 ps
-``reg_clk_en``                     32.2 ps                    403.6 ps
-``scan_in``, ``scan_out``          458.8 ps     474.4 ps      18.0 ps     71.3 ps
-``mbist_done``, ``mbist_pass``                  336.2 ps                  91.3 ps
-asynchronous inputs (max delay)    1002.8 ps
+``noc0_*``                         72.0 ps      218.2 ps      17.2 ps     116.1 ps
+``noc1_*``                         32.9 ps      140.1 ps      17.9 ps     102.2 ps
+``noc2_*``                         97.9 ps      338.6 ps      19.0 ps     69.9 ps
+``noc3_*``                         53.2 ps      314.1 ps      19.7 ps     61.2 ps
+``noc4_*``                         74.4 ps      311.5 ps      14.3 ps     83.4 ps
+``noc5_*``                         39.7 ps      266.7 ps      16.7 ps     109.2 ps
+``d2d0_*``                         53.8 ps      259.8 ps      20.2 ps     71.8 ps
+``d2d1_*``                         51.0 ps      192.6 ps      18.4 ps     69.2 ps
+``axi_*``                          1045.1 ps    832.6 ps      6.2 ps      98.4 ps
+``reg_clk_en``                     48.6 ps                    387.4 ps
+``scan_in``, ``scan_out``          446.2 ps     506.4 ps      20.2 ps     63.8 ps
+``mbist_done``, ``mbist_pass``                  342.2 ps                  104.8 ps
+asynchronous inputs (max delay)    832.6 ps
 =================================  ===========  ============  ==========  ===========
 
-The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 17.5 to 19.1 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
+The slices enter these figures through their timing views. The NoC and die-to-die inputs keep only 14.3 to 20.2 ps of hold at FF with their minimum input delay of zero, so the registers that drive them must not launch ahead of the block's mean ``core_clk`` arrival.
 
 With no other traffic, a wakeup is on its port's response channel 11 cycles after the release that pays it was on the releasing port's request channel, and the response to a request that wakes nobody follows its request by the same 11 cycles, against a limit of 14. The plan derives the figure under Latency and throughput.
 
 Supply
 ------
 
-The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of three 1.8 um straps 4.0 um apart, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them.
+The block assumes bumps over the whole die. VDD bumps stand on a 50 um grid at (12.5 + 50i, 12.5 + 50j) um from the die's south-west corner and VSS bumps on the same grid moved by 25 um in x and in y, each with a 16 um pad. The M9 straps of the mesh run north to south under the bump columns in groups of five 1.8 um straps 4.0 um apart, the outer ones centred on the pad's east and west edges, VDD and VSS groups half a bump pitch apart, and they are the block's supply pins. The chip's bumps or redistribution layer must land on them, on all five straps of a group. Below them the top's mesh has M8 straps of 1.8 um at a pitch of 6.25 um for each supply pair, east to west, and M7 straps of 0.544 um at 10.8 um outside the slices.
 
-The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along the straps under each pad. On the final databases of release 1.3 the slice drops 0.62% on VDD and 0.65% on VSS (``slice_route_7``) and the top 1.60% on VDD and 1.50% on VSS (``top_route_17``), over its 1.5% share, 2.22% and 2.15% in all against 2.5%.
+The static IR drop limit of 2.5% of the supply is shared between the levels, because their drops add: 1.0% from the slice's M6 supply pins to its cells and macros, and 1.5% from the bumps to the slices' pins and the top's own cells. Each level is checked alone with 2 mW for each macro, the top with the feed points of its bump list at three places along each of the five straps under each pad. On the final databases of release 1.4 the slice drops 0.62% on VDD and 0.65% on VSS (``slice_route_7``) and the top 0.98% on VDD and 1.05% on VSS (``top_route_18``), within its 1.5% share, 1.60% and 1.70% in all against 2.5%.
 
 Test
 ----

@@ -237,16 +237,16 @@ The testbench's run ``+test=mbist`` stops two runs by lowering ``mbist_mode`` af
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411
    * - ``+test=mbist``, ``+test=mbist_fault``
      - each level's final netlist with the other level's RTL, no delays
-     - pass at both levels (signoff's gate simulation in the whole runs of ``slice_route_7`` and ``top_route_17``)
+     - pass at both levels (signoff's gate simulation in the whole runs of ``slice_route_7`` and ``top_route_18``)
    * - ``+test=mbist``
-     - final netlists of ``slice_route_7`` and ``top_route_17`` together, no delays
+     - final netlists of ``slice_route_7`` and ``top_route_18`` together, no delays
      - pass, 5,413 cycles at the pins (own check ``check-mbist``)
    * - ``make mbist-routed``
-     - routed netlists of both levels together (signoff's layout netlists of ``slice_route_7`` and ``top_route_17``), no delays
+     - routed netlists of both levels together (signoff's layout netlists of ``slice_route_7`` and ``top_route_18``), no delays
      - pass, 5,413 cycles at the pins, ``MBIST_CYCLES`` 5,411; each of three stuck bits fails with only its own macro's bit of ``MBIST_FAIL`` (17, 1 and 21)
    * - mbist mode, static timing
-     - ``slice_route_7`` and ``top_route_17`` with extracted parasitics
-     - slice met in every corner. The top's own run meets hold in mbist mode and misses setup by 18.0 ps at SS on one clock-gate enable of a port's request head from ``u_slice_3``'s ``req_ready``; flat across both levels the mbist mode misses setup by 19.8 ps at SS on the same path and hold by 0.7 ps at FF, as the functional mode does. These paths lie behind ports that the test keeps closed.
+     - ``slice_route_7`` and ``top_route_18`` with extracted parasitics
+     - met at both levels in every corner: the top's own run reads setup +6.7 ps at SS and hold +5.0 ps at FF in mbist mode, as in the functional mode, and flat across both levels the mbist mode reads setup +6.7 ps at SS and hold +5.0 ps at FF (own check ``check-flat-timing``).
    * - shift through every chain
-     - final netlists of ``slice_route_7`` and ``top_route_17``, no delays
+     - final netlists of ``slice_route_7`` and ``top_route_18``, no delays
      - 56 of 56 chains, longest 923, 36,174 of 36,174 flip-flops on chains (own check ``check-scan``)

@@ -82,3 +82,5 @@ top_route_15,bsu,ECO rerun by make on release 1.2's route with wires over 30 ps 
 top_route_16,bsu,trial: one ECO round by hand with the wire split on top_route_14's third-round database (not built by make),,6001,,5.3,0.0,5.4,,,,0,top_route.rst
 slice_route_7,bsu_slice,routed and ECO with the purge's pay-on (release 1.3),,3118.4,,8.3,0.0,3.6,,,,0,slice_route.rst
 top_route_17,bsu,routed and ECO in four rounds on the mended RTL (release 1.3),,6095.4,,-18.0,-18.0,4.7,,,0,0,top_route.rst
+top_cts_11,bsu,"trial: clock tree at de0f318, the slices' req_ready moved to the end of the arbitration; stopped in global route for cd5e324 and the new grid",36914,5887.7,71.9,-34.7,-119.1,5.0,,8.0,,,top_route.rst
+top_route_18,bsu,"routed and ECO in two rounds on the restructured request path and the new grid (release 1.4)",,6130.5,,6.7,0.0,5.0,,,1,0,top_route.rst

@@ -223,3 +223,8 @@ workload power          22.46 mW            22.52 mW
 IR drop, VDD / VSS      0.63% / 0.65%       0.62% / 0.65%
 verdict                 PASS (27 checks)    PASS (27 checks; lock not applicable)
 =====================  ==================  ==================
+
+Release 1.4
+-----------
+
+Release 1.4 changed only the top (runs/top_route.rst, Release 1.4). The slice's synthesis output at cd5e324 is byte-identical to release 1.3's, so ``slice_route_7`` was kept: its build folder was copied into the release clone, every stamp of its stages matched, and make ran none of them. Its whole run was made again at cd5e324 (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``), since the slice's bench now compiles the top's new request path: SIGNOFF PASS with 27 passed, and the same 17 figures in runs/signoff.csv (setup +8.3 ps, hold +3.6 ps). ``signoff run signoff/bsu_slice.toml --release`` at 380e9b0 said SIGNOFF PASS with 28 passed, its record check comparing those figures.
