@@ -17,7 +17,7 @@ Both levels say SIGNOFF PASS on the databases of release 1.4 (runs `slice_route_
 The top was laid out by `make -j2 gds THREADS_bsu_slice=10 THREADS_bsu=10 THREADS=4` in a clone of commit cd5e324 with an empty build folder for the top and release 1.3's build of the slice copied in. The slice's synthesis output is byte-identical to release 1.3's and every stamp of its stages matched, so make ran none of them and `slice_route_7` stands. The clone was then fast-forwarded for sign-off; the commits after cd5e324 change documents, records, checks and sign-off inputs only (signoff/pending, and the top's feed points in signoff/bsu.power.toml, generated from the new grid's bump list), so no stage of the layout ran again. In that clone:
 
 - the slice says SIGNOFF PASS with 27 checks passed (`make signoff-slice RECORD=--record`, at cd5e324), with the same figures as in release 1.3;
-- the top says SIGNOFF PASS with 28 passed (`make signoff-top RECORD=--record`, at 8b30f6d): setup +6.7 ps at SS and hold +5.0 ps at FF in every mode, static drop 0.98% on VDD and 1.05% on VSS;
+- the top says SIGNOFF PASS with 28 passed (`make signoff-top RECORD=--record`, at 8b30f6d): setup +6.7 ps at SS in the functional and MBIST modes and hold +5.0 ps at FF in every mode, static drop 0.98% on VDD and 1.05% on VSS;
 - `signoff run --release` with an `--out` of its own, at 380e9b0, says SIGNOFF PASS at both levels: the slice with 28 checks passed and the top with 29, the record check of each finding its figures within 2% of runs/signoff.csv;
 - the own checks pass (`make own-checks CHECKED_STAGE=final`): flat timing across both levels setup +6.7 ps at SS and hold +3.6 ps at FF, core_clk skew 92.2 ps at SS against 100 ps, idle power 13.3% of full load against 15%; each of their nine bad inputs is rejected (`make own-checks-bad`);
 - `make port-slack` meets every port group (worst setup +32.9 ps at SS on the `noc1` inputs, worst hold +6.2 ps at FF on the `axi` inputs), `make handoff` writes 23 files and passes its 13 read-backs, the scan chain table of doc/test.rst among them, and `make mbist-routed` passes: MBIST completes in 5,413 cycles at the pins on signoff's routed netlists of both levels, and each of three stuck bits fails with only its macro's `MBIST_FAIL` bit (no cell delays).
@@ -30,7 +30,7 @@ Left open or close to a limit:
 
 scripts/ir_grid_trial.tcl, which chose the new grid, ran at commit 278e622 on release 1.3's routed top (its header says how); it is not part of the build or CI. Release 1.3 is commit 19058d5 (runs/reports/release_1.3.txt): its slice said SIGNOFF PASS, and its top SIGNOFF OPEN with setup -18.0 ps at SS and IR drop 1.60% open. Release 1.2 is commit d2743d7, release 1.1 commit 9381c91 and release 1.0 commit 0dd8531 (runs/reports/release_1.2.txt, release_1.1.txt, release_1.0.txt). The slice's placement does not always repeat on a new machine, so a rebuild of the same commit can differ in its last picoseconds.
 
-The testbench drives every finding and test-plan entry of the two Murphi models and checks each outcome. The answers to the INIT and ARRIVE of finding 8, the GRANT of the surplus case and the five model covers are judged from the timing seen at the ports, and each of these checks was made to fail once on a copy of the RTL or a changed stimulus (doc/plan.rst, Test plan). One weakness is left: the full walk queue of finding 9 is not checked, because it cannot be seen at the ports and sign-off rejects a bench that binds a probe into the design. The case checks instead that the RELEASEs are admitted as the wakeup FIFO's depth predicts. The four RTL mends of release 1.3 each have cases that failed on the RTL before them and pass now: the purge's pay-on (`+test=review`, and `+test=latency` with the wakeup FIFO full during the purge), the readies during a register reset and a core reset sampled at one edge (`+test=resets`), and the port lock after a core reset with `mbist_mode` high, at power-up and after a run stopped in its first cycles (`+test=mbist`). Two weaknesses of these are left: the power-up case cannot show the value with which an unreset lock powers up, because the testbench starts every register at zero, and the reference model purges one port at a time, so a purge of two ports at once that pays one port's waiter from the other's head is not modelled. The restructure of release 1.4 adds no behaviour and no case; its proof of equivalence stands in for one, and the bench passes unchanged. Signoff's mutants leave top mutants 17, 26 and 108 and slice mutants 0, 97 and 110 alive, and tb/mutant_survivors.txt gives for each the reason that no port can show it (reasoning, not simulation).
+The testbench drives every finding and test-plan entry of the two Murphi models and checks each outcome. The answers to the INIT and ARRIVE of finding 8, the GRANT of the surplus case and the five model covers are judged from the timing seen at the ports, and each of these checks was made to fail once on a copy of the RTL or a changed stimulus (doc/plan.rst, Test plan). One weakness is left: the full walk queue of finding 9 is not checked, because it cannot be seen at the ports and sign-off rejects a bench that binds a probe into the design. The case checks instead that the RELEASEs are admitted as the wakeup FIFO's depth predicts. The four RTL mends of release 1.3 each have cases that failed on the RTL before them and pass now: the purge's pay-on (`+test=review`, and `+test=latency` with the wakeup FIFO full during the purge), the readies during a register reset and a core reset sampled at one edge (`+test=resets`), and the port lock after a core reset with `mbist_mode` high, at power-up and after a run stopped in its first cycles (`+test=mbist`). Two weaknesses of these are left: the power-up case cannot show the value with which an unreset lock powers up, because the testbench starts every register at zero, and the reference model purges one port at a time, so a purge of two ports at once that pays one port's waiter from the other's head is not modelled. The restructure of release 1.4 adds no behaviour and no case: `make check-request-path` proves it equal to release 1.3's RTL instead, and the bench passes unchanged. Signoff's mutants leave top mutants 17, 26 and 108 and slice mutants 0, 97 and 110 alive, and tb/mutant_survivors.txt gives for each the reason that no port can show it (reasoning, not simulation).
 
 | target | limit | measured | source |
 |---|---|---|---|
