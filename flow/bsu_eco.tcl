@@ -14,11 +14,6 @@ source flow/bsu_settings.tcl
 # limit is four.
 set eco_rounds 4
 
-# A round also runs while an endpoint meets hold by less than eco_hold_trigger ps in this stage's timing
-# (flow/eco.tcl), since sign-off extracts the routed database again and can read such an endpoint slightly
-# worse; that round's hold repair takes it to the hold margin (flow/bsu_settings.tcl).
-set eco_hold_trigger 2
-
 # The legaliser's reach for the edited cells, in whole um across and up, tried in turn; empty is its default
 # (500 sites and 100 rows). A trial on top_route_3 with a first reach of 50 by 5 um still moved the 177
 # edited cells by 992 um in all and one of them by 57 um.

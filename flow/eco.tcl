@@ -27,40 +27,11 @@ proc read_parasitics {spef} {
 }
 
 proc violations {} {
-  set counts [dict create \
+  return [dict create \
     setup [sta::endpoint_violation_count max] \
     hold [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
-  if {[info exists ::eco_hold_trigger]} {
-    dict set counts near_hold [near_hold_count]
-  }
-  return $counts
-}
-
-# Endpoints that meet hold in this session's timing by less than eco_hold_trigger ps. Sign-off extracts the
-# parasitics again and can read such an endpoint a little worse, so where the settings give a trigger, each
-# of these counts as a miss for the decision whether another round runs; that round's hold repair then
-# takes it to the hold margin. The worst hold endpoint is printed each time, to compare with sign-off.
-proc near_hold_count {} {
-  set trigger_s [expr {$::eco_hold_trigger * 1e-12}]
-  set count 0
-  set worst ""
-  # the timer takes the slack bound in the libraries' unit, ps, and gives slack in seconds
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-      -slack_max $::eco_hold_trigger] {
-    set slack [$path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_pin [get_full_name [[$path_end path] pin]]
-    }
-    if {$slack >= 0 && $slack < $trigger_s} {
-      incr count
-    }
-  }
-  set worst_text [expr {$worst eq "" ? "none under the trigger" : [format "%.3f ps at %s" [expr {$worst * 1e12}] $worst_pin]}]
-  puts "eco: $count hold endpoints met by less than $::eco_hold_trigger ps; worst $worst_text"
-  return $count
 }
 
 # violations in every mode, the functional mode's at the top of the dictionary
