@@ -604,39 +604,3 @@ proc detailed_placement {args} {
     error $message
   }
 }
-
-# The detailed router stops with DRT-1231 when one of its workers takes in a pin, through a wire of the pin's
-# net that ends on the pin inside the worker's box, while none of the pin's access points lies inside that
-# box. The padding of the edited cells above does not prevent it: on top_route_19 the first round's route
-# stopped so in its third iteration on the SE pin of g_port[3].u_ingress.ring_write[5], a register that the
-# round had neither moved nor resized and whose neighbours were unchanged, and a route with at least six
-# access points a pin stopped on the same pin (runs/top_route.rst). So when the route stops so, the wire of
-# that pin's net is taken up, the net is routed again from its guides, and the route is run again, at most
-# eco_route_retries times a round.
-set eco_route_retries 3
-rename detailed_route flow_detailed_route
-proc detailed_route {args} {
-  set block [ord::get_db_block]
-  for {set retry 0} {1} {incr retry} {
-    utl::teeStringBegin
-    set status [catch {flow_detailed_route {*}$args} message]
-    set output [utl::teeStringEnd]
-    if {!$status} {
-      return
-    }
-    if {$message ne "DRT-1231" || $retry >= $::eco_route_retries} {
-      error $message
-    }
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
-      fail "eco: the detailed route stopped with DRT-1231, and its log names no pin"
-    }
-    set inst [$block findInst $inst_name]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      fail "eco: the detailed route stopped with DRT-1231 on $inst_name/$pin_name, which has no routed net"
-    }
-    puts "eco: the detailed route stopped with DRT-1231 on $inst_name/$pin_name; the wire of [$net getName] is taken up and the route run again"
-    odb::dbWire_destroy [$net getWire]
-  }
-}
