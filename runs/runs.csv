@@ -84,3 +84,6 @@ slice_route_7,bsu_slice,routed and ECO with the purge's pay-on (release 1.3),,31
 top_route_17,bsu,routed and ECO in four rounds on the mended RTL (release 1.3),,6095.4,,-18.0,-18.0,4.7,,,0,0,top_route.rst
 top_cts_11,bsu,"trial: clock tree at de0f318, the slices' req_ready moved to the end of the arbitration; stopped in global route for cd5e324 and the new grid",36914,5887.7,71.9,-34.7,-119.1,5.0,,8.0,,,top_route.rst
 top_route_18,bsu,"routed and ECO in two rounds on the restructured request path and the new grid (release 1.4)",,6130.5,,6.7,0.0,5.0,,,1,0,top_route.rst
+slice_route_8,bsu_slice,"laid out again from synthesis on a new machine, ECO found nothing to repair",,3119.0,,12.2,0.0,5.7,,,0,0,slice_route.rst
+top_route_19,bsu,"laid out again from synthesis on a new machine at 2463315; the ECO stopped with DRT-1231 in its first round's detailed route, as did 04c5e7b's ECO on the same route; figures of its global route, whose worst setup is on mbist_mode paths that the ECO holds",39103,6089.1,72.1,-61.3,-206.5,-3.2,,8.1,0,,top_route.rst
+top_route_20,bsu,"ECO of 8d3be58 on top_route_19's route: the DRT-1231 retry got past two stops, but each round's route stayed at 272 violations; stopped in its third round, and the retry taken out again (bac7c55)",,,,,,,,,,272,top_route.rst

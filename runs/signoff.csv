@@ -22,15 +22,15 @@ bsu_slice,bench_ops_per_cycle,8
 bsu_slice,bench_random_ops_per_cycle,4.946
 bsu_slice,bench_same_semaphore_ops_per_cycle,1
 bsu_slice,bench_wakeup_latency_cycles,11
-bsu_slice,cell_area_um2,3118.37
+bsu_slice,cell_area_um2,3119.01
 bsu_slice,core_area_um2,6869.05
 bsu_slice,die_area_um2,7051.35
 bsu_slice,excepted_endpoints,0
 bsu_slice,exceptions,8
-bsu_slice,hold_slack_ns,0.003561
+bsu_slice,hold_slack_ns,0.005701
 bsu_slice,period_ns,1.25
-bsu_slice,power_mw,22.52
-bsu_slice,setup_slack_ns,0.008317
+bsu_slice,power_mw,22.5188
+bsu_slice,setup_slack_ns,0.012156
 bsu_slice,synth_cells,18111
 bsu_slice,timed_endpoints,23216
-bsu_slice,wire_length_um,120279
+bsu_slice,wire_length_um,120360

@@ -228,3 +228,35 @@ Release 1.4
 -----------
 
 Release 1.4 changed only the top (runs/top_route.rst, Release 1.4). The slice's synthesis output at cd5e324 is byte-identical to release 1.3's, so ``slice_route_7`` was kept: its build folder was copied into the release clone, every stamp of its stages matched, and make ran none of them. Its whole run was made again at cd5e324 (``make signoff-slice SIGNOFF_CORES=4 RECORD=--record``), since the slice's bench now compiles the top's new request path: SIGNOFF PASS with 27 passed, and the same 17 figures in runs/signoff.csv (setup +8.3 ps, hold +3.6 ps). ``signoff run signoff/bsu_slice.toml --release`` at 380e9b0 said SIGNOFF PASS with 28 passed, its record check comparing those figures.
+
+Rebuild on a new machine (slice_route_8)
+----------------------------------------
+
+The machine was new, so a clean checkout with an empty build folder ran ``make -j2 gds`` at the default thread counts (``THREADS_bsu_slice=9``, ``THREADS_bsu=12``) at commit 2463315, whose one flow change, to the top's ECO, does not reach the slice (and was taken out again, runs/top_route.rst), and the slice was laid out again from synthesis. Its RTL and flow are release 1.4's. Global route left no overflow and an estimated -3.5 ps at SS; the detailed route took 1,975 s and ended clean after seven iterations (5,810, 658, 328, 11, 1, 1 and 0 violations), and the ECO found nothing to repair::
+
+    before the ECO: setup 0 hold 0 slew 0 capacitance 0 mbist {setup 0 hold 0 slew 0 capacitance 0} shift {setup 0 hold 0 slew 0 capacitance 0}
+    eco: nothing to repair, the design is left unchanged
+
+Its placement is not release 1.4's: the cell area is 3,119.0 um2 against 3,118.4 um2, and the wire 120,360 um against 120,279 um. Signoff's whole run at 2463315 (``make signoff-slice SIGNOFF_CORES=3 RECORD=--record``) said SIGNOFF PASS with 28 passed, and ``signoff run signoff/bsu_slice.toml --release`` in an ``--out`` folder of its own said SIGNOFF PASS with 29 passed, its record check finding every figure as recorded::
+
+    PASS  slack        54 of 54 items passed, 473 s
+    PASS  ir           2 of 2 items passed, 927 s
+    PASS  mutants      2 of 2 items passed, 1262 s
+    SIGNOFF PASS bsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    setup/func/SS  0.012156 ns (at least 0), rsp_accept[1] to u_output.marked_wakes_q[4]$_SDFF_PP0_/D
+    hold/func/FF   0.005701 ns (at least 0), u_stage2.purge_index_q[0]$_DFF_P_/QN to u_sem_bank_0.u_macro/wen_in
+    drop/VDD       0.61771 % (at most 1), 4.32 mV at u_waiter_mem.u_macro (67.424, 63.744)
+    drop/VSS       0.65229 % (at most 1), 4.57 mV at u_waiter_mem.u_macro (67.424, 63.36)
+
+=====================  ==================  ==================
+figure                  slice_route_7       slice_route_8
+=====================  ==================  ==================
+setup slack, SS         +8.3 ps             +12.2 ps
+hold slack, all modes   +3.6 ps             +5.7 ps
+cell area               3,118.4 um2         3,119.0 um2
+wire length             120,279 um          120,360 um
+workload power          22.52 mW            22.52 mW
+IR drop, VDD / VSS      0.62% / 0.65%       0.62% / 0.65%
+verdict                 PASS (27 checks)    PASS (28 checks)
+=====================  ==================  ==================

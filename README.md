@@ -8,6 +8,12 @@ The routed top of release 1.4 (run `top_route_18`), around the routed slice's ab
 
 ## Status
 
+**`make signoff` fails at this commit, and the top of a rebuild is not signed off.** The flow is release 1.4's (commit 04c5e7b). A clean checkout of it failed `make signoff` on two other machines on one top hold endpoint at FF, in every mode: -0.093 ps from `u_return_xbar.held_tag[448]` into the scan input of `u_request_xbar.g_merge[7].u_merge.req_amount[4]`. On this machine, where both levels were laid out again from synthesis with the default thread counts, the top's ECO stops earlier, in its first round's detailed route, with DRT-1231 (no access point on the SE pin of `g_port[3].u_ingress.ring_write[5]`), so make builds no top GDS here. The ECO's own timing reads hold as sign-off does: on a database that this machine's ECO wrote, both read -12.2 ps at FF on a scan path of the same kind. So the reported endpoint was most likely a miss that the ECO's last round left once its four rounds were spent; that build's log was not available here, so this is inferred. Neither failure is mended; runs/top_route.rst (Rebuild on a new machine) records what was tried and taken out again.
+
+The slice, laid out again (run `slice_route_8`), says SIGNOFF PASS with 28 checks passed (setup +12.2 ps at SS, hold +5.7 ps at FF, IR 0.62% VDD and 0.65% VSS), and 29 with `--release` (runs/reports/rebuild_new_machine.txt); runs/signoff.csv holds its figures, and the top's rows there are still release 1.4's.
+
+The rest of this section and the table give release 1.4, from its own databases (runs `slice_route_7` and `top_route_18`). A rebuild does not reproduce those databases, so they are that release's figures, not those of what make builds now.
+
 Both levels say SIGNOFF PASS on the databases of release 1.4 (runs `slice_route_7` and `top_route_18`), also with `--release`, and the nine own checks pass on them (runs/reports/release_1.4.txt). Release 1.4 makes three changes since release 1.3, all in the top:
 
 - the request arbitration is restructured without a change of behaviour (commits de0f318 and cd5e324): each slice's arbitration is worked out as if the slice were ready, and its `req_ready` only gates the outcome (`bsu_request_grant`); every register that the outcome moves is clocked by an enable of registered state, and the outcome selects its next or present value. `make check-request-path` proves the new crossbar and ingress equal to release 1.3's at every output and register (doc/plan.rst, Floorplan);
@@ -24,6 +30,7 @@ The top was laid out by `make -j2 gds THREADS_bsu_slice=10 THREADS_bsu=10 THREAD
 
 Left open or close to a limit:
 
+- `make signoff` fails: on two other machines the top's hold misses by 0.093 ps at FF in every mode, and on this one the top's ECO stops with DRT-1231 in its first round's detailed route (above);
 - core_clk skew between registers on both sides of the slice pins is 92.2 ps at SS against its 100 ps limit (86.6 ps in release 1.3, 82.8 ps in release 1.2);
 - the flow's own timing before the ECO frees the static test controls in the functional mode and reads setup misses on `mbist_mode` into the slices that sign-off's modes do not time (-46.6 ps at the global route; the ECO holds the controls, and its final timing has none), listed in signoff/pending;
 - one unit of global-route overflow stood on M4 in a cell of no capacity at the south edge of the north slice row (`noc2_req_data[49]`); the detailed route left no violation there, and routing, drc and lvs pass.
