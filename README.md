@@ -8,7 +8,7 @@ The routed top of release 1.4 (run `top_route_18`), around the routed slice's ab
 
 ## Status
 
-**`make signoff` fails at this commit, and the top of a rebuild is not signed off.** The flow is release 1.4's (commit 04c5e7b). A clean checkout of it failed `make signoff` on two other machines on one top hold endpoint at FF, in every mode: -0.093 ps from `u_return_xbar.held_tag[448]` into the scan input of `u_request_xbar.g_merge[7].u_merge.req_amount[4]`. On this machine, where both levels were laid out again from synthesis with the default thread counts, the top's ECO stops earlier, in its first round's detailed route, with DRT-1231 (no access point on the SE pin of `g_port[3].u_ingress.ring_write[5]`), so make builds no top GDS here. The ECO's own timing reads hold as sign-off does: on a database that this machine's ECO wrote, both read -12.2 ps at FF on a scan path of the same kind. So the reported endpoint was most likely a miss that the ECO's last round left once its four rounds were spent; that build's log was not available here, so this is inferred. Neither failure is mended; runs/top_route.rst (Rebuild on a new machine) records what was tried and taken out again.
+**`make signoff` fails at this commit, and the top of a rebuild is not signed off.** The flow is release 1.4's (commit 04c5e7b). A clean checkout of it failed `make signoff` on two other machines on one top hold endpoint at FF, in every mode: -0.093 ps from `u_return_xbar.held_tag[448]` into the scan input of `u_request_xbar.g_merge[7].u_merge.req_amount[4]`. On this machine, where both levels were laid out again from synthesis with the default thread counts, the top's ECO stops earlier, in its first round's detailed route, with DRT-1231 (no access point on the SE pin of `g_port[3].u_ingress.ring_write[5]`), so make builds no top GDS here. The ECO's own timing reads hold as sign-off does: on a database that this machine's ECO wrote, both read -12.2 ps at FF on a scan path of the same kind. So the reported endpoint was most likely a miss that the ECO's last round left once its four rounds were spent; that build's log was not available here, so this is inferred. Neither failure is mended; runs/top_route.rst (Rebuild on a new machine) records what was tried and taken out again. In a probe, a route from a fresh session, with the nets of the two pins that had stopped it taken up beforehand, ended clean; the flow does not do this.
 
 The slice, laid out again (run `slice_route_8`), says SIGNOFF PASS with 28 checks passed (setup +12.2 ps at SS, hold +5.7 ps at FF, IR 0.62% VDD and 0.65% VSS), and 29 with `--release` (runs/reports/rebuild_new_machine.txt); runs/signoff.csv holds its figures, and the top's rows there are still release 1.4's.
 
